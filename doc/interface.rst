@@ -1,0 +1,229 @@
+Anadyr-EQ interface
+===================
+
+This is what you see at the ports and registers of the top level
+``anadyr_eq`` and of the estimator partition ``anadyr_chan``. Every number
+that a test needs is given here once. The arithmetic behind the results is
+in the specification (doc/spec.rst).
+
+Top-level ports
+---------------
+
+=====================  ===  =====  ===========  ===============================
+port                   dir  width  clock        function
+=====================  ===  =====  ===========  ===============================
+``clk``                in   1                   core clock, 1.0 GHz
+``rst_n``              in   1      async        core reset, active low
+``reg_clk``            in   1                   register clock, 250 MHz
+``reg_rst_n``          in   1      async        register reset, active low
+``smpK_valid``         in   1      ``clk``      beat valid, channel K (0 to 7)
+``smpK_data``          in   128    ``clk``      beat, two symbols
+``smpK_ready``         out  1      ``clk``      beat accepted when high with
+                                                valid
+``csr_req``            in   1      ``reg_clk``  access request level
+``csr_we``             in   1      ``reg_clk``  1 for a write
+``csr_addr``           in   16     ``reg_clk``  word address
+``csr_wdata``          in   32     ``reg_clk``  write data
+``csr_ack``            out  1      ``reg_clk``  access acknowledge level
+``csr_rdata``          out  32     ``reg_clk``  read data, valid while
+                                                ``csr_ack`` is high
+``done_irq``           out  1      ``reg_clk``  done interrupt, level
+``scan_en``            in   1                   scan shift enable
+``scan_in``            in   9                   chain inputs
+``scan_out``           out  9                   chain outputs
+=====================  ===  =====  ===========  ===============================
+
+Sample streams
+~~~~~~~~~~~~~~
+
+A beat moves in a cycle in which ``smpK_valid`` and ``smpK_ready`` are both
+high. Ready does not wait for valid. Ready is high only while channel K is
+armed and its capture buffer is not full, so a burst that arrives while the
+channel is idle, captured or running waits, with valid held, until the
+channel is armed again. The beat layout is given in the specification.
+
+Register port
+~~~~~~~~~~~~~
+
+The port is a four-phase handshake on ``reg_clk``. You raise ``csr_req``
+with ``csr_we``, ``csr_addr`` and ``csr_wdata`` stable, and hold them until
+``csr_ack`` rises. For a read, ``csr_rdata`` is valid while ``csr_ack`` is
+high. You then lower ``csr_req``, and ``csr_ack`` falls. A new request may be
+raised after ``csr_ack`` has fallen. An access to a core-domain register
+takes about 20 ``reg_clk`` cycles, and one that reaches a partition about
+20 more.
+
+The done interrupt ``done_irq`` is high while ``IRQ_STATUS.DONE`` and
+``IRQ_ENABLE.DONE`` are both set.
+
+Resets
+~~~~~~
+
+Each reset is asynchronous at its pin and is synchronized by two flops of its
+own clock, so it acts two or three cycles after the pin changes. Hold each
+reset at least 16 cycles of its clock, with both clocks running. At power-up
+both resets must be asserted together for at least 16 cycles of the slower
+clock, which clears the register crossing.
+
+================================  ==============================================
+event                             outcome
+================================  ==============================================
+``rst_n`` low, no access          core registers, sequencer, engine, spine and
+                                  every partition return to their reset
+                                  state; the register domain keeps running, and
+                                  ``IRQ_STATUS`` and ``IRQ_ENABLE`` keep their
+                                  values
+``rst_n`` low during an access    an access that the core had completed is
+                                  acknowledged with its read data; one that the
+                                  core had not taken waits and is performed
+                                  after the core leaves reset
+``rst_n`` low, stream K           ``smpK_ready`` falls at the ``(K + 4)``-th
+                                  rising edge of ``clk`` after the first edge
+                                  that samples ``rst_n`` low, in the same cycle
+                                  as partition K enters reset; no beat is
+                                  accepted while partition K is in reset, and
+                                  ready rises again only after the partition
+                                  is armed
+``reg_rst_n`` low, no access      ``csr_ack`` and ``done_irq`` are low,
+                                  ``IRQ_STATUS`` and ``IRQ_ENABLE`` clear, no
+                                  request is accepted; the core keeps running
+``reg_rst_n`` low during access   the core completes the access, and its result
+                                  is discarded; a write has taken effect
+both resets low                   the crossing clears; nothing is pending
+first cycle after ``rst_n``       an access raised then is performed once the
+                                  core has left reset; a beat offered then
+                                  waits for ready
+first cycle after ``reg_rst_n``   a request raised then is taken once the
+                                  synchronized reset falls, and completes
+                                  normally
+================================  ==============================================
+
+Register map
+------------
+
+Addresses are word addresses on ``csr_addr``. An unused address reads 0 and
+ignores writes. Fields not listed read 0.
+
+Global registers
+~~~~~~~~~~~~~~~~
+
+=========  ===============  ====  =============================================
+address    name             kind  fields
+=========  ===============  ====  =============================================
+0x0000     ``ID``           R     0x414E_4551
+0x0001     ``CONTROL``      W     [0] START: run the channels of
+                                  ``CHANNEL_MASK``; [1] ABORT: stop the
+                                  sequence and every channel; reads 0
+0x0002     ``CHANNEL_MASK`` RW    [7:0] channels of the next START, reset 0
+0x0003     ``STATUS``       R     [7:0] channel done levels, [15:8] channels
+                                  processed by the engine in this sequence,
+                                  [16] engine busy, [17] sequence busy
+0x0004     ``IRQ_STATUS``   RW1C  [0] DONE, set when a sequence ends
+0x0005     ``IRQ_ENABLE``   RW    [0] DONE, reset 0
+0x0006     ``RESP_CHAN``    RW    [2:0] channel whose response the engine
+                                  stores, reset 0
+0x0007     ``ENGINE_CMD``   W     [0] GO, [3:1] channel, [5:4] history slot:
+                                  process that snapshot now; ignored while the
+                                  engine or a sequence is busy
+0x0010+4c  ``SKEW_X``       R     channel c, [15:0] signed, 1/1024 symbol
+0x0011+4c  ``GAIN_X``       R     channel c, [15:0] signed, 2^-14
+0x0012+4c  ``SKEW_Y``       R     channel c
+0x0013+4c  ``GAIN_Y``       R     channel c
+0x0040+m   ``RESP_X``       R     bin m (0 to 15), [15:0] real, [31:16]
+                                  imaginary, 2^-14
+0x0050+m   ``RESP_Y``       R     bin m
+0x1000+    partition        RW    channel c at ``0x1000 + 0x100 c + a``:
+0x100c+a   register ``a``         partition register ``a`` (below)
+=========  ===============  ====  =============================================
+
+``ID``, ``IRQ_STATUS`` and ``IRQ_ENABLE`` are in the register domain and
+answer without crossing. The results of a channel are written together when
+the engine finishes it. A read at the same time returns the old or the new
+value of each register, so read ``STATUS`` first and read results only
+while the engine is not busy.
+
+A sequence processes the last snapshot slot that each channel wrote. START
+while a sequence is busy is ignored. A channel of the mask that has not yet
+captured its burst starts its run when the burst is complete.
+
+Partition registers
+~~~~~~~~~~~~~~~~~~~
+
+=======  ===============  ====  ===============================================
+address  name             kind  fields
+=======  ===============  ====  ===============================================
+0x00     ``CONTROL``      W     [0] ARM, [1] RUN, [2] ABORT; reads 0
+0x01     ``STATUS``       R     [1:0] state (0 idle, 1 armed, 2 captured, 3
+                                running), [2] DONE, [3] RUN pending, [7:4]
+                                passes completed, [9:8] last slot written
+0x02     ``CONFIG``       RW    [1:0] FORMAT (0 QPSK, 1 16-QAM, 2 and 3
+                                64-QAM), [5:2] PASSES (0 counts as 1), [9:6]
+                                RX_PASSES, [13:10] KP, [17:14] KF; reset
+                                0x2_0812 (64-QAM, 4 passes, 0, KP 2, KF 8)
+0x03     ``STEP``         RW    [7:0] MU_STEP, [15:8] RX_STEP; reset 0x0020
+0x04     ``FREQ_INIT``    RW    [23:0] signed, reset 0
+0x05     ``PHASE``        R     [23:0] carrier phase of the current symbol
+0x06     ``FREQ``         R     [23:0] carrier frequency
+0x08     ``TAP_ADDR``     W     [4:0] word, [5] bank, [8] 1 write, 0 read:
+                                moves ``TAP_LO`` and ``TAP_HI`` to or from the
+                                word in the copy that holds the current taps
+0x09     ``TAP_LO``       RW    [15:0] field a, [31:16] field b
+0x0A     ``TAP_HI``       RW    [15:0] field c, [31:16] field d
+0x10+n   ``RX_TAP``       RW    [15:0] signed receiver-side tap n (0 to 39):
+                                n = 20 pol + 10 i + 5 j + l, with i and j
+                                0 for I and 1 for Q
+=======  ===============  ====  ===============================================
+
+ARM empties the capture buffer and captures the next 256 beats. RUN starts a
+run of ``PASSES`` passes on the captured burst, or marks it pending while the
+channel is armed. ARM or RUN clears DONE, and DONE sets when the run's last
+pass has written its snapshot. ABORT ends a capture or run at once and
+returns to idle, and clears RUN pending; the history and taps then hold
+whatever was written. ``CONFIG``, ``STEP`` and ``FREQ_INIT`` are taken at
+the start of a run, so a write during a run changes the next one.
+
+``TAP_ADDR``, ``TAP_LO``, ``TAP_HI`` and ``RX_TAP`` writes are ignored while
+the channel runs, and their reads then return 0. The tap banks and
+receiver-side taps have no reset value in memory: load the starting main
+taps before the first run, for example from the channel's converged main
+equalizer. The receiver-side taps reset to the identity with a delay of two
+samples.
+
+Partition ports
+---------------
+
+=================  ===  =====  ======  ========================================
+port               dir  width  edge    function
+=================  ===  =====  ======  ========================================
+``clk``            in   1      south   core clock
+``rst_n``          in   1      south   synchronous reset from the spine,
+                                       active low
+``smp_valid``      in   1      north   beat valid
+``smp_data``       in   128    north   beat
+``smp_ready``      out  1      north   beat accepted
+``ctl_valid``      in   1      south   register request, one cycle
+``ctl_write``      in   1      south   1 for a write
+``ctl_addr``       in   8      south   partition register address
+``ctl_wdata``      in   32     south   write data
+``ctl_rvalid``     out  1      south   answer, one cycle
+``ctl_rdata``      out  32     south   read data, with ``ctl_rvalid``
+``ctl_done``       out  1      south   ``STATUS.DONE``
+``snap_req``       in   1      south   snapshot word request, one cycle
+``snap_addr``      in   6      south   history word, ``16 slot + k``
+``snap_rvalid``    out  1      south   answer beat
+``snap_rdata``     out  64     south   beat b holds bits ``[64b + 63 : 64b]``
+``scan_en``        in   1      south   scan shift enable
+``scan_in``        in   8      south   chain inputs
+``scan_out``       out  8      south   chain outputs
+=================  ===  =====  ======  ========================================
+
+Every data and control port is registered next to its pin, except
+``scan_en``. A register request is answered by exactly one ``ctl_rvalid``
+pulse, a write too, three cycles after the request at the pins. Only one
+request is in flight at a time. A snapshot request is answered by four beats
+on consecutive cycles, beat 0 first, within eight cycles. While the channel
+runs, the history port belongs to the averaging, and the four beats are zero.
+
+The partition's ``rst_n`` is synchronous. ``smp_ready`` is cleared by it
+directly, one cycle ahead of the partition's internal reset register, and
+stays low until the partition has left reset and is armed.
