@@ -125,6 +125,12 @@ address    name             kind  fields
 0x0007     ``ENGINE_CMD``   W     [0] GO, [3:1] channel, [5:4] history slot:
                                   process that snapshot now; ignored while the
                                   engine or a sequence is busy
+0x0008     ``SNAP_ADDR``    W     [2:0] channel, [8:3] history word: fetches
+                                  the word into ``SNAP_DATA``; ignored while
+                                  the engine or a sequence is busy
+0x0009     ``SNAP_STATUS``  R     [0] fetch busy
+0x0020+w   ``SNAP_DATA``    R     bits ``[32w + 31 : 32w]`` of the fetched
+                                  word, w = 0 to 7
 0x0010+4c  ``SKEW_X``       R     channel c, [15:0] signed, 1/1024 symbol
 0x0011+4c  ``GAIN_X``       R     channel c, [15:0] signed, 2^-14
 0x0012+4c  ``SKEW_Y``       R     channel c
@@ -141,6 +147,10 @@ answer without crossing. The results of a channel are written together when
 the engine finishes it. A read at the same time returns the old or the new
 value of each register, so read ``STATUS`` first and read results only
 while the engine is not busy.
+
+``SNAP_ADDR`` lets you read any history word of an idle channel, for
+example to check a snapshot bit for bit. A fetch from a running channel
+returns zeros.
 
 A sequence processes the last snapshot slot that each channel wrote. START
 while a sequence is busy is ignored. A channel of the mask that has not yet
@@ -164,6 +174,7 @@ address  name             kind  fields
 0x04     ``FREQ_INIT``    RW    [23:0] signed, reset 0
 0x05     ``PHASE``        R     [23:0] carrier phase of the current symbol
 0x06     ``FREQ``         R     [23:0] carrier frequency
+0x07     ``CAPS``         R     [7:0] products a cycle, [15:8] cycles a symbol
 0x08     ``TAP_ADDR``     W     [4:0] word, [5] bank, [8] 1 write, 0 read:
                                 moves ``TAP_LO`` and ``TAP_HI`` to or from the
                                 word in the copy that holds the current taps

@@ -112,7 +112,8 @@ end latency.
 
 For each symbol ``n`` of a pass the partition performs, in order:
 
-1. the receiver-side stage forms the symbol's two output samples a lane;
+1. the receiver-side stage forms the symbol's two output samples a lane,
+   and turns them back by the carrier frequency;
 2. the main filter forms the four outputs with the symbol's taps ``W_n``;
 3. the carrier rotation and the slicer form the decisions and the error;
 4. the error is rotated back, scaled, and gives the tap update for
@@ -134,11 +135,14 @@ symbols of a pass (``n < 10``) are fill symbols: their error and their phase
 error are taken as zero, so no tap moves and the carrier phase advances by
 the frequency alone.
 
-The carrier loop of pass 0 starts from ``phi = 0`` and ``f = FREQ_INIT``.
-Each later pass starts from the phase that the loop held for symbol 0:
-``phi <- (phi_end - 512 * f_end) mod 2^24`` and ``f <- f_end``, where
-``phi_end`` and ``f_end`` are the loop's values after the last symbol of the
-previous pass. The main taps carry over from pass to pass. Because the window
+The carrier loop of pass 0 starts from ``theta = 0``, ``phi = 0`` and
+``f = FREQ_INIT``. Each later pass keeps ``phi`` and ``f`` as the loop left
+them after the last symbol of the previous pass, and restarts the
+derotation phase at the value it held for symbol 0:
+``theta <- (theta_511 - 511 * f_511) mod 2^24``, from the values of the
+previous pass's last symbol. These are known a full slot before the pass
+starts, which the receiver-side stage needs because it runs one symbol
+ahead. The main taps carry over from pass to pass. Because the window
 is cleared, the update from the last symbol of a pass is zero, so a pass
 starts with the taps used for the last symbol of the previous one.
 
@@ -156,6 +160,22 @@ identity with a delay of two samples: ``h_ii[2] = 2^14``, all others zero.
 Each symbol's two samples (``m = 2n`` and ``2n + 1``) use the taps in force
 for that symbol (see "Receiver-side gradient").
 
+Frequency derotation
+~~~~~~~~~~~~~~~~~~~~
+
+The receiver-side outputs are turned back by the derotation phase
+``theta_n`` before they enter the main filter, so that the filter sees the
+carrier frequency offset removed and its conjugate taps stand still. With
+``t = theta_n[23:14]``, ``C = cos_tab[t]`` and ``S = sin_tab[t]``, both
+samples of symbol ``n`` of each polarization become
+
+``vI = sat8(rnd(uI * C + uQ * S, 10))``
+
+``vQ = sat8(rnd(uQ * C - uI * S, 10))``
+
+The main filter, its update and the receiver-side gradient below use ``v``
+wherever a window sample is named.
+
 Main filter
 ~~~~~~~~~~~
 
@@ -165,9 +185,9 @@ polarization ``p`` and input polarization ``q``, a 2x2 block::
     [ a  b ]     a = W[pI][qI]   b = W[pI][qQ]
     [ c  d ]     c = W[pQ][qI]   d = W[pQ][qQ]
 
-For symbol ``n`` the window holds ``u_i[2n + 1 - k]``. Each output is
+For symbol ``n`` the window holds ``v_i[2n + 1 - k]``. Each output is
 
-``acc_o = sum_i sum_(k=0..15) W_n[o][i][k] * u_i[2n + 1 - k]``
+``acc_o = sum_i sum_(k=0..15) W_n[o][i][k] * v_i[2n + 1 - k]``
 
 ``y_o = sat12(rnd(acc_o, 11))``
 
@@ -207,7 +227,7 @@ The scaled error is ``se_o = sat12(rnd(e_o * MU_STEP, 8))``, with
 ``Dc = rnd(seQ * uqI, 6)``, ``Dd = rnd(seQ * uqQ, 6)``
 
 where ``seI`` and ``seQ`` belong to output polarization ``p`` and ``uqI``,
-``uqQ`` are the window samples ``u[2n + 1 - k]`` of input polarization ``q``.
+``uqQ`` are the window samples ``v[2n + 1 - k]`` of input polarization ``q``.
 While the run is in its linear phase (the first ``RX_PASSES`` passes), the
 update is held to the strictly linear part of the block, which has no
 conjugate term:
@@ -231,9 +251,16 @@ The phase error sums both polarizations:
 and is zero in fill symbols. With the shifts ``KP`` and ``KF`` from the
 configuration:
 
-``phi_(n+1) = (phi_n + f_n + (pe >>> KP)) mod 2^24``
+``phi_(n+1) = (phi_n + (pe >>> KP)) mod 2^24``
 
 ``f_(n+1) = sat24(f_n + (pe >>> KF))``
+
+``theta_(n+1) = (theta_n + f_n) mod 2^24``
+
+The frequency acts before the filter through ``theta``, and ``phi`` holds
+only the residual phase. ``theta_(n+1)`` depends on ``f_n``, which the loop
+formed in the slot of symbol ``n - 1``, so the receiver-side stage has it
+at the start of slot ``n``, when it forms the samples of symbol ``n + 1``.
 
 Receiver-side gradient
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -250,14 +277,22 @@ For each input lane ``i`` of polarization ``q``:
 
 ``bQ = sat16(rnd(sum_p (b * ePI + d * ePQ), 13))``
 
-with the blocks ``(p, q, k = t)``. The gradient of each receiver-side tap is
+with the blocks ``(p, q, k = t)``. These are gradients at the derotated
+samples ``v``, so each pair is turned forward by the derotation phase of the
+chosen symbol, ``theta_s``, with ``C`` and ``S`` from ``theta_s[23:14]``:
 
-``g_ij[l] = sum_(t=0..15) b_i[t] * r_j[2s + 1 - t - l]``
+``bI' = sat16(rnd(bI * C - bQ * S, 10))``
+
+``bQ' = sat16(rnd(bI * S + bQ * C, 10))``
+
+and ``b'`` is used below. The gradient of each receiver-side tap is
+
+``g_ij[l] = sum_(t=0..15) b'_i[t] * r_j[2s + 1 - t - l]``
 
 for ``i`` and ``j`` in the same polarization, kept at full precision. The
 taps change once, for the samples of symbol ``s + 32`` onward:
 
-``h_ij[l] <- sat16(h_ij[l] + rnd(g_ij[l] * RX_STEP, 16))``
+``h_ij[l] <- sat16(h_ij[l] + rnd(g_ij[l] * RX_STEP, 12))``
 
 with ``RX_STEP`` unsigned 8 bits. A step of zero leaves the taps unchanged.
 
@@ -317,19 +352,24 @@ The error loop runs from the last tap read of symbol ``n`` to the first tap
 read of symbol ``n + 1`` whose update uses the error of symbol ``n``. Its
 budget is 14 cycles, and the slot is sized from it:
 
-======================================  ======  ====================
-stage                                   cycles  slot cycle (last)
-======================================  ======  ====================
+======================================  ======  ======================
+stage                                   cycles  slot cycles
+======================================  ======  ======================
 tap read and register                   1       32
 tap update add and saturation           1       33
-product, 16 x 8 bits                    2       35
-adder tree and accumulate               2       37
-carrier rotation of the four outputs    2       39
+product, 16 x 8 bits                    2       34 to 35
+adder tree, accumulate and rounding     2       36 to 37
+carrier rotation of the four outputs    2       38 to 39
 decision and error in the rotated frame 1       40
-error back-rotation and step scaling    2       42
-update product, scaled error x sample   2       44
+error back-rotation                     2       41 to 42
+step-size scaling                       2       43 to 44
 margin                                  1       45
-======================================  ======  ====================
+update product, scaled error x sample   2       0 to 1 of the next slot
+======================================  ======  ======================
+
+The update product of a word is formed while the word is read, in the two
+cycles before its update add, so it adds nothing to the loop beyond the
+tap read.
 
 A symbol takes 32 + 14 = 46 cycles, 21.7 Msymbol/s a channel at 1.0 GHz.
 
