@@ -129,7 +129,7 @@ address    name             kind  fields
                                   the word into ``SNAP_DATA``; ignored while
                                   the engine or a sequence is busy
 0x0009     ``SNAP_STATUS``  R     [0] fetch busy
-0x0020+w   ``SNAP_DATA``    R     bits ``[32w + 31 : 32w]`` of the fetched
+0x0030+w   ``SNAP_DATA``    R     bits ``[32w + 31 : 32w]`` of the fetched
                                   word, w = 0 to 7
 0x0010+4c  ``SKEW_X``       R     channel c, [15:0] signed, 1/1024 symbol
 0x0011+4c  ``GAIN_X``       R     channel c, [15:0] signed, 2^-14
