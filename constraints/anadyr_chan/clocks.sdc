@@ -1,0 +1,6 @@
+# Partition clock
+
+create_clock -name clk -period $core_period [get_ports clk]
+
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]

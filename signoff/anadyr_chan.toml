@@ -1,0 +1,72 @@
+# Anadyr-EQ estimator partition, implementation
+include = "signoff/anadyr_chan.limits.toml"
+design = "designs/anadyr_chan.json"
+
+[files]
+synth = "build/anadyr_chan/synth/anadyr_chan.v"
+def = "build/anadyr_chan/rev_a/results/6_final.def"
+gds = "build/anadyr_chan/rev_a/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/anadyr_chan/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/anadyr_chan/shift.sdc"]
+
+# sample stream, the top's 400 ps plus 50 ps for its port buffer and wire
+[[timing.port]]
+name = "smp*"
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+# control bus, snapshot bus and reset, half the cycle to the spine slice
+[[timing.port]]
+name = "ctl_*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "snap_*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.5]
+
+# scan chains, 370 ps inside each end of a link between two partitions
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.6]
+
+# drive and load at every port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# memories, with the project's own models
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+# scan flops are swapped in and stitched during layout, and the RTL ties the chain outputs low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan is inserted after synthesis and compared in functional mode"
