@@ -172,7 +172,7 @@ address  name             kind  fields
                                 0x2_0812 (64-QAM, 4 passes, 0, KP 2, KF 8)
 0x03     ``STEP``         RW    [7:0] MU_STEP, [15:8] RX_STEP; reset 0x0020
 0x04     ``FREQ_INIT``    RW    [23:0] signed, reset 0
-0x05     ``PHASE``        R     [23:0] carrier phase of the current symbol
+0x05     ``PHASE``        R     [23:0] residual carrier phase ``phi``
 0x06     ``FREQ``         R     [23:0] carrier frequency
 0x07     ``CAPS``         R     [7:0] products a cycle, [15:8] cycles a symbol
 0x08     ``TAP_ADDR``     W     [4:0] word, [5] bank, [8] 1 write, 0 read:

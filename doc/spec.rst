@@ -132,8 +132,8 @@ Pass start
 At the start of every pass the raw sample history of the receiver-side stage
 and the output window of the main filter are cleared to zero. The first ten
 symbols of a pass (``n < 10``) are fill symbols: their error and their phase
-error are taken as zero, so no tap moves and the carrier phase advances by
-the frequency alone.
+error are taken as zero, so no tap moves, the residual phase and the
+frequency hold, and the derotation phase advances by the frequency alone.
 
 The carrier loop of pass 0 starts from ``theta = 0``, ``phi = 0`` and
 ``f = FREQ_INIT``. Each later pass keeps ``phi`` and ``f`` as the loop left

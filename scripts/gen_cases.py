@@ -1,0 +1,247 @@
+#!/usr/bin/env python3
+"""Test case generator."""
+
+import argparse
+import math
+import os
+import sys
+
+import numpy as np
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+from anadyr.channel import Impairments, burst, inverse_rotation_taps  # noqa: E402
+from anadyr.formats import pack_beats, tap_words, rx_tap_values, write_hex  # noqa: E402
+from anadyr.partition import Config, identity_taps, identity_rx_taps  # noqa: E402
+from anadyr.run import run_registers, compare, run_directory, EXPECT_FILES  # noqa: E402
+
+CASES_DIR = os.path.join(ROOT, "tests", "cases")
+FORMAT_NAMES = {0: "QPSK", 1: "16-QAM", 2: "64-QAM", 3: "64-QAM"}
+OFFSET_512 = 2 * math.pi / 512
+SLOW_OFFSET = 0.002
+
+
+def phase_step(rad_per_symbol):
+    return int(round(rad_per_symbol * (1 << 24) / (2 * math.pi)))
+
+
+TX_SKEW = (0.06, -0.04)
+TX_GAIN = (0.05, -0.03)
+
+CASES = [
+    dict(name="tx_static",
+         text="Transmitter skew and gain imbalance, static carrier.",
+         channel=dict(tx_skew=TX_SKEW, tx_gain=TX_GAIN, snr_db=32, seed=11),
+         config=Config(fmt=2, passes=2)),
+    dict(name="rx_static",
+         text="Receiver skew only, static carrier, no receiver-side adaptation. "
+              "PASSES is 0, which runs one pass.",
+         channel=dict(rx_skew=(0.05, -0.05), snr_db=32, seed=12),
+         config=Config(fmt=2, passes=0)),
+    dict(name="combined",
+         text="Transmitter and receiver impairments together, static carrier. "
+              "FORMAT is 3, which selects 64-QAM.",
+         channel=dict(tx_skew=TX_SKEW, tx_gain=TX_GAIN, rx_skew=(0.03, 0.03),
+                      rx_gain=(0.02, -0.02), snr_db=32, seed=13),
+         config=Config(fmt=3, passes=2)),
+    dict(name="tx_offset",
+         text="Transmitter impairments with a carrier offset of 2 pi / 512 rad a symbol, "
+              "FREQ_INIT set to the offset, so the derotation phase turns a full circle every "
+              "512 symbols. The samples are scaled by 0.75 so that the turning constellation "
+              "stays inside the 8-bit range, and the starting taps by 1 / 0.75.",
+         channel=dict(tx_skew=TX_SKEW, tx_gain=TX_GAIN, freq=OFFSET_512, amplitude=0.75,
+                      snr_db=32, seed=14),
+         config=Config(fmt=2, passes=2, freq_init=phase_step(OFFSET_512)),
+         taps="inverse"),
+    dict(name="saturate",
+         text="Full-scale samples, large starting taps, the largest steps and FREQ_INIT near "
+              "the negative end of its range. The receiver-side outputs and their derotation, "
+              "the filter and rotated outputs, the main and receiver-side taps, the frequency "
+              "and the engine ratio all saturate.",
+         channel=dict(tx_skew=TX_SKEW, tx_gain=TX_GAIN, amplitude=4.0, snr_db=32, seed=15),
+         config=Config(fmt=2, passes=2, rx_passes=1, kp=0, kf=1, mu_step=255, rx_step=255,
+                       freq_init=-0x700000),
+         taps="large", rx_taps="large"),
+    dict(name="rx_adapt",
+         text="Receiver skew and a transmitter gain imbalance at a carrier offset of "
+              "2 pi / 512 rad a symbol, with one linear pass of receiver-side adaptation, "
+              "then a full pass. The samples are scaled by 0.75, the starting taps by 1 / 0.75.",
+         channel=dict(rx_skew=(0.06, -0.06), tx_gain=(0.02, 0.0), freq=OFFSET_512,
+                      amplitude=0.75, snr_db=32, seed=16),
+         config=Config(fmt=2, passes=2, rx_passes=1, rx_step=64,
+                       freq_init=phase_step(OFFSET_512)),
+         taps="inverse"),
+    dict(name="qpsk",
+         text="QPSK with transmitter impairments at a low SNR, larger step.",
+         channel=dict(tx_skew=TX_SKEW, tx_gain=TX_GAIN, snr_db=14, seed=17),
+         config=Config(fmt=0, passes=2, mu_step=255)),
+    dict(name="qam16",
+         text="16-QAM with transmitter impairments.",
+         channel=dict(tx_skew=TX_SKEW, tx_gain=TX_GAIN, snr_db=22, seed=18),
+         config=Config(fmt=1, passes=2, mu_step=96)),
+    dict(name="pol_rotate",
+         text="Polarization rotated by 30 degrees, starting taps loaded with the ideal inverse. "
+              "The samples are scaled by 0.75, and the starting taps by 1 / 0.75, so that the "
+              "mixed lanes stay inside the 8-bit range.",
+         channel=dict(tx_skew=TX_SKEW, tx_gain=TX_GAIN, rotation=math.radians(30),
+                      amplitude=0.75, snr_db=32, seed=19),
+         config=Config(fmt=2, passes=2),
+         taps="inverse"),
+    dict(name="hold",
+         text="MU_STEP 0 holds extreme starting taps. Bank 0 has large conjugate parts, which "
+              "saturate the snapshot rotation, and bank 1 pins its linear part at full scale, "
+              "which saturates the history fields. The pass is linear with the largest "
+              "RX_STEP, so the receiver-side gradient is formed from full-scale taps.",
+         channel=dict(tx_skew=TX_SKEW, tx_gain=TX_GAIN, snr_db=32, seed=21),
+         config=Config(fmt=2, passes=1, rx_passes=1, kf=4, mu_step=0, rx_step=255),
+         taps="extreme"),
+    dict(name="slot_wrap",
+         text="Five passes, so pass 4 writes history slot 0 again and the last slot is 0.",
+         channel=dict(tx_skew=TX_SKEW, tx_gain=TX_GAIN, freq=SLOW_OFFSET, snr_db=32, seed=20),
+         config=Config(fmt=2, passes=5, freq_init=phase_step(SLOW_OFFSET))),
+]
+
+
+def extreme_taps():
+    taps = np.zeros((4, 4, 16), dtype=np.int64)
+    high = 32767
+    low = -32768
+    for k in range(16):
+        for q in range(2):
+            sign = 1 if (k + q) % 2 == 0 else -1
+            taps[0, 2 * q, k] = high if sign > 0 else low
+            taps[1, 2 * q + 1, k] = low if sign > 0 else high
+            taps[0, 2 * q + 1, k] = high * sign
+            taps[1, 2 * q, k] = high * sign
+            taps[2, 2 * q, k] = high
+            taps[3, 2 * q + 1, k] = high
+            taps[2, 2 * q + 1, k] = -high
+            taps[3, 2 * q, k] = high
+    return taps
+
+
+def starting_taps(case):
+    kind = case.get("taps", "identity")
+    if kind == "inverse":
+        channel = case["channel"]
+        return inverse_rotation_taps(channel.get("rotation", 0.0), channel.get("amplitude", 1.0))
+    if kind == "extreme":
+        return extreme_taps()
+    if kind == "large":
+        taps = identity_taps(scale=30000)
+        rng = np.random.default_rng(case["channel"]["seed"])
+        taps += rng.integers(-3000, 3000, taps.shape)
+        return np.clip(taps, -32768, 32767)
+    return identity_taps()
+
+
+def starting_rx_taps(case):
+    rx_taps = identity_rx_taps()
+    if case.get("rx_taps") == "large":
+        rx_taps[rx_taps != 0] = 32767
+        rx_taps[:, 0, 1, 2] = -20000
+    return rx_taps
+
+
+def case_text(case, impairments, config, engine):
+    title = case["name"]
+    lines = [
+        ".. Generated by scripts/gen_cases.py. Do not edit.",
+        "",
+        title,
+        "=" * len(title),
+        "",
+        case["text"],
+        "",
+        f"{FORMAT_NAMES[config.fmt]}, {config.pass_count} passes, RX_PASSES {config.rx_passes}, "
+        f"KP {config.kp}, KF {config.kf}, MU_STEP {config.mu_step}, RX_STEP {config.rx_step}, "
+        f"SNR {impairments.snr_db:g} dB, roll-off {impairments.rolloff:g}.",
+        "",
+        "================  ==========  ==========  ==========  ==========",
+        "quantity          true X      model X     true Y      model Y",
+        "================  ==========  ==========  ==========  ==========",
+    ]
+    rows = [
+        ("tx skew (1/1024)", [1024 * value for value in impairments.tx_skew], engine.skew),
+        ("tx gain (2^-14)", [16384 * value for value in impairments.tx_gain], engine.gain),
+        ("rx skew (1/1024)", [1024 * value for value in impairments.rx_skew], None),
+        ("rx gain (2^-14)", [16384 * value for value in impairments.rx_gain], None),
+    ]
+    for label, true, model in rows:
+        model_text = ["", ""] if model is None else [str(value) for value in model]
+        lines.append(f"{label:<16}  {true[0]:>10.1f}  {model_text[0]:>10}  "
+                     f"{true[1]:>10.1f}  {model_text[1]:>10}")
+    lines.append("================  ==========  ==========  ==========  ==========")
+    lines.append("")
+    lines.append("The model columns are SKEW and GAIN as expect_results.hex holds them.")
+    lines.append("")
+    other = []
+    if impairments.rotation:
+        other.append(f"polarization rotation {math.degrees(impairments.rotation):g} degrees")
+    if impairments.freq:
+        other.append(f"carrier offset {impairments.freq:.5f} rad a symbol")
+    if impairments.amplitude != 1.0:
+        other.append(f"sample amplitude {impairments.amplitude:g} times nominal")
+    if other:
+        lines.append("Channel: " + ", ".join(other) + ".")
+        lines.append("")
+    return "\n".join(lines)
+
+
+def build(case):
+    impairments = Impairments(**case["channel"])
+    samples, _ = burst(case["config"].fmt, impairments)
+    beats = pack_beats(samples)
+    taps = tap_words(starting_taps(case))
+    rx_taps = rx_tap_values(starting_rx_taps(case))
+    registers = list(case["config"].registers())
+    expected, _, engine = run_registers(beats, taps, rx_taps, registers)
+    return impairments, beats, taps, rx_taps, registers, expected, engine
+
+
+def write_case(case):
+    directory = os.path.join(CASES_DIR, case["name"])
+    os.makedirs(directory, exist_ok=True)
+    impairments, beats, taps, rx_taps, registers, expected, engine = build(case)
+    write_hex(os.path.join(directory, "beats.hex"), beats, 32)
+    write_hex(os.path.join(directory, "taps.hex"), taps, 16)
+    write_hex(os.path.join(directory, "rx_taps.hex"), rx_taps, 4)
+    write_hex(os.path.join(directory, "config.hex"), registers, 8)
+    for key, (name, digits) in EXPECT_FILES.items():
+        write_hex(os.path.join(directory, name), expected[key], digits)
+    with open(os.path.join(directory, "case.rst"), "w") as handle:
+        handle.write(case_text(case, impairments, case["config"], engine))
+    return engine
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test cases under tests/cases.")
+    parser.add_argument("--check", action="store_true",
+                        help="recompute every case and compare with the files")
+    parser.add_argument("names", nargs="*", help="cases to write (default all)")
+    args = parser.parse_args()
+
+    selected = [case for case in CASES if not args.names or case["name"] in args.names]
+    if args.names and len(selected) != len(args.names):
+        parser.error("unknown case name")
+
+    failed = 0
+    for case in selected:
+        directory = os.path.join(CASES_DIR, case["name"])
+        if args.check:
+            mismatches = compare(directory, run_directory(directory))
+            print(f"{'PASS' if not mismatches else 'FAIL'} {case['name']}", flush=True)
+            for line in mismatches[:10]:
+                print(f"  {line}")
+            failed += bool(mismatches)
+        else:
+            engine = write_case(case)
+            print(f"wrote {case['name']}: skew {engine.skew} gain {engine.gain}", flush=True)
+    if args.check:
+        print(f"{len(selected) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

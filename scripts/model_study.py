@@ -1,0 +1,391 @@
+#!/usr/bin/env python3
+"""Estimator accuracy study."""
+
+import argparse
+import math
+import os
+import sys
+import time
+from multiprocessing import Pool
+
+# Pin the math libraries to one thread a worker
+os.environ.setdefault("OMP_NUM_THREADS", "1")
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
+
+import numpy as np  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+from anadyr.channel import Impairments, burst, inverse_rotation_taps  # noqa: E402
+from anadyr.engine import transform  # noqa: E402
+from anadyr.partition import Partition, Config  # noqa: E402
+
+SYMBOL_PS = 1000.0 / 32
+SKEW_LSB_PS = SYMBOL_PS / 1024
+GAIN_LSB_PERCENT = 100.0 / 16384
+TX_SKEW = (0.06, -0.04)
+TX_GAIN = (0.05, -0.03)
+RX_SKEW = (0.05, -0.05)
+TX = dict(tx_skew=TX_SKEW, tx_gain=TX_GAIN)
+SAMPLE_SCALE = 0.75
+SNR_DB = 32
+OFFSETS = (("static", 0.0), ("2 pi/8192", 2 * math.pi / 8192),
+           ("2 pi/2048", 2 * math.pi / 2048), ("2 pi/512", 2 * math.pi / 512))
+FAST_OFFSET = 2 * math.pi / 512
+RX_PASSES = 2
+RX_STEP = 64
+LOCKED_RMS = 12.0
+OUTPUT_DELAY = 4
+TRUE_TX = "true 61 / -41, 819 / -492"
+
+
+def phase_step(rad_per_symbol):
+    return int(round(rad_per_symbol * (1 << 24) / (2 * math.pi)))
+
+
+def symbol_errors(trace, sent, fmt):
+    """Wrong decisions a pass, counted after the fill symbols."""
+    levels = {0: 1, 1: 2, 2: 4, 3: 4}[fmt]
+    high = 2 * levels - 1
+    decided = np.clip(2 * np.floor(trace["z"] / 128.0) + 1, -high, high)
+    expected = np.zeros((512, 4))
+    expected[OUTPUT_DELAY:, 0::2] = sent[:512 - OUTPUT_DELAY].real
+    expected[OUTPUT_DELAY:, 1::2] = sent[:512 - OUTPUT_DELAY].imag
+    counts = []
+    for index in range(len(decided) // 512):
+        block = decided[512 * index:512 * (index + 1)]
+        wrong = (block[10:] != expected[10:]).reshape(-1, 2, 2).any(axis=2)
+        counts.append(int(wrong.sum()))
+    return counts
+
+
+def rx_stage_skew(rx_taps):
+    """Skew that the receiver-side taps remove, in 1/1024 symbol, X and Y.
+
+    The delay difference of the QQ and II filters is fitted to their phase over
+    bins 1 to 3 of 16 at the symbol rate, as the engine fits its skew.
+    """
+    bins = np.arange(1, 4)
+    omega = np.pi * bins / 16
+    lags = np.arange(rx_taps.shape[-1])
+    result = []
+    for pol in range(2):
+        response = [np.exp(-1j * np.outer(omega, lags)) @ rx_taps[pol, lane, lane]
+                    for lane in range(2)]
+        phase = np.angle(response[1] / response[0])
+        delay = -np.dot(omega, phase) / np.dot(omega, omega)
+        result.append(1024 * delay / 2)
+    return result
+
+
+def run(job):
+    """One channel and model run; returns the engine figures and run details."""
+    channel = dict(snr_db=SNR_DB, amplitude=SAMPLE_SCALE)
+    channel.update(job.get("channel", {}))
+    fmt = job.get("fmt", 2)
+    impairments = Impairments(seed=job["seed"], **channel)
+    samples, sent = burst(fmt, impairments)
+    freq_init = phase_step(impairments.freq + job.get("freq_error", 0.0))
+    config = Config(fmt=fmt, passes=job.get("passes", 8), rx_passes=job.get("rx_passes", 0),
+                    mu_step=job.get("mu_step", 32), rx_step=job.get("rx_step", 0),
+                    kp=job.get("kp", 2), kf=job.get("kf", 8), freq_init=freq_init)
+    taps = job.get("taps")
+    if taps is None:
+        taps = inverse_rotation_taps(0.0, impairments.amplitude)
+    partition = Partition(taps)
+    result = partition.run(samples, config, rotate_snapshots=job.get("rotate", True),
+                           rewind_phase=job.get("rewind", True), trace=True)
+    engine = transform(result.history[result.last_slot])
+    errors = symbol_errors(result.trace, sent, fmt) if job.get("count_errors") else None
+    pass_error = result.trace["error"].reshape(-1, 512, 4)[:, 10:]
+    pass_rms = np.sqrt(np.mean(pass_error.astype(float) ** 2, axis=(1, 2)))
+    return dict(skew=engine.skew, gain=engine.gain, errors=errors, pass_rms=pass_rms,
+                rx_skew=rx_stage_skew(result.rx_taps),
+                error_rms=float(np.sqrt(np.mean(result.trace["error"][-500:] ** 2))))
+
+
+def true_values(channel):
+    skew = channel.get("tx_skew", (0.0, 0.0))
+    gain = channel.get("tx_gain", (0.0, 0.0))
+    return [1024 * value for value in skew], [16384 * value for value in gain]
+
+
+def summarize(results, channel):
+    true_skew, true_gain = true_values(channel)
+    skew = np.array([r["skew"] for r in results], dtype=float)
+    gain = np.array([r["gain"] for r in results], dtype=float)
+    skew_error = (skew - true_skew) * SKEW_LSB_PS
+    gain_error = (gain - true_gain) * GAIN_LSB_PERCENT
+    return skew.mean(0), gain.mean(0), skew_error, gain_error
+
+
+def mean_of(results, key):
+    return np.mean([r[key] for r in results], axis=0)
+
+
+def table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    heading = "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip()
+    lines = [rule, heading, rule]
+    for row in rows:
+        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return "\n".join(lines)
+
+
+def pair(values, digits=0):
+    return " / ".join(f"{value:.{digits}f}" for value in values)
+
+
+def run_group(pool, jobs, seeds):
+    expanded = [dict(job, seed=seed) for job in jobs for seed in seeds]
+    results = pool.map(run, expanded)
+    return [results[index * len(seeds):(index + 1) * len(seeds)] for index in range(len(jobs))]
+
+
+def accuracy(pool, seeds):
+    print("Accuracy, 64-QAM, 8 passes", flush=True)
+    cases = [
+        ("transmitter only", TX),
+        ("receiver only", dict(rx_skew=RX_SKEW)),
+        ("combined", dict(TX, rx_skew=RX_SKEW)),
+    ]
+    jobs = []
+    labels = []
+    for name, channel in cases:
+        for carrier, freq in OFFSETS:
+            for rx_passes, rx_step in ((0, 0), (RX_PASSES, RX_STEP)):
+                jobs.append(dict(channel=dict(channel, freq=freq), rx_passes=rx_passes,
+                                 rx_step=rx_step))
+                labels.append((name, carrier, channel, rx_passes, rx_step))
+    rows = []
+    for (name, carrier, channel, rx_passes, rx_step), results in zip(
+            labels, run_group(pool, jobs, seeds)):
+        skew, gain, skew_error, gain_error = summarize(results, channel)
+        rows.append([name, carrier, f"{rx_passes} / {rx_step}",
+                     pair(skew * SKEW_LSB_PS, 2), pair(np.abs(skew_error).max(0), 2),
+                     pair(gain * GAIN_LSB_PERCENT, 2), pair(np.abs(gain_error).max(0), 2),
+                     f"{mean_of(results, 'error_rms'):.1f}"])
+    print(table(["impairment", "carrier", "RX_PASSES / RX_STEP", "SKEW ps", "worst error ps",
+                 "GAIN %", "worst error %", "error rms"], rows))
+    print(flush=True)
+
+
+def snapshot_rotation(pool, seeds):
+    print("(a) Carrier offset and snapshot rotation, transmitter only", flush=True)
+    jobs = []
+    labels = []
+    for carrier, freq in OFFSETS[1:]:
+        for rotate in (False, True):
+            jobs.append(dict(channel=dict(TX, freq=freq), rotate=rotate))
+            labels.append((carrier, 0, "2 / 8", rotate, SAMPLE_SCALE))
+    jobs.append(dict(channel=dict(TX, freq=FAST_OFFSET, amplitude=1.0)))
+    labels.append((OFFSETS[3][0], 0, "2 / 8", True, 1.0))
+    for rotate in (False, True):
+        jobs.append(dict(channel=dict(TX, phase=math.radians(30)), rotate=rotate, kp=1, kf=7))
+        labels.append((OFFSETS[0][0], 30, "1 / 7", rotate, SAMPLE_SCALE))
+    rows = []
+    for (carrier, degrees, loop, rotate, scale), results in zip(
+            labels, run_group(pool, jobs, seeds)):
+        skew, gain, _, _ = summarize(results, TX)
+        rows.append([carrier, degrees, loop, "block" if rotate else "output only", f"{scale:g}",
+                     pair(skew, 1), pair(gain, 0), f"{mean_of(results, 'error_rms'):.1f}"])
+    print(table(["carrier", "phase (degrees)", "KP / KF", "snapshot rotation", "sample scale",
+                 "SKEW", "GAIN", "error rms"], rows))
+    print(f"({TRUE_TX})", flush=True)
+    print(flush=True)
+
+
+def acquisition(pool, seeds):
+    print("Carrier acquisition, transmitter only, 4 passes", flush=True)
+    starts = [(OFFSETS[3], f"FREQ_INIT low by {name}", dict(freq_error=-error))
+              for name, error in (("0", 0.0), ("2 pi/4096", 2 * math.pi / 4096),
+                                  ("2 pi/2048", 2 * math.pi / 2048),
+                                  ("2 pi/1024", 2 * math.pi / 1024))]
+    starts += [(OFFSETS[0], f"phase {degrees} degrees", dict(phase=math.radians(degrees)))
+               for degrees in (20, 30)]
+    jobs = []
+    labels = []
+    for kp, kf in ((2, 8), (1, 7)):
+        for (carrier, freq), start, setting in starts:
+            channel = dict(TX, freq=freq, phase=setting.get("phase", 0.0))
+            jobs.append(dict(channel=channel, freq_error=setting.get("freq_error", 0.0),
+                             passes=4, kp=kp, kf=kf))
+            labels.append((kp, kf, carrier, start))
+    rows = []
+    for (kp, kf, carrier, start), results in zip(labels, run_group(pool, jobs, seeds)):
+        locked = [r for r in results if r["error_rms"] < LOCKED_RMS]
+        skew, gain, _, _ = summarize(locked or results, TX)
+        rows.append([f"{kp} / {kf}", carrier, start, f"{len(locked)} of {len(results)}",
+                     pair(skew, 1) if locked else "", pair(gain, 0) if locked else "",
+                     f"{mean_of(results, 'error_rms'):.1f}"])
+    print(table(["KP / KF", "carrier", "start", "runs locked", "SKEW of locked runs",
+                 "GAIN of locked runs", "error rms"], rows))
+    print(f"({TRUE_TX})", flush=True)
+    print(flush=True)
+
+
+def quarter_turn(pool, seeds):
+    print("(b) Initial carrier phase, transmitter only", flush=True)
+    jobs = []
+    labels = []
+    for carrier, freq in (OFFSETS[0], OFFSETS[3]):
+        for degrees in (0, 90, 180, 270):
+            jobs.append(dict(channel=dict(TX, freq=freq, phase=math.radians(degrees))))
+            labels.append((carrier, degrees))
+    rows = []
+    for (carrier, degrees), results in zip(labels, run_group(pool, jobs, seeds)):
+        skew, gain, _, _ = summarize(results, TX)
+        rows.append([carrier, degrees, pair(skew, 1), pair(gain, 0)])
+    print(table(["carrier", "phase (degrees)", "SKEW", "GAIN"], rows))
+    print(f"({TRUE_TX})", flush=True)
+    print(flush=True)
+
+
+def receiver_skew(pool, seeds):
+    print("(c) Receiver skew of a quarter sample, ideal transmitter", flush=True)
+    settings = ((0, 0), (2, 64), (4, 64), (2, 128), (2, 255))
+    jobs = []
+    labels = []
+    for carrier, freq in (OFFSETS[0], OFFSETS[3]):
+        for rx_passes, rx_step in settings:
+            jobs.append(dict(channel=dict(rx_skew=(0.125, 0.125), freq=freq),
+                             passes=rx_passes + 4, rx_passes=rx_passes, rx_step=rx_step))
+            labels.append((carrier, rx_passes, rx_step))
+    rows = []
+    for (carrier, rx_passes, rx_step), results in zip(labels, run_group(pool, jobs, seeds)):
+        skew, gain, _, _ = summarize(results, {})
+        rows.append([carrier, rx_passes, rx_step, rx_passes + 4,
+                     pair(mean_of(results, "rx_skew"), 1), pair(skew, 1), pair(gain, 0),
+                     f"{mean_of(results, 'error_rms'):.1f}"])
+    print(table(["carrier", "RX_PASSES", "RX_STEP", "passes", "rx stage skew (128 / 128)",
+                 "SKEW", "GAIN", "error rms"], rows))
+    print(flush=True)
+
+
+def receiver_convergence(pool, seeds):
+    print("Receiver-side convergence, offset 2 pi/512, every pass linear", flush=True)
+    passes = 6
+    jobs = []
+    labels = []
+    for name, skew in (("none", 0.0), ("0.05 / -0.05", 0.05)):
+        for rx_step in (32, 64, 128, 255):
+            jobs.append(dict(channel=dict(rx_skew=(skew, -skew), freq=FAST_OFFSET),
+                             passes=passes, rx_passes=passes, rx_step=rx_step))
+            labels.append((name, rx_step))
+    rows = []
+    for (name, rx_step), results in zip(labels, run_group(pool, jobs, seeds)):
+        rows.append([name, rx_step, " / ".join(f"{value:.1f}" for value in
+                                               mean_of(results, "pass_rms"))])
+    print(table(["rx skew", "RX_STEP", "error rms, passes 0 to 5"], rows))
+    print(flush=True)
+
+
+def pass_wrap(pool, seeds):
+    print("(d) Pass-to-pass wrap, 0.01 rad a symbol, 64-QAM", flush=True)
+    channel = dict(TX, freq=0.01)
+    jobs = [dict(channel=channel, passes=4, rewind=True, count_errors=True),
+            dict(channel=channel, passes=4, rewind=False, count_errors=True)]
+    rows = []
+    for rewind, results in zip((True, False), run_group(pool, jobs, seeds)):
+        errors = np.array([r["errors"] for r in results], dtype=float).mean(0)
+        skew, gain, _, _ = summarize(results, TX)
+        rows.append(["rewound (specified)" if rewind else "carried on",
+                     " / ".join(f"{value:.0f}" for value in errors), pair(skew, 1), pair(gain, 0)])
+    print(table(["derotation at pass start", "wrong decisions, passes 0 to 3", "SKEW", "GAIN"],
+                rows))
+    print(f"({TRUE_TX})", flush=True)
+    print(flush=True)
+
+
+def starting_taps(pool, seeds):
+    print("(e) Polarization rotated by 30 degrees, 64-QAM", flush=True)
+    angle = math.radians(30)
+    jobs = []
+    labels = []
+    for amplitude in (1.0, SAMPLE_SCALE):
+        channel = dict(TX, rotation=angle, amplitude=amplitude)
+        for label, taps in (("identity", inverse_rotation_taps(0.0, amplitude)),
+                            ("loaded inverse", inverse_rotation_taps(angle, amplitude))):
+            jobs.append(dict(channel=channel, taps=taps, count_errors=True))
+            labels.append((amplitude, label))
+    rows = []
+    for (amplitude, label), results in zip(labels, run_group(pool, jobs, seeds)):
+        skew, gain, _, _ = summarize(results, TX)
+        errors = np.array([r["errors"] for r in results], dtype=float).mean(0)
+        rows.append([f"{amplitude:g}", label, f"{errors[0]:.0f}", f"{errors[-1]:.0f}",
+                     f"{mean_of(results, 'error_rms'):.1f}", pair(skew, 1), pair(gain, 0)])
+    print(table(["sample scale", "starting taps", "wrong decisions, pass 0", "last pass",
+                 "error rms", "SKEW", "GAIN"], rows))
+    print(f"({TRUE_TX})", flush=True)
+    print(flush=True)
+
+
+def formats(pool, seeds):
+    print("(f) Formats and step size, transmitter only, static carrier", flush=True)
+    jobs = []
+    labels = []
+    for fmt, snr_db, steps in ((0, 14, (32, 96)), (1, 22, (32, 96)), (2, 32, (32, 96, 255))):
+        for mu_step in steps:
+            jobs.append(dict(channel=dict(TX, snr_db=snr_db), fmt=fmt, mu_step=mu_step))
+            labels.append((fmt, snr_db, mu_step))
+    rows = []
+    names = {0: "QPSK", 1: "16-QAM", 2: "64-QAM"}
+    for (fmt, snr_db, mu_step), results in zip(labels, run_group(pool, jobs, seeds)):
+        skew, gain, _, _ = summarize(results, TX)
+        rows.append([names[fmt], snr_db, mu_step, pair(skew, 1), pair(gain, 0),
+                     f"{mean_of(results, 'error_rms'):.1f}"])
+    print(table(["format", "SNR dB", "MU_STEP", "SKEW", "GAIN", "error rms"], rows))
+    print(f"({TRUE_TX})", flush=True)
+    print(flush=True)
+
+
+def rolloff(pool, seeds):
+    print("(g) Pulse roll-off, transmitter only, static carrier", flush=True)
+    values = (0.1, 0.2, 0.3, 0.5, 1.0)
+    jobs = [dict(channel=dict(TX, rolloff=value)) for value in values]
+    rows = []
+    for value, results in zip(values, run_group(pool, jobs, seeds)):
+        skew, gain, _, _ = summarize(results, TX)
+        rows.append([f"{value:g}", pair(skew, 1), pair(gain, 0)])
+    print(table(["roll-off", "SKEW", "GAIN"], rows))
+    print(f"({TRUE_TX})", flush=True)
+    print(flush=True)
+
+
+STUDIES = {
+    "accuracy": accuracy,
+    "rotation": snapshot_rotation,
+    "acquire": acquisition,
+    "quarter": quarter_turn,
+    "receiver": receiver_skew,
+    "converge": receiver_convergence,
+    "wrap": pass_wrap,
+    "taps": starting_taps,
+    "formats": formats,
+    "rolloff": rolloff,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the estimator accuracy study.")
+    parser.add_argument("--seeds", type=int, default=4)
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("studies", nargs="*", help="any of " + ", ".join(STUDIES))
+    args = parser.parse_args()
+    unknown = [name for name in args.studies if name not in STUDIES]
+    if unknown:
+        parser.error("unknown study " + ", ".join(unknown))
+    seeds = list(range(1, args.seeds + 1))
+    start = time.perf_counter()
+    with Pool(args.jobs) as pool:
+        for name in args.studies or STUDIES:
+            STUDIES[name](pool, seeds)
+            print(f"[{name} done at {time.perf_counter() - start:.0f} s]", flush=True)
+            print(flush=True)
+
+
+if __name__ == "__main__":
+    main()
