@@ -70,6 +70,11 @@ module channel_sequencer (
   logic       abort_pending;
   logic       engine_free;
   logic       launch_command;
+  logic       request_next;
+  logic [2:0] channel_next;
+  logic       write_next;
+  logic [7:0] address_next;
+  logic [2:0] wdata_next;
 
   // Pick the lowest channel of a mask
   function automatic logic [2:0] lowest(input logic [7:0] mask);
@@ -88,32 +93,46 @@ module channel_sequencer (
   assign launch_command = (state == STATE_IDLE) & command_go & engine_free & ~abort & ~start;
   assign sequence_busy = state != STATE_IDLE;
 
-  // Drive the bus request of the current state
+  // Form the bus request of the current state
   always_comb begin
-    bus_request = 1'b0;
-    bus_channel = run_channel;
-    bus_write = 1'b1;
-    bus_address = PARTITION_CONTROL;
-    bus_wdata = COMMAND_RUN;
+    request_next = 1'b0;
+    channel_next = run_channel;
+    write_next = 1'b1;
+    address_next = PARTITION_CONTROL;
+    wdata_next = COMMAND_RUN;
     case (state)
       STATE_SEND_RUN: begin
-        bus_request = run_pending != 8'b0;
+        request_next = run_pending != 8'b0;
       end
       STATE_READ_SLOT: begin
-        bus_request = 1'b1;
-        bus_channel = target;
-        bus_write = 1'b0;
-        bus_address = PARTITION_STATUS;
+        request_next = 1'b1;
+        channel_next = target;
+        write_next = 1'b0;
+        address_next = PARTITION_STATUS;
       end
       STATE_SEND_ABORT: begin
-        bus_request = 1'b1;
-        bus_channel = abort_channel;
-        bus_wdata = COMMAND_ABORT;
+        request_next = 1'b1;
+        channel_next = abort_channel;
+        wdata_next = COMMAND_ABORT;
       end
       default: begin
-        bus_request = 1'b0;
+        request_next = 1'b0;
       end
     endcase
+  end
+
+  // Register the request away from the arbiter. The request drops for the cycle after each answer,
+  // because the state only moves on an answer and the registered copy would repeat the old one.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bus_request <= 1'b0;
+    end else begin
+      bus_request <= request_next & ~bus_done;
+    end
+    bus_channel <= channel_next;
+    bus_write <= write_next;
+    bus_address <= address_next;
+    bus_wdata <= wdata_next;
   end
 
   // Step through the sequence

@@ -70,6 +70,7 @@ module core_registers (
   localparam logic [12:0] SNAP_DATA_BLOCK = 13'h0006;
 
   logic         request_seen;
+  logic [15:0]  access_address;
   logic         register_reset_sync_n;
   logic         access_busy;
   logic [1:0]   access_step;
@@ -109,12 +110,12 @@ module core_registers (
     .data_out (register_reset_sync_n)
   );
 
-  // Decode the held address
-  assign partition_access = request_address[15:11] == 5'b00010;
-  assign snap_data_access = request_address[15:3] == SNAP_DATA_BLOCK;
-  assign result_access = (request_address[15:4] == 12'h001) | (request_address[15:4] == 12'h002)
-                       | (request_address[15:5] == 11'h002);
-  assign result_address = request_address[6:0];
+  // Decode the address of the access
+  assign partition_access = access_address[15:11] == 5'b00010;
+  assign snap_data_access = access_address[15:3] == SNAP_DATA_BLOCK;
+  assign result_access = (access_address[15:4] == 12'h001) | (access_address[15:4] == 12'h002)
+                       | (access_address[15:5] == 11'h002);
+  assign result_address = access_address[6:0];
 
   // Start an access once the request is seen and the last one is closed
   assign access_start = request_seen & ~acknowledge & ~access_busy;
@@ -134,7 +135,7 @@ module core_registers (
       if (access_start) begin
         access_busy <= 1'b1;
         access_step <= 2'd0;
-        firmware_pending <= partition_access;
+        firmware_pending <= request_address[15:11] == 5'b00010;
       end else if (access_complete) begin
         access_busy <= 1'b0;
       end else if (access_busy && access_step != 2'd2) begin
@@ -143,6 +144,13 @@ module core_registers (
       if (grant_firmware) begin
         firmware_pending <= 1'b0;
       end
+    end
+  end
+
+  // Copy the held address when an access starts, so that the decode and read mux run from this domain
+  always_ff @(posedge clk) begin
+    if (access_start) begin
+      access_address <= request_address;
     end
   end
 
@@ -169,12 +177,12 @@ module core_registers (
   always_comb begin
     local_data = 32'b0;
     if (snap_data_access) begin
-      local_data = request_address[0] ? snap_word[request_address[2:1]][63:32]
-                                      : snap_word[request_address[2:1]][31:0];
+      local_data = access_address[0] ? snap_word[access_address[2:1]][63:32]
+                                     : snap_word[access_address[2:1]][31:0];
     end else if (result_access) begin
       local_data = result_data;
     end else begin
-      case (request_address)
+      case (access_address)
         ADDRESS_CHANNEL_MASK: local_data = {24'b0, channel_mask};
         ADDRESS_STATUS:       local_data = {14'b0, sequence_busy, engine_busy, processed, done_levels};
         ADDRESS_RESP_CHAN:    local_data = {29'b0, response_channel};
@@ -190,10 +198,10 @@ module core_registers (
       channel_mask <= 8'b0;
       response_channel <= 3'b0;
     end else if (local_write) begin
-      if (request_address == ADDRESS_CHANNEL_MASK) begin
+      if (access_address == ADDRESS_CHANNEL_MASK) begin
         channel_mask <= request_wdata[7:0];
       end
-      if (request_address == ADDRESS_RESP_CHAN) begin
+      if (access_address == ADDRESS_RESP_CHAN) begin
         response_channel <= request_wdata[2:0];
       end
     end
@@ -206,14 +214,14 @@ module core_registers (
       abort <= 1'b0;
       command_go <= 1'b0;
     end else begin
-      start <= local_write & (request_address == ADDRESS_CONTROL) & request_wdata[0] & ~request_wdata[1];
-      abort <= local_write & (request_address == ADDRESS_CONTROL) & request_wdata[1];
-      command_go <= local_write & (request_address == ADDRESS_ENGINE_CMD) & request_wdata[0];
+      start <= local_write & (access_address == ADDRESS_CONTROL) & request_wdata[0] & ~request_wdata[1];
+      abort <= local_write & (access_address == ADDRESS_CONTROL) & request_wdata[1];
+      command_go <= local_write & (access_address == ADDRESS_ENGINE_CMD) & request_wdata[0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (local_write && request_address == ADDRESS_ENGINE_CMD) begin
+    if (local_write && access_address == ADDRESS_ENGINE_CMD) begin
       command_channel <= request_wdata[3:1];
       command_slot <= request_wdata[5:4];
     end
@@ -247,15 +255,15 @@ module core_registers (
       bus_wdata <= {29'b0, sequencer_bus_wdata};
     end else if (grant_firmware) begin
       bus_owner_sequencer <= 1'b0;
-      bus_channel <= request_address[10:8];
+      bus_channel <= access_address[10:8];
       bus_write <= request_write;
-      bus_address <= request_address[7:0];
+      bus_address <= access_address[7:0];
       bus_wdata <= request_wdata;
     end
   end
 
   // Start a firmware snapshot fetch
-  assign fetch_start = local_write & (request_address == ADDRESS_SNAP_ADDR)
+  assign fetch_start = local_write & (access_address == ADDRESS_SNAP_ADDR)
                      & ~engine_busy & ~sequence_busy & ~fetch_busy;
 
   always_ff @(posedge clk) begin
