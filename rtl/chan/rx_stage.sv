@@ -634,7 +634,8 @@ module rx_stage #(
   logic [2:0]         sum_kind;
   logic [2:0]         sum_tag;
   logic signed [30:0] sum;
-  logic signed [29:0] turned [2];
+  logic signed [29:0] turned_real;
+  logic signed [29:0] turned_imag;
   logic               sum_clk;
 
   clock_gate u_sum_gate (
@@ -656,8 +657,8 @@ module rx_stage #(
   always_ff @(posedge sum_clk) begin
     sum_tag <= {product_tag[3], product_tag[1:0]};
     if (product_kind == KIND_ROTATE) begin
-      turned[0] <= 30'(product[0]) + 30'(product[1]) + 30'sd512;
-      turned[1] <= 30'(product[2]) - 30'(product[3]) + 30'sd512;
+      turned_real <= 30'(product[0]) + 30'(product[1]) + 30'sd512;
+      turned_imag <= 30'(product[2]) - 30'(product[3]) + 30'sd512;
     end else begin
       sum <= 31'(product[0]) + 31'(product[1]) + 31'(product[2]) + 31'(product[3]) + 31'(product[4])
              + (product_kind == KIND_GAIN ? 31'sd4096 : 31'sd0);
@@ -670,8 +671,8 @@ module rx_stage #(
       gain_value[sum_tag[1:0]] <= saturate16(26'(sum >>> 13));
     end
     if (sum_kind == KIND_ROTATE && sum_tag[2]) begin
-      gain_value[{sum_tag[0], 1'b0}] <= saturate16(26'(turned[0] >>> 10));
-      gain_value[{sum_tag[0], 1'b1}] <= saturate16(26'(turned[1] >>> 10));
+      gain_value[{sum_tag[0], 1'b0}] <= saturate16(26'(turned_real >>> 10));
+      gain_value[{sum_tag[0], 1'b1}] <= saturate16(26'(turned_imag >>> 10));
     end
   end
 
@@ -711,8 +712,8 @@ module rx_stage #(
     end else begin
       for (int pair_index = 0; pair_index < 4; pair_index++) begin
         if (sum_tag[1:0] == 2'(pair_index)) begin
-          u_data[16 * pair_index +: 8] <= saturate8(20'(turned[0] >>> 10));
-          u_data[16 * pair_index + 8 +: 8] <= saturate8(20'(turned[1] >>> 10));
+          u_data[16 * pair_index +: 8] <= saturate8(20'(turned_real >>> 10));
+          u_data[16 * pair_index + 8 +: 8] <= saturate8(20'(turned_imag >>> 10));
         end
       end
     end

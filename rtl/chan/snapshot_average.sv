@@ -314,7 +314,7 @@ module snapshot_average #(
   // Rotate into the decision frame
   logic               e_valid;
   logic [1:0]         e_block;
-  logic [15:0]        rotated [4];
+  logic [3:0][15:0]   rotated;
 
   always_ff @(posedge clk) begin
     if (reset || run_abort) begin
