@@ -1,0 +1,159 @@
+# Anadyr-EQ build
+
+PROJECT_ROOT := $(CURDIR)
+BUILD_DIR    ?= $(PROJECT_ROOT)/build
+FLOW_HOME    ?= /opt/orfs/flow
+REVISION     ?= a
+NUM_CORES    := 8
+PYTHON       ?= python3
+
+include tools/flow.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+.DEFAULT_GOAL := help
+
+# Levels
+chan_NAME := anadyr_chan
+eq_NAME   := anadyr_eq
+chan_RTL  := $(sort $(wildcard rtl/common/*.sv rtl/chan/*.sv))
+eq_RTL    := $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv rtl/chan/*.sv))
+
+define level_paths
+$(1)_DIR     ?= $(BUILD_DIR)/$($(1)_NAME)
+$(1)_NETLIST ?= $$($(1)_DIR)/synth/$($(1)_NAME).v
+$(1)_SDC     ?= $$(firstword $$(wildcard constraints/$($(1)_NAME)/flow.sdc) constraints/$($(1)_NAME)/func.sdc)
+$(1)_RUN     ?= $$($(1)_DIR)/rev_$(REVISION)
+$(1)_RESULTS  = $$($(1)_RUN)/results
+$(1)_KEYS     = $$($(1)_RUN)/keys
+$(1)_FLOW     = DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$($(1)_NAME)/config.mk \
+                PROJECT_ROOT=$(PROJECT_ROOT) BUILD_DIR=$(BUILD_DIR) REVISION=$(REVISION) \
+                NUM_CORES=$(NUM_CORES) SDC_FILE=$$(abspath $$($(1)_SDC)) \
+                FLOW_VARIANT=rev_$(REVISION) WORK_HOME=$$($(1)_RUN) \
+                RESULTS_DIR=$$($(1)_RUN)/results LOG_DIR=$$($(1)_RUN)/logs \
+                REPORTS_DIR=$$($(1)_RUN)/reports OBJECTS_DIR=$$($(1)_RUN)/objects \
+                CHAN_VIEWS=$$(CHAN_VIEWS)
+endef
+$(foreach level,chan eq,$(eval $(call level_paths,$(level))))
+CHAN_VIEWS = $(chan_RUN)/views
+
+# Stage keys: a key holds the hash of its stage's inputs and is rewritten
+# only when that hash changes, so a stage reruns on a change of content,
+# never of a date. $1 key, $2 files hashed, $3 files hashed and made first,
+# $4 settings hashed as text.
+define stage_key
+$(1): $(3) FORCE
+	@mkdir -p $$(@D)
+	@{ echo 'cores $(NUM_CORES) $(4)'; cat $(2) $(3) /dev/null; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$$(notdir $$@): inputs changed"; fi
+endef
+
+# The revision's outline reaches each level through its own lines only
+REVISION_FILE = flow/revision_$(REVISION).mk
+chan_OUTLINE := $(shell grep '^export CHAN_' $(REVISION_FILE))
+eq_OUTLINE   := $(shell grep '^export EQ_' $(REVISION_FILE))
+
+FLOORPLAN_SCRIPTS = tools/flow.mk \
+                    $(addprefix flow/common/,check_sdc.tcl checks.tcl scan_swap.tcl tapcell.tcl post_floorplan.tcl post_pdn.tcl)
+GLOBAL_PLACE_SCRIPTS = $(addprefix flow/common/,checks.tcl scan_stitch.tcl post_global_place.tcl)
+DETAIL_PLACE_SCRIPTS = $(addprefix flow/common/,checks.tcl post_detail_place.tcl)
+
+$(eval $(call stage_key,$(chan_DIR)/synth.key,$(chan_RTL) $(wildcard tools/synth.tcl) tools/flow.mk $(wildcard constraints/anadyr_chan/*.sdc)))
+$(eval $(call stage_key,$(chan_KEYS)/floorplan.key,$(FLOORPLAN_SCRIPTS) $(wildcard flow/anadyr_chan/*) $(wildcard constraints/anadyr_chan/*.sdc),$(chan_NETLIST),$(chan_OUTLINE)))
+$(eval $(call stage_key,$(chan_KEYS)/global_place.key,$(GLOBAL_PLACE_SCRIPTS),$(chan_KEYS)/floorplan.key))
+$(eval $(call stage_key,$(chan_KEYS)/place.key,$(DETAIL_PLACE_SCRIPTS),$(chan_KEYS)/global_place.key))
+$(eval $(call stage_key,$(chan_KEYS)/views.key,flow/common/write_views.tcl,$(chan_KEYS)/place.key))
+
+$(eval $(call stage_key,$(eq_DIR)/synth.key,$(eq_RTL) $(wildcard tools/synth.tcl) tools/flow.mk $(wildcard constraints/anadyr_eq/*.sdc),$(chan_KEYS)/views.key))
+$(eval $(call stage_key,$(eq_KEYS)/floorplan.key,$(FLOORPLAN_SCRIPTS) $(wildcard flow/anadyr_eq/*) $(wildcard constraints/anadyr_eq/*.sdc),$(eq_NETLIST) $(chan_KEYS)/views.key,$(eq_OUTLINE)))
+$(eval $(call stage_key,$(eq_KEYS)/global_place.key,$(GLOBAL_PLACE_SCRIPTS),$(eq_KEYS)/floorplan.key))
+$(eval $(call stage_key,$(eq_KEYS)/place.key,$(DETAIL_PLACE_SCRIPTS),$(eq_KEYS)/global_place.key))
+
+# Synthesis, floorplan, global and detailed placement of one level; $2 lists
+# what its floorplan needs first
+define level_stages
+ifneq ($$(origin $(1)_NETLIST),command line)
+$$($(1)_NETLIST): $$($(1)_DIR)/synth.key
+	$$(call synth_command,$($(1)_NAME))
+endif
+
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_KEYS)/floorplan.key $(2)
+	@mkdir -p $$(@D)
+	cp $$($(1)_NETLIST) $$(@D)/1_2_yosys.v
+	echo "source $$(abspath $$($(1)_SDC))" > $$(@D)/1_2_yosys.sdc
+	$$(call flow_command,$$($(1)_FLOW),do-1_synth)
+	$$(call flow_script,$$($(1)_FLOW),$(PROJECT_ROOT)/flow/common/check_sdc.tcl,1_check_sdc)
+	$$(call flow_command,$$($(1)_FLOW),do-floorplan)
+
+$$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_KEYS)/global_place.key $$($(1)_RESULTS)/2_floorplan.odb
+	$$(call flow_command,$$($(1)_FLOW),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_KEYS)/place.key $$($(1)_RESULTS)/3_3_place_gp.odb
+	$$(call flow_command,$$($(1)_FLOW),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place $(1)-check-floorplan
+$(1)-synth: $$($(1)_NETLIST)
+$(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
+$(1)-global-place: $$($(1)_RESULTS)/3_3_place_gp.odb
+$(1)-place: $$($(1)_RESULTS)/3_place.odb
+
+$(1)-check-floorplan: $$($(1)_RESULTS)/3_place.odb
+	$(PYTHON) scripts/check_floorplan.py --level $($(1)_NAME) --revision $(REVISION) \
+	  --def $$($(1)_RESULTS)/3_place.def $(3)
+endef
+
+$(eval $(call level_stages,chan,,))
+$(eval $(call level_stages,eq,$(CHAN_VIEWS)/anadyr_chan.lef,--lef $(CHAN_VIEWS)/anadyr_chan.lef))
+
+# Partition views for the top, from the placed partition, one session a corner
+$(CHAN_VIEWS)/anadyr_chan.lef: $(chan_KEYS)/views.key $(chan_RESULTS)/3_place.odb
+	@mkdir -p $(@D)
+	$(foreach corner,fast typ slow,VIEW_CORNER=$(corner) VIEW_DIR=$(CHAN_VIEWS) \
+	  $(call flow_script,$(chan_FLOW),$(PROJECT_ROOT)/flow/common/write_views.tcl,views_$(corner)) && ) true
+
+.PHONY: chan-views
+chan-views: $(CHAN_VIEWS)/anadyr_chan.lef
+
+# Continuous integration: the partition through global placement with its
+# checks, the floorplan check and its own test, and the equivalence of the
+# placed netlist with the RTL
+.PHONY: ci-flow ci-equivalence
+ci-flow: $(chan_RESULTS)/3_3_place_gp.odb
+	$(PYTHON) scripts/check_floorplan.py --level anadyr_chan --revision $(REVISION) --stage global \
+	  --def $(chan_RESULTS)/3_3_place_gp.def
+	$(PYTHON) scripts/test_check_floorplan.py --stage global --def $(chan_RESULTS)/3_3_place_gp.def
+
+EQUIV_DIR = $(chan_RUN)/equivalence
+ci-equivalence: $(chan_RESULTS)/3_3_place_gp.odb
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)
+	$(call equiv_job,anadyr_chan,$(chan_RESULTS)/3_3_place_gp.v,$(EQUIV_DIR),$(chan_DIR)/synth)
+	$(call equiv_command,$(EQUIV_DIR))
+
+# Layout pictures for the documents
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+PICTURE_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+               $(foreach macro,fakeram_256x128 fakeregfile_64x64 fakeram7_64x256,$(ASAP7_DIR)/lef/$(macro).lef)
+
+.PHONY: pictures
+pictures: $(chan_RESULTS)/3_place.odb $(eq_RESULTS)/3_place.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(chan_RESULTS)/3_place.def PICTURE_PNG=doc/images/anadyr_chan_placed.png \
+	  PICTURE_WIDTH=320 PICTURE_LEFS="$(PICTURE_LEFS)" openroad -no_init -exit flow/common/pictures.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(eq_RESULTS)/3_place.def PICTURE_PNG=doc/images/anadyr_eq_placed.png \
+	  PICTURE_WIDTH=800 PICTURE_LEFS="$(PICTURE_LEFS) $(CHAN_VIEWS)/anadyr_chan.lef" openroad -no_init -exit flow/common/pictures.tcl
+	$(PYTHON) scripts/png_palette.py doc/images/anadyr_chan_placed.png
+	$(PYTHON) scripts/png_palette.py doc/images/anadyr_eq_placed.png
+
+.PHONY: help
+help:
+	@echo "targets: chan-synth chan-floorplan chan-global-place chan-place chan-views chan-check-floorplan"
+	@echo "         eq-synth eq-floorplan eq-global-place eq-place eq-check-floorplan"
+	@echo "         ci ci-flow ci-equivalence pictures tools-versions"
+	@echo "variables: REVISION=$(REVISION) (a or b)"
+
+# Every check that CI runs, with a summary line
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

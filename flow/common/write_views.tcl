@@ -1,0 +1,29 @@
+# Partition views for the top
+
+set corner $::env(VIEW_CORNER)
+set view_dir $::env(VIEW_DIR)
+set design $::env(DESIGN_NAME)
+
+# Read one corner only: with several loaded, every view gets the slow
+# clock-to-output and hides hold misses at the top
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/3_place.odb
+
+# Make set_driving_cell a no-op while the constraints are read, because the
+# model would count the port driver into every arc and the top has its own
+rename set_driving_cell set_driving_cell_kept
+proc set_driving_cell {args} {}
+read_sdc $::env(VIEW_SDC)
+rename set_driving_cell {}
+rename set_driving_cell_kept set_driving_cell
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+}

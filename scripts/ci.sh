@@ -1,0 +1,58 @@
+#!/bin/bash
+# Continuous integration checks
+
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+# Run one named step, keeping its log
+step() {
+    local name=$1
+    shift
+    echo "ci: $name"
+    local start=$SECONDS
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name FAILED in $((SECONDS - start)) s; last lines of build/ci/$name.log:"
+        tail -n 25 "build/ci/$name.log"
+    fi
+}
+
+# Check that a sign-off run ended with an accepted verdict
+signoff_step() {
+    local log=$1
+    shift
+    signoff run "$@" | tee "$log"
+    local status=${PIPESTATUS[0]}
+    grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log" && [ "$status" -eq 0 ]
+}
+
+# Model, generated files and their own tests
+step model_tests python3 -m pytest -q tests/model
+step cases_current python3 scripts/gen_cases.py --check
+step trig_rom_current python3 scripts/gen_trig_rom.py --check
+
+# Sign-off function checks on the RTL and the bench
+step signoff_bench signoff_step build/ci/signoff_bench.txt signoff/anadyr_eq.toml \
+    --only lock,design,bench,mutants --out build/ci/signoff_bench
+
+# Partition through global placement, its checks, and equivalence with the RTL
+step partition_flow make ci-flow
+step partition_equivalence make ci-equivalence
+
+# Early sign-off of both levels
+step early_partition signoff_step build/ci/early_partition.txt signoff/anadyr_chan.toml \
+    --early build/anadyr_chan/rev_a/results/3_3_place_gp.def --out build/ci/early_partition
+step top_synthesis make eq-synth
+step early_top signoff_step build/ci/early_top.txt signoff/anadyr_eq.toml \
+    --early build/anadyr_eq/synth/anadyr_eq.v --out build/ci/early_top
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
