@@ -62,6 +62,11 @@ if {$level eq "anadyr_chan"} {
 
 read_sdc -read_dir /opt/signoff constraints/$level/func.sdc
 
+# Aim at 92% of the period, which leaves 80 ps of every path unused. Without it
+# the estimate ends at zero slack, and the partition then lost 72 ps to the scan
+# flops, buffers and wires of placement.
+set_layout_estimate -figures {aim 0.92}
+
 # Keep the clock gates of the RTL, also one whose enable folds to a constant
 set clock_gates [get_cells -hierarchical -quiet *u_icg]
 if {[llength $clock_gates]} {
