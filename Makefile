@@ -66,7 +66,9 @@ $(eval $(call stage_key,$(chan_KEYS)/global_place.key,$(GLOBAL_PLACE_SCRIPTS),$(
 $(eval $(call stage_key,$(chan_KEYS)/place.key,$(DETAIL_PLACE_SCRIPTS),$(chan_KEYS)/global_place.key))
 $(eval $(call stage_key,$(chan_KEYS)/views.key,flow/common/write_views.tcl,$(chan_KEYS)/place.key))
 
-$(eval $(call stage_key,$(eq_DIR)/synth.key,$(eq_RTL) $(wildcard tools/synth.tcl) tools/flow.mk $(wildcard constraints/anadyr_eq/*.sdc),$(chan_KEYS)/views.key))
+# The top's synthesis reads the partition's slow view, so the views are
+# written before it, not only keyed
+$(eval $(call stage_key,$(eq_DIR)/synth.key,$(eq_RTL) $(wildcard tools/synth.tcl) tools/flow.mk $(wildcard constraints/anadyr_eq/*.sdc),$(chan_KEYS)/views.key $(CHAN_VIEWS)/anadyr_chan.lef))
 $(eval $(call stage_key,$(eq_KEYS)/floorplan.key,$(FLOORPLAN_SCRIPTS) $(wildcard flow/anadyr_eq/*) $(wildcard constraints/anadyr_eq/*.sdc),$(eq_NETLIST) $(chan_KEYS)/views.key,$(eq_OUTLINE)))
 $(eval $(call stage_key,$(eq_KEYS)/global_place.key,$(GLOBAL_PLACE_SCRIPTS),$(eq_KEYS)/floorplan.key))
 $(eval $(call stage_key,$(eq_KEYS)/place.key,$(DETAIL_PLACE_SCRIPTS),$(eq_KEYS)/global_place.key))

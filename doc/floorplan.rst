@@ -37,20 +37,21 @@ die and is 1367 sites (73.818 um) wide, so the height is
 ``H = 2.16 + 0.27 ceil((A_final / 0.52 + A_macros) / (73.818 x 0.27))``
 
 The outline of revision A was set from the placement of the partition
-synthesized at 34,731 cells, placed in the previous outline of 76 x 218.70 um:
+synthesized at 35,620 cells with the synthesis margin (see Placed results),
+placed in the previous outline of 76 x 220.86 um:
 
 ==========================================  ==============
 figure                                      value
 ==========================================  ==============
-placed cells (taps included)                39,548
-placed standard-cell area ``A_placed``      6,038 um2
+placed cells (taps included)                39,882
+placed standard-cell area ``A_placed``      6,111 um2
 macro-input hold buffers ``A_hold``         203 um2
-estimated final area ``A_final``            6,603 um2
+estimated final area ``A_final``            6,681 um2
 macro area ``A_macros``                     3,429 um2
-rows                                        810
-die, revision A                             76.0 x 220.86 um
-utilization at placement in that die        47.4%
-estimated final utilization                 51.8%
+rows                                        817
+die, revision A                             76.0 x 222.75 um
+utilization at placement in that die        47.7%
+estimated final utilization                 52.1%
 ==========================================  ==============
 
 The first estimate of about 154 um assumed 4,300 um2 of placed cells. The
@@ -170,13 +171,13 @@ space.
 =================  ====================================================
 item               revision A
 =================  ====================================================
-die                686.0 x 248.64 um
+die                686.0 x 250.53 um
 core               1.08 um inside the die
 spine              rows from 1.08 um up to the partitions' halo
 partitions         x = 3.888, 89.856, 175.824, 261.792, 348.192,
                    434.160, 520.128 and 606.096 um, y = 24.0 um
-north strip        five rows above the partitions' halo, 245.97 to
-                   247.32 um
+north strip        five rows above the partitions' halo, 247.86 to
+                   249.21 um
 =================  ====================================================
 
 Pins
@@ -230,8 +231,8 @@ Revision B
 ----------
 
 Revision B keeps the netlist and gives the northern neighbour 7% of the
-partition's free area. In revision A that is 890 um2, or 45 rows, so each
-partition and the die are 12.15 um shorter. The first estimate of 7.6 um was
+partition's free area. In revision A that is 900 um2, or 46 rows, so each
+partition and the die are 12.42 um shorter. The first estimate of 7.6 um was
 7% of a smaller partition. ``flow/revision_b.mk`` holds that outline, and
 ``REVISION=b`` builds it. West and south pins are placed from the south and
 west edges and keep their coordinates. The stream pins are placed above their
@@ -313,18 +314,36 @@ so these figures are estimates.
 ===============================  ================  ================
 figure                           ``anadyr_chan``   ``anadyr_eq``
 ===============================  ================  ================
-die (um)                         76.0 x 220.86     686.0 x 248.64
-synthesized cells                34,731            17,999
-placed cells (taps included)     39,549            22,186
-standard-cell area               6,027 um2         3,840 um2
-utilization                      47.4%             no target
+die (um)                         76.0 x 222.75     686.0 x 250.53
+synthesized cells                35,620            18,486
+placed cells (taps included)     39,933            22,765
+standard-cell area               6,131 um2         3,885 um2
+utilization                      47.7%             no target
 scan flops                       7,620             6,254
-setup WNS                        -71.4 ps          -55.2 ps
-setup TNS                        -909.7 ps         -55.2 ps
-hold WNS                         -16.5 ps          9.6 ps
+setup WNS                        33.2 ps           31.9 ps
+setup TNS                        0                 0
+hold WNS                         -15.8 ps          10.3 ps
 ===============================  ================  ================
 
-The partition's worst paths are ripple chains of full adders in the
-receiver-side stage's and the averaging's products. The top's one failing
-path runs through a ripple adder from spine slice 0 to the transform engine.
-The run records hold the paths.
+Both levels meet setup at placement. The partition's worst functional paths
+are the ripple adders of the multiplier products in the averaging, the
+receiver-side stage and the main filter, with 37.7 ps or more to spare.
+The flow's constraints leave ``scan_en`` free, and its path to the capture
+buffer's flops sets the partition's figure above. At the top the worst path
+runs from chain 0's end in ``u_chan7`` across the die to ``scan_out[0]`` in
+the west eighth of the south edge. The worst functional path runs from
+spine slice 0 into the transform engine, with 90.8 ps to spare. The run
+records hold the paths.
+
+Synthesis margin
+~~~~~~~~~~~~~~~~
+
+Synthesis aims at 92% of the 1000 ps period, so its estimate of the layout
+leaves 80 ps of every path unused (the synthesis script in ``tools/`` sets
+it). The constraints are not changed, so placement, repair and sign-off
+still time against the full period. The margin comes from the partition's
+placement without it. The estimate then left 1 ps and placement ended at
+-71.4 ps, a loss of 72 ps to the scan flops, the buffers of the operand
+nets and the wires. The margin is that loss rounded up. With it the
+estimate leaves 97 ps and the same outline placed at +20.7 ps, a loss of
+76 ps. The margin costs 2.3% of synthesized standard-cell area.

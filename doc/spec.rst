@@ -373,6 +373,32 @@ tap read.
 
 A symbol takes 32 + 14 = 46 cycles, 21.7 Msymbol/s a channel at 1.0 GHz.
 
+Sizes and budgets
+-----------------
+
+=====================================  ====================  ========================
+figure                                 value                 derived in
+=====================================  ====================  ========================
+products a cycle                       8                     error loop above
+cycles a symbol                        46                    error loop above
+partition, placed cells                about 40,000          runs record "Products a
+                                                             cycle and the partition's
+                                                             size"
+partition outline, revision A          76.0 x 222.75 um      floorplan (doc/floorplan.rst)
+utilization, final layout              52% (A), 56% (B)      floorplan
+partition port budgets                 450 ps streams,       constraints
+                                       500 ps control,       (doc/constraints.rst)
+                                       snapshot and reset
+static IR drop                         1% partition,         integration notes
+                                       2% top                (doc/integration.rst)
+=====================================  ====================  ========================
+
+The partition's placed size is larger than the 26,000 cells first planned,
+because the receiver-side gradient and the frequency derotation came out
+larger than the plan's estimate. Four products a cycle would come about
+3,000 cells nearer, but would replay only 12.8 Msymbol/s against the
+required 21.7, so the parameter stays at 8.
+
 Top level
 ---------
 
