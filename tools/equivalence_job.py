@@ -43,14 +43,19 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--synth", required=True, help="synthesis folder with reference.v and the stages")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--wall", type=int, default=1200)
+    parser.add_argument("--wall", type=int, default=600)
+    parser.add_argument("--threads", type=int, default=4)
+    # Compare strictly by default. dont_care takes x in the reference as either value, which
+    # let the check pass while the receiver-side stage still read two five-entry arrays at
+    # three-bit indexes (SV-276); the RTL now guards those reads.
+    parser.add_argument("--golden-x", choices=["dont_care", "free"], default="free")
     args = parser.parse_args()
 
     # The checker refuses a path through a link, and inputs in its own folder
     out = os.path.realpath(args.out)
     inputs = os.path.join(out, "in")
     os.makedirs(inputs, exist_ok=True)
-    print("equivalence: netlist %s" % args.netlist)
+    print("equivalence: netlist %s, golden_x %s" % (args.netlist, args.golden_x))
     strip_scan_outputs(args.netlist, os.path.join(inputs, "netlist.v"))
 
     # Take the reference that synthesis wrote from the same RTL, with its stages
@@ -69,7 +74,7 @@ def main():
         "verilog_design2_top: '%s'" % args.level,
         "liberty_files: [%s]" % ", ".join("'%s'" % lib for lib in libs),
         "mode: replace",
-        "golden_x: free",
+        "golden_x: %s" % args.golden_x,
         "coarse_cells: true",
         "clock: ['clk']",
         "reset: {rst_n: 0}",
@@ -79,7 +84,7 @@ def main():
         "ignored_cells: ['TAPCELL_ASAP7_75t_L', 'TAPCELL_ASAP7_75t_SL']",
         "hints: ['in/stages']",
         "budget_wall_s: %d" % args.wall,
-        "threads: 8",
+        "threads: %d" % args.threads,
         "report_json: 'report.json'",
         "log_file: 'eqcheck.log'",
     ]
