@@ -363,7 +363,8 @@ module rx_stage #(
     end
   end
 
-  assign rx_tap_rdata = tap_row[register_tap];
+  // Read 0 past the fifth tap, so no index leaves the array
+  assign rx_tap_rdata = register_tap < 3'd5 ? tap_row[register_tap] : 16'sd0;
 
   always_comb begin
     if (product_kind == KIND_GRADIENT) begin
@@ -586,7 +587,7 @@ module rx_stage #(
       end
     end else begin
       if (rx_step[scale_bit[2:0]]) begin
-        scale_sum <= scale_sum + (36'(gradient_row[scale_tap]) <<< scale_bit[2:0]);
+        scale_sum <= scale_sum + (scale_tap < 3'd5 ? 36'(gradient_row[scale_tap]) <<< scale_bit[2:0] : 36'sd0);
       end
       scale_bit <= scale_bit + 4'd1;
     end
