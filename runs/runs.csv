@@ -10,3 +10,5 @@ date,run,level,revision,stage,outline_um,cells,cell_area_um2,utilization_pct,set
 2026-12-21,chan-synthesis-margin,anadyr_chan,a,detailed placement,76.0 x 220.86,39882,6111.1,48.1,20.7,0.0,-16.2,not routed,not routed,2026-12-21-synthesis-margin.rst
 2026-12-21,chan-outline-3,anadyr_chan,a,detailed placement,76.0 x 222.75,39933,6131.4,47.7,33.2,0.0,-15.8,not routed,not routed,2026-12-21-synthesis-margin.rst
 2026-12-21,eq-synthesis-margin,anadyr_eq,a,detailed placement,686.0 x 250.53,22765,3884.9,,31.9,0.0,10.3,not routed,not routed,2026-12-21-synthesis-margin.rst
+2026-12-21,chan-guarded-reads,anadyr_chan,a,detailed placement,76.0 x 222.75,40029,6128.5,47.7,30.2,0.0,-16.1,not routed,not routed,2026-12-21-chan-equivalence.rst
+2026-12-21,eq-guarded-reads,anadyr_eq,a,detailed placement,686.0 x 250.53,22557,3859.5,,118.2,0.0,9.3,not routed,not routed,2026-12-21-chan-equivalence.rst
