@@ -77,9 +77,9 @@ event                             outcome
                                   acknowledged with its read data; one that the
                                   core had not taken waits and is performed
                                   after the core leaves reset
-``rst_n`` low, stream K           ``smpK_ready`` falls at the ``(K + 4)``-th
-                                  rising edge of ``clk`` after the first edge
-                                  that samples ``rst_n`` low, in the same cycle
+``rst_n`` low, stream K           counting the first ``clk`` edge that samples
+                                  ``rst_n`` low as edge 1, ``smpK_ready`` is
+                                  low after edge ``K + 4``, in the same cycle
                                   as partition K enters reset; no beat is
                                   accepted while partition K is in reset, and
                                   ready rises again only after the partition
@@ -107,40 +107,40 @@ ignores writes. Fields not listed read 0.
 Global registers
 ~~~~~~~~~~~~~~~~
 
-=========  ===============  ====  =============================================
-address    name             kind  fields
-=========  ===============  ====  =============================================
-0x0000     ``ID``           R     0x414E_4551
-0x0001     ``CONTROL``      W     [0] START: run the channels of
-                                  ``CHANNEL_MASK``; [1] ABORT: stop the
-                                  sequence and every channel; reads 0
-0x0002     ``CHANNEL_MASK`` RW    [7:0] channels of the next START, reset 0
-0x0003     ``STATUS``       R     [7:0] channel done levels, [15:8] channels
-                                  processed by the engine in this sequence,
-                                  [16] engine busy, [17] sequence busy
-0x0004     ``IRQ_STATUS``   RW1C  [0] DONE, set when a sequence ends
-0x0005     ``IRQ_ENABLE``   RW    [0] DONE, reset 0
-0x0006     ``RESP_CHAN``    RW    [2:0] channel whose response the engine
-                                  stores, reset 0
-0x0007     ``ENGINE_CMD``   W     [0] GO, [3:1] channel, [5:4] history slot:
-                                  process that snapshot now; ignored while the
-                                  engine or a sequence is busy
-0x0008     ``SNAP_ADDR``    W     [2:0] channel, [8:3] history word: fetches
-                                  the word into ``SNAP_DATA``; ignored while
-                                  the engine or a sequence is busy
-0x0009     ``SNAP_STATUS``  R     [0] fetch busy
-0x0030+w   ``SNAP_DATA``    R     bits ``[32w + 31 : 32w]`` of the fetched
-                                  word, w = 0 to 7
-0x0010+4c  ``SKEW_X``       R     channel c, [15:0] signed, 1/1024 symbol
-0x0011+4c  ``GAIN_X``       R     channel c, [15:0] signed, 2^-14
-0x0012+4c  ``SKEW_Y``       R     channel c
-0x0013+4c  ``GAIN_Y``       R     channel c
-0x0040+m   ``RESP_X``       R     bin m (0 to 15), [15:0] real, [31:16]
-                                  imaginary, 2^-14
-0x0050+m   ``RESP_Y``       R     bin m
-0x1000+    partition        RW    channel c at ``0x1000 + 0x100 c + a``:
-0x100c+a   register ``a``         partition register ``a`` (below)
-=========  ===============  ====  =============================================
+=========  =================  ====  =============================================
+address    name               kind  fields
+=========  =================  ====  =============================================
+0x0000     ``ID``             R     0x414E_4551
+0x0001     ``CONTROL``        W     [0] START: run the channels of
+                                    ``CHANNEL_MASK``; [1] ABORT: stop the
+                                    sequence and every channel; reads 0
+0x0002     ``CHANNEL_MASK``   RW    [7:0] channels of the next START, reset 0
+0x0003     ``STATUS``         R     [7:0] channel done levels, [15:8] channels
+                                    processed by the engine in this sequence,
+                                    [16] engine busy, [17] sequence busy
+0x0004     ``IRQ_STATUS``     RW1C  [0] DONE, set when a sequence ends
+0x0005     ``IRQ_ENABLE``     RW    [0] DONE, reset 0
+0x0006     ``RESP_CHAN``      RW    [2:0] channel whose response the engine
+                                    stores, reset 0
+0x0007     ``ENGINE_CMD``     W     [0] GO, [3:1] channel, [5:4] history slot:
+                                    process that snapshot now; ignored while the
+                                    engine or a sequence is busy
+0x0008     ``SNAP_ADDR``      W     [2:0] channel, [8:3] history word: fetches
+                                    the word into ``SNAP_DATA``; ignored while
+                                    the engine or a sequence is busy
+0x0009     ``SNAP_STATUS``    R     [0] fetch busy
+0x0030+w   ``SNAP_DATA``      R     bits ``[32w + 31 : 32w]`` of the fetched
+                                    word, w = 0 to 7
+0x0010+4c  ``SKEW_X``         R     channel c, [15:0] signed, 1/1024 symbol
+0x0011+4c  ``GAIN_X``         R     channel c, [15:0] signed, 2^-14
+0x0012+4c  ``SKEW_Y``         R     channel c
+0x0013+4c  ``GAIN_Y``         R     channel c
+0x0040+m   ``RESP_X``         R     bin m (0 to 15), [15:0] real, [31:16]
+                                    imaginary, 2^-14
+0x0050+m   ``RESP_Y``         R     bin m
+0x1000+    partition          RW    channel c at ``0x1000 + 0x100 c + a``:
+0x100c+a   register ``a``           partition register ``a`` (below)
+=========  =================  ====  =============================================
 
 ``ID``, ``IRQ_STATUS`` and ``IRQ_ENABLE`` are in the register domain and
 answer without crossing. The results of a channel are written together when

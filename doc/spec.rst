@@ -58,21 +58,21 @@ notation               meaning
 ``a mod 2^N``          wrap to N bits, unsigned
 =====================  ======================================================
 
-=================  =====  ==============================================
-quantity           bits   scale
-=================  =====  ==============================================
-raw sample ``r``   8      signed integer
-rx stage tap ``h`` 16     1.0 = 2^14
-rx output ``u``    8      signed integer, saturated
-main tap ``W``     16     1.0 = 2^13
-filter output      12     four LSB per ``u`` LSB at unit gain
-rotated output     12     same scale, decision levels at odd multiples
-                          of 64
-error              12     same scale
-carrier phase      24     unsigned, one turn = 2^24
-frequency          24     signed, phase LSB per symbol
-cos and sin table  12     1.0 = 1024, 1024 entries
-=================  =====  ==============================================
+===================  =====  ==============================================
+quantity             bits   scale
+===================  =====  ==============================================
+raw sample ``r``     8      signed integer
+rx stage tap ``h``   16     1.0 = 2^14
+rx output ``u``      8      signed integer, saturated
+main tap ``W``       16     1.0 = 2^13
+filter output        12     four LSB per ``u`` LSB at unit gain
+rotated output       12     same scale, decision levels at odd multiples
+                            of 64
+error                12     same scale
+carrier phase        24     unsigned, one turn = 2^24
+frequency            24     signed, phase LSB per symbol
+cos and sin table    12     1.0 = 1024, 1024 entries
+===================  =====  ==============================================
 
 The table entries are ``cos_tab[k] = round(1024 cos(2 pi k / 1024))`` and
 ``sin_tab[k] = round(1024 sin(2 pi k / 1024))``. The RTL table is generated
@@ -352,20 +352,20 @@ The error loop runs from the last tap read of symbol ``n`` to the first tap
 read of symbol ``n + 1`` whose update uses the error of symbol ``n``. Its
 budget is 14 cycles, and the slot is sized from it:
 
-======================================  ======  ======================
-stage                                   cycles  slot cycles
-======================================  ======  ======================
-tap read and register                   1       32
-tap update add and saturation           1       33
-product, 16 x 8 bits                    2       34 to 35
-adder tree, accumulate and rounding     2       36 to 37
-carrier rotation of the four outputs    2       38 to 39
-decision and error in the rotated frame 1       40
-error back-rotation                     2       41 to 42
-step-size scaling                       2       43 to 44
-margin                                  1       45
-update product, scaled error x sample   2       0 to 1 of the next slot
-======================================  ======  ======================
+=========================================  ======  ======================
+stage                                      cycles  slot cycles
+=========================================  ======  ======================
+tap read and register                      1       32
+tap update add and saturation              1       33
+product, 16 x 8 bits                       2       34 to 35
+adder tree, accumulate and rounding        2       36 to 37
+carrier rotation of the four outputs       2       38 to 39
+decision and error in the rotated frame    1       40
+error back-rotation                        2       41 to 42
+step-size scaling                          2       43 to 44
+margin                                     1       45
+update product, scaled error x sample      2       0 to 1 of the next slot
+=========================================  ======  ======================
 
 The update product of a word is formed while the word is read, in the two
 cycles before its update add, so it adds nothing to the loop beyond the
@@ -484,13 +484,13 @@ synchronous reset reaches every gated register.
 Memories
 --------
 
-===================  ====================  ===============  ===============
-instance             kit macro             size (um)        ports
-===================  ====================  ===============  ===============
-capture buffer       ``fakeram_256x128``   16.72 x 84.0     single port
-tap bank 0 and 1     ``fakeregfile_64x64`` 8.36 x 28.0      1 read, 1 write
-history              ``fakeram7_64x256``   33.25 x 46.8     single port
-===================  ====================  ===============  ===============
+===================  ======================  ===============  ===============
+instance             kit macro               size (um)        ports
+===================  ======================  ===============  ===============
+capture buffer       ``fakeram_256x128``     16.72 x 84.0     single port
+tap bank 0 and 1     ``fakeregfile_64x64``   8.36 x 28.0      1 read, 1 write
+history              ``fakeram7_64x256``     33.25 x 46.8     single port
+===================  ======================  ===============  ===============
 
 Each macro sits behind a wrapper (``sram_capture``, ``sram_tap_bank``,
 ``sram_history``) with a behavioural model of the project's own. The macros'

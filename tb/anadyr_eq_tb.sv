@@ -1,0 +1,1514 @@
+// Anadyr-EQ top-level testbench
+
+`timescale 1ns/1ps
+
+module anadyr_eq_tb;
+
+  import anadyr_eq_tb_pkg::*;
+
+  // Run options
+  string test_name = "workload";
+  string case_dir = "tests/cases";
+  string case_list = "";
+  int seed = 1;
+  longint watchdog_limit = 3_000_000;
+  real clk_period_ns = 1.0;
+  real reg_period_ns = 4.0;
+  real reg_phase_ns = 0.37;
+  bit options_read = 1'b0;
+
+  // Ports
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+
+  logic [CHANNELS-1:0] smp_valid = '0;
+  logic [127:0] smp_data [CHANNELS] = '{default: '0};
+  wire [CHANNELS-1:0] smp_ready;
+
+  logic csr_req = 1'b0;
+  logic csr_we = 1'b0;
+  logic [15:0] csr_addr = '0;
+  logic [31:0] csr_wdata = '0;
+  wire csr_ack;
+  wire [31:0] csr_rdata;
+  wire done_irq;
+
+  logic scan_en = 1'b0;
+  logic [8:0] scan_in = '0;
+  wire [8:0] scan_out;
+
+  anadyr_eq dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .smp0_valid(smp_valid[0]),
+    .smp0_data(smp_data[0]),
+    .smp0_ready(smp_ready[0]),
+    .smp1_valid(smp_valid[1]),
+    .smp1_data(smp_data[1]),
+    .smp1_ready(smp_ready[1]),
+    .smp2_valid(smp_valid[2]),
+    .smp2_data(smp_data[2]),
+    .smp2_ready(smp_ready[2]),
+    .smp3_valid(smp_valid[3]),
+    .smp3_data(smp_data[3]),
+    .smp3_ready(smp_ready[3]),
+    .smp4_valid(smp_valid[4]),
+    .smp4_data(smp_data[4]),
+    .smp4_ready(smp_ready[4]),
+    .smp5_valid(smp_valid[5]),
+    .smp5_data(smp_data[5]),
+    .smp5_ready(smp_ready[5]),
+    .smp6_valid(smp_valid[6]),
+    .smp6_data(smp_data[6]),
+    .smp6_ready(smp_ready[6]),
+    .smp7_valid(smp_valid[7]),
+    .smp7_data(smp_data[7]),
+    .smp7_ready(smp_ready[7]),
+    .csr_req(csr_req),
+    .csr_we(csr_we),
+    .csr_addr(csr_addr),
+    .csr_wdata(csr_wdata),
+    .csr_ack(csr_ack),
+    .csr_rdata(csr_rdata),
+    .done_irq(done_irq),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Clocks
+  initial begin
+    wait (options_read);
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  // The register clock runs at a fractional phase offset, so its edges never meet the core clock's.
+  initial begin
+    wait (options_read);
+    #(reg_phase_ns);
+    forever #(reg_period_ns / 2.0) reg_clk = ~reg_clk;
+  end
+
+  longint clk_cycles = 0;
+  always @(posedge clk) clk_cycles <= clk_cycles + 1;
+
+  // The bench drives and samples a quarter period after an edge, never on it.
+  task automatic clk_wait(input int cycles);
+    repeat (cycles) @(posedge clk);
+    #(clk_period_ns * 0.25);
+  endtask
+
+  task automatic reg_wait(input int cycles);
+    repeat (cycles) @(posedge reg_clk);
+    #(reg_period_ns * 0.25);
+  endtask
+
+  // Verdict and progress
+  int mismatches = 0;
+
+  task automatic fail(input string reason);
+    $display("BENCH FAIL %s", reason);
+    $error("%s", reason);
+    $finish;
+  endtask
+
+  task automatic progress(input string text);
+    $display("%12.1f ns  %s", $realtime, text);
+  endtask
+
+  task automatic mismatch(input string text);
+    if (mismatches < 16)
+      $display("mismatch: %s", text);
+    else if (mismatches == 16)
+      $display("mismatch: further mismatches are counted but not shown");
+    mismatches++;
+  endtask
+
+  task automatic settle(input string what);
+    if (mismatches != 0)
+      fail($sformatf("%0d mismatches in %s", mismatches, what));
+    progress({what, ": pass"});
+  endtask
+
+  always @(posedge clk)
+    if (clk_cycles == watchdog_limit)
+      fail($sformatf("watchdog: no verdict after %0d clk cycles", watchdog_limit));
+
+  function automatic logic [31:0] xorshift(input logic [31:0] state);
+    logic [31:0] value;
+    value = state;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  // Sample streams
+  logic [127:0] burst [CHANNELS][BURST_BEATS];
+  int beat_index [CHANNELS] = '{default: 0};
+  int burst_length [CHANNELS] = '{default: 0};
+  int gap_percent [CHANNELS] = '{default: 0};
+  bit restart [CHANNELS] = '{default: 1'b0};
+  bit capture_open [CHANNELS] = '{default: 1'b0};
+  int captured [CHANNELS] = '{default: 0};
+  bit stream_checks = 1'b0;
+  logic [31:0] stream_random = 32'h2545_F491;
+
+  // A beat may move only while the channel is armed and not full. An offered beat is held until it moves.
+  always @(posedge clk) begin
+    for (int k = 0; k < CHANNELS; k++) begin
+      bit held;
+
+      if (stream_checks && $isunknown(smp_ready[k]))
+        fail($sformatf("smp%0d_ready is unknown", k));
+      if (stream_checks && smp_ready[k] === 1'b1 && !capture_open[k])
+        fail($sformatf("smp%0d_ready is high while channel %0d is not armed, is full or is in reset", k, k));
+
+      if (smp_valid[k] && smp_ready[k] === 1'b1) begin
+        beat_index[k]++;
+        captured[k]++;
+        if (captured[k] == BURST_BEATS)
+          capture_open[k] = 1'b0;
+      end
+
+      if (restart[k]) begin
+        restart[k] = 1'b0;
+        beat_index[k] = 0;
+        held = 1'b0;
+      end else begin
+        held = smp_valid[k] && smp_ready[k] !== 1'b1;
+      end
+
+      if (!held) begin
+        stream_random = xorshift(stream_random);
+        if (beat_index[k] < burst_length[k] && int'(stream_random % 100) >= gap_percent[k]) begin
+          smp_valid[k] <= 1'b1;
+          smp_data[k] <= burst[k][beat_index[k]];
+        end else begin
+          smp_valid[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Register port
+  localparam int ACCESS_LIMIT = 5000;
+
+  int access_state = 0;
+  int access_cycles = 0;
+  int acknowledges = 0;
+  longint request_cycle = 0;
+  bit port_checks = 1'b0;
+
+  always @(posedge reg_clk) begin
+    if (port_checks && $isunknown({csr_ack, done_irq}))
+      fail("csr_ack or done_irq is unknown");
+    if (port_checks && access_state == 0 && csr_ack === 1'b1)
+      fail("csr_ack is high with no access in flight");
+  end
+
+  logic [31:0] bundle_random = 32'h6A09_E667;
+
+  // Change the address, data and direction between accesses, which the port must ignore while csr_req is low.
+  task automatic scramble_bundle();
+    bundle_random = xorshift(bundle_random);
+    csr_we = bundle_random[0];
+    csr_addr = bundle_random[31:16];
+    bundle_random = xorshift(bundle_random);
+    csr_wdata = bundle_random;
+  endtask
+
+  real last_reg_edge = 0.0;
+  always @(posedge reg_clk) last_reg_edge = $realtime;
+
+  // One driver process runs every access, so the tasks that ask for one stay small.
+  bit access_request = 1'b0;
+  bit access_write = 1'b0;
+  logic [15:0] access_address = '0;
+  logic [31:0] access_data = '0;
+  logic [31:0] access_result = '0;
+
+  initial begin
+    forever begin
+      int waited;
+
+      wait (access_request);
+      if ($realtime - last_reg_edge < reg_period_ns * 0.24 || $realtime - last_reg_edge > reg_period_ns * 0.26)
+        reg_wait(1);
+      if (csr_ack !== 1'b0)
+        fail($sformatf("csr_ack is not low before an access to 0x%04h", access_address));
+      csr_req = 1'b1;
+      csr_we = access_write;
+      csr_addr = access_address;
+      csr_wdata = access_data;
+      access_state = 1;
+      request_cycle = clk_cycles;
+
+      waited = 0;
+      do begin
+        reg_wait(1);
+        waited++;
+        if (waited > ACCESS_LIMIT)
+          fail($sformatf("no acknowledge for the %s of 0x%04h", access_write ? "write" : "read", access_address));
+      end while (csr_ack !== 1'b1);
+      access_result = csr_rdata;
+      access_cycles = waited;
+      acknowledges++;
+      csr_req = 1'b0;
+      scramble_bundle();
+      access_state = 2;
+
+      waited = 0;
+      do begin
+        reg_wait(1);
+        waited++;
+        if (waited > ACCESS_LIMIT)
+          fail($sformatf("csr_ack stays high after the access to 0x%04h", access_address));
+      end while (csr_ack !== 1'b0);
+      access_state = 0;
+      access_request = 1'b0;
+    end
+  end
+
+  task automatic csr_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data);
+    access_write = write;
+    access_address = address;
+    access_data = data;
+    access_request = 1'b1;
+    wait (!access_request);
+    read_data = access_result;
+  endtask
+
+  task automatic csr_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    csr_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic csr_read(input logic [15:0] address, output logic [31:0] data);
+    csr_access(1'b0, address, '0, data);
+  endtask
+
+  task automatic part_write(input int channel, input logic [7:0] register, input logic [31:0] data);
+    csr_write(partition_address(channel, register), data);
+  endtask
+
+  task automatic part_read(input int channel, input logic [7:0] register, output logic [31:0] data);
+    csr_read(partition_address(channel, register), data);
+  endtask
+
+  task automatic expect_read(input logic [15:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                             input string what);
+    logic [31:0] value;
+    csr_read(address, value);
+    if ((value & mask) !== (expected & mask))
+      mismatch($sformatf("%s reads 0x%08h, expected 0x%08h (mask 0x%08h)", what, value, expected, mask));
+  endtask
+
+  // Interrupt
+  bit irq_checks = 1'b0;
+  bit irq_enabled_model = 1'b0;
+  bit sequence_open = 1'b0;
+  bit irq_held_high = 1'b0;
+  logic done_irq_before = 1'b0;
+
+  always @(posedge reg_clk) begin
+    if (irq_checks && done_irq === 1'b1 && !irq_enabled_model)
+      fail("done_irq is high while IRQ_ENABLE.DONE is clear");
+    if (irq_checks && done_irq === 1'b1 && done_irq_before !== 1'b1 && !sequence_open)
+      fail("done_irq rose with no sequence started");
+    if (irq_held_high && done_irq !== 1'b1)
+      fail("done_irq fell during a core reset");
+    done_irq_before <= done_irq;
+  end
+
+  task automatic enable_irq(input bit enable);
+    if (enable)
+      irq_enabled_model = 1'b1;
+    csr_write(IRQ_ENABLE, {31'b0, enable});
+    if (!enable)
+      irq_enabled_model = 1'b0;
+  endtask
+
+  // Case files
+  string case_name [CHANNELS];
+  logic [127:0] case_beats [CHANNELS][BURST_BEATS];
+  logic [63:0] start_taps [CHANNELS][TAP_WORDS];
+  logic [15:0] start_rx [CHANNELS][RX_TAPS];
+  logic [31:0] case_config [CHANNELS][3];
+  logic [255:0] expect_history [CHANNELS][HISTORY_WORDS];
+  int expect_history_lines [CHANNELS];
+  logic [63:0] expect_taps [CHANNELS][TAP_WORDS];
+  logic [15:0] expect_rx [CHANNELS][RX_TAPS];
+  logic [23:0] expect_phase [CHANNELS];
+  logic [23:0] expect_freq [CHANNELS];
+  logic [31:0] expect_results [CHANNELS][RESULT_WORDS];
+  logic [255:0] file_values [BURST_BEATS];
+
+  function automatic string trimmed(input string text);
+    int first;
+    int last;
+    first = 0;
+    last = text.len() - 1;
+    while (first <= last && (text.getc(first) == " " || text.getc(first) == "\t"))
+      first++;
+    while (last >= first && (text.getc(last) == "\n" || text.getc(last) == "\r" || text.getc(last) == " "
+                             || text.getc(last) == "\t"))
+      last--;
+    return (last < first) ? "" : text.substr(first, last);
+  endfunction
+
+  // Read one value a line and check the line count and width, so a cut or stale file fails.
+  task automatic read_hex(input string path, input int lines, input int digits);
+    int file;
+    int count;
+    int code;
+    string line;
+    logic [255:0] value;
+
+    file = $fopen(path, "r");
+    if (file == 0)
+      fail({"case file missing: ", path});
+    count = 0;
+    while (!$feof(file)) begin
+      code = $fgets(line, file);
+      if (code == 0)
+        break;
+      line = trimmed(line);
+      if (line.len() == 0)
+        continue;
+      if (line.len() != digits)
+        fail($sformatf("%s line %0d has %0d digits, expected %0d", path, count + 1, line.len(), digits));
+      if (count >= lines)
+        fail($sformatf("%s has more than %0d lines", path, lines));
+      value = '0;
+      code = $sscanf(line, "%h", value);
+      if (code != 1)
+        fail($sformatf("%s line %0d is not hexadecimal", path, count + 1));
+      file_values[count] = value;
+      count++;
+    end
+    $fclose(file);
+    if (count != lines)
+      fail($sformatf("%s has %0d lines, expected %0d", path, count, lines));
+  endtask
+
+  task automatic load_case(input int channel, input string name);
+    string folder;
+
+    folder = {case_dir, "/", name};
+    case_name[channel] = name;
+
+    read_hex({folder, "/config.hex"}, 3, 8);
+    for (int i = 0; i < 3; i++)
+      case_config[channel][i] = file_values[i][31:0];
+
+    read_hex({folder, "/beats.hex"}, BURST_BEATS, 32);
+    for (int i = 0; i < BURST_BEATS; i++)
+      case_beats[channel][i] = file_values[i][127:0];
+
+    read_hex({folder, "/taps.hex"}, TAP_WORDS, 16);
+    for (int i = 0; i < TAP_WORDS; i++)
+      start_taps[channel][i] = file_values[i][63:0];
+
+    read_hex({folder, "/rx_taps.hex"}, RX_TAPS, 4);
+    for (int i = 0; i < RX_TAPS; i++)
+      start_rx[channel][i] = file_values[i][15:0];
+
+    expect_history_lines[channel] = history_lines(case_config[channel][0]);
+    read_hex({folder, "/expect_history.hex"}, expect_history_lines[channel], 64);
+    for (int i = 0; i < expect_history_lines[channel]; i++)
+      expect_history[channel][i] = file_values[i];
+
+    read_hex({folder, "/expect_taps.hex"}, TAP_WORDS, 16);
+    for (int i = 0; i < TAP_WORDS; i++)
+      expect_taps[channel][i] = file_values[i][63:0];
+
+    read_hex({folder, "/expect_rx_taps.hex"}, RX_TAPS, 4);
+    for (int i = 0; i < RX_TAPS; i++)
+      expect_rx[channel][i] = file_values[i][15:0];
+
+    read_hex({folder, "/expect_status.hex"}, 2, 8);
+    expect_phase[channel] = file_values[0][23:0];
+    expect_freq[channel] = file_values[1][23:0];
+
+    read_hex({folder, "/expect_results.hex"}, RESULT_WORDS, 8);
+    for (int i = 0; i < RESULT_WORDS; i++)
+      expect_results[channel][i] = file_values[i][31:0];
+  endtask
+
+  // Load eight cases from a comma-separated list
+  task automatic load_cases(input string default_list);
+    string text;
+    string name;
+    string names [$];
+    string shown;
+
+    text = (case_list.len() != 0) ? case_list : default_list;
+    name = "";
+    for (int i = 0; i < text.len(); i++) begin
+      if (text.getc(i) == ",") begin
+        names.push_back(name);
+        name = "";
+      end else begin
+        name = {name, text.substr(i, i)};
+      end
+    end
+    names.push_back(name);
+    if (names.size() != CHANNELS)
+      fail({"a case list needs eight names: ", text});
+    shown = "";
+    for (int k = 0; k < CHANNELS; k++) begin
+      load_case(k, names[k]);
+      shown = {shown, (k == 0) ? "" : " ", case_name[k]};
+    end
+    progress({"cases on channels 0 to 7: ", shown});
+  endtask
+
+  // Channel set-up
+  logic [31:0] tap_lo_shadow [CHANNELS];
+  logic [31:0] tap_hi_shadow [CHANNELS];
+  bit tap_shadow_known [CHANNELS] = '{default: 1'b0};
+  logic [15:0] rx_shadow [CHANNELS][RX_TAPS];
+  bit rx_shadow_known [CHANNELS] = '{default: 1'b0};
+
+  // Forget register shadows after a core reset
+  task automatic forget_partition_state();
+    for (int k = 0; k < CHANNELS; k++) begin
+      tap_shadow_known[k] = 1'b0;
+      rx_shadow_known[k] = 1'b1;
+      for (int n = 0; n < RX_TAPS; n++)
+        rx_shadow[k][n] = rx_tap_reset(n);
+    end
+  endtask
+
+  // Skip TAP_LO and TAP_HI writes that would not change them, since most starting words repeat.
+  task automatic load_taps(input int channel);
+    for (int i = 0; i < TAP_WORDS; i++) begin
+      if (!tap_shadow_known[channel] || tap_lo_shadow[channel] !== start_taps[channel][i][31:0]) begin
+        part_write(channel, P_TAP_LO, start_taps[channel][i][31:0]);
+        tap_lo_shadow[channel] = start_taps[channel][i][31:0];
+      end
+      if (!tap_shadow_known[channel] || tap_hi_shadow[channel] !== start_taps[channel][i][63:32]) begin
+        part_write(channel, P_TAP_HI, start_taps[channel][i][63:32]);
+        tap_hi_shadow[channel] = start_taps[channel][i][63:32];
+      end
+      tap_shadow_known[channel] = 1'b1;
+      part_write(channel, P_TAP_ADDR, 32'h100 | 32'(i));
+    end
+  endtask
+
+  task automatic load_rx_taps(input int channel);
+    for (int n = 0; n < RX_TAPS; n++) begin
+      if (!rx_shadow_known[channel] || rx_shadow[channel][n] !== start_rx[channel][n])
+        part_write(channel, P_RX_TAP + 8'(n), {16'b0, start_rx[channel][n]});
+      rx_shadow[channel][n] = start_rx[channel][n];
+    end
+    rx_shadow_known[channel] = 1'b1;
+  endtask
+
+  // A one-pass case whose pass is linear runs the same with any nonzero RX_PASSES, so each test can set a
+  // different bit of the field.
+  int linear_passes = 0;
+
+  task automatic setup_channel(input int channel);
+    logic [31:0] config_value;
+
+    config_value = case_config[channel][0];
+    if (linear_passes != 0 && passes_of(config_value) == 1 && config_value[9:6] != 4'd0)
+      config_value[9:6] = 4'(linear_passes);
+    part_write(channel, P_CONFIG, config_value);
+    part_write(channel, P_STEP, case_config[channel][1]);
+    part_write(channel, P_FREQ_INIT, case_config[channel][2]);
+    load_taps(channel);
+    load_rx_taps(channel);
+  endtask
+
+  task automatic setup_channels(input logic [7:0] mask);
+    for (int k = 0; k < CHANNELS; k++)
+      if (mask[k])
+        setup_channel(k);
+    progress($sformatf("configuration, starting taps and receiver-side taps loaded (mask 0x%02h)", mask));
+  endtask
+
+  // Offer the channel's case burst from beat 0, replacing any beat that waits.
+  task automatic start_burst(input int channel, input int gap);
+    clk_wait(1);
+    for (int i = 0; i < BURST_BEATS; i++)
+      burst[channel][i] = case_beats[channel][i];
+    gap_percent[channel] = gap;
+    burst_length[channel] = BURST_BEATS;
+    restart[channel] = 1'b1;
+  endtask
+
+  task automatic start_blank_burst(input int channel);
+    clk_wait(1);
+    for (int i = 0; i < BURST_BEATS; i++)
+      burst[channel][i] = '0;
+    gap_percent[channel] = 0;
+    burst_length[channel] = BURST_BEATS;
+    restart[channel] = 1'b1;
+  endtask
+
+  task automatic arm(input int channel);
+    captured[channel] = 0;
+    capture_open[channel] = 1'b1;
+    part_write(channel, P_CONTROL, ARM);
+  endtask
+
+  task automatic wait_captured(input logic [7:0] mask, input longint limit);
+    longint start;
+    bit complete;
+
+    start = clk_cycles;
+    forever begin
+      complete = 1'b1;
+      for (int k = 0; k < CHANNELS; k++)
+        if (mask[k] && captured[k] < BURST_BEATS)
+          complete = 1'b0;
+      if (complete)
+        break;
+      clk_wait(1);
+      if (clk_cycles - start > limit)
+        fail($sformatf("bursts not captured within %0d cycles (mask 0x%02h)", limit, mask));
+    end
+  endtask
+
+  task automatic wait_state(input int channel, input logic [1:0] state, input int tries);
+    logic [31:0] value;
+    for (int i = 0; i < tries; i++) begin
+      part_read(channel, P_STATUS, value);
+      if (value[1:0] == state)
+        return;
+    end
+    fail($sformatf("channel %0d never reached state %0d (STATUS 0x%08h)", channel, state, value));
+  endtask
+
+  // Sequences
+  longint start_cycle = 0;
+
+  task automatic start_sequence(input logic [7:0] mask);
+    csr_write(CHANNEL_MASK, {24'b0, mask});
+    sequence_open = 1'b1;
+    csr_write(CONTROL, START);
+    start_cycle = request_cycle;
+    progress($sformatf("START, mask 0x%02h", mask));
+  endtask
+
+  task automatic wait_done_irq(input longint limit);
+    longint start;
+    start = clk_cycles;
+    while (done_irq !== 1'b1) begin
+      clk_wait(1);
+      if (clk_cycles - start > limit)
+        fail($sformatf("no done_irq within %0d cycles", limit));
+    end
+  endtask
+
+  task automatic end_sequence(input logic [7:0] mask, input bit clear_irq);
+    logic [31:0] value;
+
+    csr_read(STATUS, value);
+    if ((value[7:0] & mask) != mask || value[15:8] != mask || value[17:16] != 2'b00)
+      mismatch($sformatf("STATUS reads 0x%08h after the sequence of mask 0x%02h", value, mask));
+    expect_read(IRQ_STATUS, 32'h1, 32'h1, "IRQ_STATUS after the sequence");
+    if (clear_irq) begin
+      csr_write(IRQ_STATUS, 32'h1);
+      reg_wait(2);
+      if (done_irq !== 1'b0)
+        mismatch("done_irq stays high after IRQ_STATUS.DONE is cleared");
+      sequence_open = 1'b0;
+    end
+    settle("sequence status");
+  endtask
+
+  task automatic run_sequence(input logic [7:0] mask, input longint limit, input bit clear_irq,
+                              output longint cycles);
+    start_sequence(mask);
+    wait_done_irq(limit);
+    cycles = clk_cycles - start_cycle;
+    progress($sformatf("done_irq %0d cycles after START", cycles));
+    end_sequence(mask, clear_irq);
+  endtask
+
+  // Comparison with the model
+  task automatic compare_partition_status(input int channel);
+    logic [31:0] value;
+    int passes;
+
+    passes = passes_of(case_config[channel][0]);
+    part_read(channel, P_STATUS, value);
+    if (value[2] !== 1'b1 || value[3] !== 1'b0 || value[1:0] == RUNNING || value[1:0] == ARMED
+        || int'(value[7:4]) != (passes % 16) || int'(value[9:8]) != ((passes - 1) % 4))
+      mismatch($sformatf("channel %0d STATUS reads 0x%08h after %0d passes", channel, value, passes));
+  endtask
+
+  task automatic compare_carrier(input int channel);
+    expect_read(partition_address(channel, P_PHASE), 32'h00FF_FFFF, {8'b0, expect_phase[channel]},
+                $sformatf("channel %0d PHASE (%s)", channel, case_name[channel]));
+    expect_read(partition_address(channel, P_FREQ), 32'h00FF_FFFF, {8'b0, expect_freq[channel]},
+                $sformatf("channel %0d FREQ (%s)", channel, case_name[channel]));
+  endtask
+
+  // SKEW and GAIN are compared as their 16-bit fields.
+  task automatic compare_results(input int channel);
+    string labels [4];
+    labels = '{"SKEW_X", "GAIN_X", "SKEW_Y", "GAIN_Y"};
+    for (int i = 0; i < 4; i++)
+      expect_read(SKEW_X + 16'(4 * channel + i), 32'h0000_FFFF, expect_results[channel][i],
+                  $sformatf("%s of channel %0d (%s)", labels[i], channel, case_name[channel]));
+  endtask
+
+  task automatic compare_response(input int channel);
+    for (int m = 0; m < 16; m++)
+      expect_read(RESP_X + 16'(m), 32'hFFFF_FFFF, expect_results[channel][4 + m],
+                  $sformatf("RESP_X[%0d] of channel %0d (%s)", m, channel, case_name[channel]));
+    for (int m = 0; m < 16; m++)
+      expect_read(RESP_Y + 16'(m), 32'hFFFF_FFFF, expect_results[channel][20 + m],
+                  $sformatf("RESP_Y[%0d] of channel %0d (%s)", m, channel, case_name[channel]));
+  endtask
+
+  task automatic compare_rx_taps(input int channel);
+    for (int n = 0; n < RX_TAPS; n++)
+      expect_read(partition_address(channel, P_RX_TAP + 8'(n)), 32'h0000_FFFF, {16'b0, expect_rx[channel][n]},
+                  $sformatf("channel %0d RX_TAP %0d (%s)", channel, n, case_name[channel]));
+    for (int n = 0; n < RX_TAPS; n++)
+      rx_shadow[channel][n] = expect_rx[channel][n];
+    rx_shadow_known[channel] = (mismatches == 0);
+  endtask
+
+  task automatic compare_taps(input int channel);
+    logic [31:0] low;
+    logic [31:0] high;
+
+    for (int i = 0; i < TAP_WORDS; i++) begin
+      part_write(channel, P_TAP_ADDR, 32'(i));
+      part_read(channel, P_TAP_LO, low);
+      part_read(channel, P_TAP_HI, high);
+      if ({high, low} !== expect_taps[channel][i])
+        mismatch($sformatf("channel %0d tap bank %0d word %0d reads %016h, expected %016h (%s)", channel, i / 32,
+                           i % 32, {high, low}, expect_taps[channel][i], case_name[channel]));
+    end
+    tap_shadow_known[channel] = 1'b0;
+  endtask
+
+  task automatic fetch_snapshot(input int channel, input int word, output logic [255:0] data);
+    logic [31:0] value;
+
+    csr_write(SNAP_ADDR, snap_address(channel, word));
+    for (int i = 0; i <= 100; i++) begin
+      csr_read(SNAP_STATUS, value);
+      if (value[0] == 1'b0)
+        break;
+      if (i == 100)
+        fail($sformatf("SNAP_STATUS stays busy for channel %0d word %0d", channel, word));
+    end
+    for (int w = 0; w < 8; w++) begin
+      csr_read(SNAP_DATA + 16'(w), value);
+      data[32 * w +: 32] = value;
+    end
+  endtask
+
+  task automatic compare_history(input int channel);
+    logic [255:0] data;
+
+    for (int word = 0; word < expect_history_lines[channel]; word++) begin
+      fetch_snapshot(channel, word, data);
+      if (data !== expect_history[channel][word])
+        mismatch($sformatf("channel %0d history word %0d (%s)\n    read     %064h\n    expected %064h", channel,
+                           word, case_name[channel], data, expect_history[channel][word]));
+    end
+  endtask
+
+  task automatic wait_engine_idle();
+    logic [31:0] value;
+    for (int i = 0; i <= 2000; i++) begin
+      csr_read(STATUS, value);
+      if (value[16] == 1'b0)
+        return;
+    end
+    fail("the engine stays busy");
+  endtask
+
+  // Let the engine process a channel's last snapshot again, with its response stored.
+  task automatic engine_response(input int channel);
+    logic [31:0] value;
+
+    part_read(channel, P_STATUS, value);
+    csr_write(RESP_CHAN, channel);
+    csr_write(ENGINE_CMD, engine_command(channel, int'(value[9:8])));
+    wait_engine_idle();
+    compare_results(channel);
+    compare_response(channel);
+  endtask
+
+  task automatic compare_channel(input int channel, input bit with_taps, input bit with_history);
+    compare_partition_status(channel);
+    compare_carrier(channel);
+    compare_results(channel);
+    compare_rx_taps(channel);
+    if (with_taps)
+      compare_taps(channel);
+    if (with_history)
+      compare_history(channel);
+    settle($sformatf("channel %0d against %s", channel, case_name[channel]));
+  endtask
+
+  // Compare every channel, and the main taps and history of the masked ones
+  task automatic compare_channels(input logic [7:0] taps_mask, input logic [7:0] history_mask, input int resp_channel);
+    for (int k = 0; k < CHANNELS; k++)
+      compare_channel(k, taps_mask[k], history_mask[k]);
+    compare_response(resp_channel);
+    settle($sformatf("response of channel %0d", resp_channel));
+  endtask
+
+  // Resets
+  bit reg_reset_settled = 1'b0;
+
+  always @(posedge reg_clk)
+    if (reg_reset_settled && (csr_ack !== 1'b0 || done_irq !== 1'b0))
+      fail("csr_ack or done_irq is high while reg_rst_n is held");
+
+  // Partition K must drop smpK_ready at edge K + 4, counting the edge that first samples rst_n low as edge 1.
+  task automatic core_reset_assert();
+    bit capturing [CHANNELS];
+    string checked;
+
+    @(posedge clk);
+    #(clk_period_ns * 0.3);
+    checked = "";
+    for (int k = 0; k < CHANNELS; k++) begin
+      capturing[k] = capture_open[k] && captured[k] < BURST_BEATS - 16 && smp_ready[k] === 1'b1;
+      if (capturing[k])
+        checked = {checked, $sformatf(" %0d", k)};
+    end
+    rst_n = 1'b0;
+    progress({"rst_n asserted, channels capturing:", (checked.len() == 0) ? " none" : checked});
+
+    for (int edge_number = 1; edge_number <= CHANNELS + 4; edge_number++) begin
+      @(posedge clk);
+      #(clk_period_ns * 0.3);
+      for (int k = 0; k < CHANNELS; k++) begin
+        if (capturing[k] && edge_number < k + 4 && smp_ready[k] !== 1'b1)
+          mismatch($sformatf("smp%0d_ready fell at edge %0d, expected edge %0d", k, edge_number, k + 4));
+        if (edge_number >= k + 4 && smp_ready[k] !== 1'b0)
+          mismatch($sformatf("smp%0d_ready is high after edge %0d, expected low from edge %0d", k, edge_number,
+                             k + 4));
+        if (edge_number == k + 4)
+          capture_open[k] = 1'b0;
+      end
+    end
+    forget_partition_state();
+  endtask
+
+  task automatic core_reset_release(input bit restart_streams);
+    @(posedge clk);
+    #(clk_period_ns * 0.3);
+    rst_n = 1'b1;
+    if (restart_streams)
+      for (int k = 0; k < CHANNELS; k++) begin
+        for (int i = 0; i < BURST_BEATS; i++)
+          burst[k][i] = case_beats[k][i];
+        gap_percent[k] = 0;
+        burst_length[k] = BURST_BEATS;
+        restart[k] = 1'b1;
+      end
+    progress("rst_n released");
+  endtask
+
+  task automatic core_reset_pulse(input int cycles);
+    core_reset_assert();
+    clk_wait(cycles);
+    core_reset_release(1'b0);
+  endtask
+
+  task automatic reg_reset_assert();
+    @(posedge reg_clk);
+    #(reg_period_ns * 0.3);
+    reg_rst_n = 1'b0;
+    progress("reg_rst_n asserted");
+    reg_wait(3);
+    reg_reset_settled = 1'b1;
+    irq_enabled_model = 1'b0;
+  endtask
+
+  task automatic reg_reset_release();
+    @(posedge reg_clk);
+    #(reg_period_ns * 0.3);
+    reg_reset_settled = 1'b0;
+    reg_rst_n = 1'b1;
+    progress("reg_rst_n released");
+  endtask
+
+  task automatic power_up();
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    reg_wait(24);
+    reg_rst_n = 1'b1;
+    clk_wait(5);
+    rst_n = 1'b1;
+    clk_wait(40);
+    forget_partition_state();
+    stream_checks = 1'b1;
+    port_checks = 1'b1;
+    irq_checks = 1'b1;
+    progress("both resets released after power-up");
+  endtask
+
+  // A read in flight when rst_n falls returns either the value from before the reset or the reset value.
+  task automatic read_across_core_reset(input int channel, input int delay, input logic [31:0] written);
+    logic [31:0] value;
+    int earlier;
+    bit answered;
+    string outcome;
+
+    part_write(channel, P_CONFIG, written);
+    earlier = acknowledges;
+    fork
+      csr_read(partition_address(channel, P_CONFIG), value);
+      begin
+        reg_wait(delay + 1);
+        answered = (acknowledges != earlier);
+        core_reset_pulse(24);
+      end
+    join
+    if (answered)
+      outcome = "acknowledged before the reset";
+    else if (value === written)
+      outcome = "completed by the core, acknowledged with its data";
+    else
+      outcome = "performed after the reset";
+    if (value !== written && value !== CONFIG_RESET)
+      mismatch($sformatf("read with rst_n after %0d register cycles returned 0x%08h, expected 0x%08h or 0x%08h",
+                         delay, value, written, CONFIG_RESET));
+    else
+      progress($sformatf("read with rst_n after %0d register cycles: %s", delay, outcome));
+  endtask
+
+  // The write goes in, its acknowledge is lost with the register domain, and a read-back finds it.
+  task automatic write_across_register_reset(input logic [15:0] address, input logic [31:0] data, input int delay);
+    progress($sformatf("write to 0x%04h with reg_rst_n after %0d register cycles", address, delay));
+    reg_wait(1);
+    if (csr_ack !== 1'b0)
+      fail("csr_ack is not low before the write");
+    csr_req = 1'b1;
+    csr_we = 1'b1;
+    csr_addr = address;
+    csr_wdata = data;
+    access_state = 1;
+    reg_wait(delay);
+    if (csr_ack === 1'b1)
+      fail($sformatf("the write to 0x%04h was acknowledged within %0d register cycles, before the reset", address,
+                     delay));
+    reg_reset_assert();
+    reg_wait(1);
+    csr_req = 1'b0;
+    scramble_bundle();
+    access_state = 0;
+    reg_wait(16);
+    reg_reset_release();
+  endtask
+
+  task automatic both_resets_during_read(input logic [15:0] address, input int delay);
+    reg_wait(1);
+    csr_req = 1'b1;
+    csr_we = 1'b0;
+    csr_addr = address;
+    csr_wdata = '0;
+    access_state = 1;
+    reg_wait(delay);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    for (int k = 0; k < CHANNELS; k++)
+      capture_open[k] = 1'b0;
+    progress("rst_n and reg_rst_n asserted together");
+    reg_wait(3);
+    reg_reset_settled = 1'b1;
+    irq_enabled_model = 1'b0;
+    reg_wait(1);
+    csr_req = 1'b0;
+    scramble_bundle();
+    access_state = 0;
+    reg_wait(20);
+    reg_reset_settled = 1'b0;
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    forget_partition_state();
+    progress("both resets released");
+  endtask
+
+  // Register values after a core reset
+  task automatic check_reset_values(input logic [7:0] mask, input logic [7:0] rx_mask, input bit irq_enable);
+    expect_read(CHANNEL_MASK, 32'hFFFF_FFFF, 32'h0, "CHANNEL_MASK after reset");
+    expect_read(RESP_CHAN, 32'hFFFF_FFFF, 32'h0, "RESP_CHAN after reset");
+    expect_read(STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after reset");
+    expect_read(IRQ_ENABLE, 32'hFFFF_FFFF, {31'b0, irq_enable}, "IRQ_ENABLE after reset");
+    for (int k = 0; k < CHANNELS; k++) begin
+      if (!mask[k])
+        continue;
+      expect_read(partition_address(k, P_STATUS), 32'hFFFF_FFFF, 32'h0, $sformatf("channel %0d STATUS", k));
+      expect_read(partition_address(k, P_CONFIG), 32'hFFFF_FFFF, CONFIG_RESET, $sformatf("channel %0d CONFIG", k));
+      expect_read(partition_address(k, P_STEP), 32'hFFFF_FFFF, STEP_RESET, $sformatf("channel %0d STEP", k));
+      expect_read(partition_address(k, P_FREQ_INIT), 32'hFFFF_FFFF, 32'h0, $sformatf("channel %0d FREQ_INIT", k));
+      for (int n = 0; n < RX_TAPS; n++)
+        if (rx_mask[k] || rx_tap_reset(n) != 16'h0)
+          expect_read(partition_address(k, P_RX_TAP + 8'(n)), 32'h0000_FFFF, {16'b0, rx_tap_reset(n)},
+                      $sformatf("channel %0d RX_TAP %0d", k, n));
+    end
+  endtask
+
+  int products_per_cycle = 0;
+  int slot_cycles = 0;
+
+  task automatic check_capabilities();
+    logic [31:0] value;
+
+    for (int k = 0; k < CHANNELS; k++) begin
+      part_read(k, P_CAPS, value);
+      if (k == 0) begin
+        products_per_cycle = int'(value[7:0]);
+        slot_cycles = int'(value[15:8]);
+      end else if (int'(value[7:0]) != products_per_cycle || int'(value[15:8]) != slot_cycles) begin
+        mismatch($sformatf("channel %0d CAPS reads 0x%08h, channel 0 0x%04h", k, value,
+                           16'(slot_cycles * 256 + products_per_cycle)));
+      end
+    end
+    if ((products_per_cycle != 8 && products_per_cycle != 4) || slot_cycles != 256 / products_per_cycle + 14)
+      mismatch($sformatf("CAPS gives %0d products a cycle and %0d cycles a symbol", products_per_cycle, slot_cycles));
+    settle($sformatf("CAPS: %0d products a cycle, %0d cycles a symbol", products_per_cycle, slot_cycles));
+  endtask
+
+  // Runs
+  localparam int SLOW_CHANNELS [5] = '{0, 4, 5, 6, 7};
+
+  // Time a run on blank bursts with a zero step, so every pass writes the same snapshot and the engine, whose time
+  // depends on the snapshot, adds the same latency to runs of any length.
+  task automatic timed_run(input logic [7:0] mask, input int passes, output longint cycles);
+    for (int k = 0; k < CHANNELS; k++) begin
+      if (!mask[k])
+        continue;
+      part_write(k, P_CONFIG, with_passes(CONFIG_RESET & ~32'h0000_03C0, passes));
+      part_write(k, P_STEP, 32'h0);
+      part_write(k, P_FREQ_INIT, 32'h0);
+      arm(k);
+      start_blank_burst(k);
+    end
+    wait_captured(mask, 20_000);
+    for (int k = 0; k < CHANNELS; k++)
+      if (mask[k])
+        wait_state(k, CAPTURED, 10);
+    run_sequence(mask, 4 * (passes + 1) * SYMBOLS * 46 * 8, 1'b1, cycles);
+  endtask
+
+  task automatic test_workload();
+    longint cycles;
+    longint one_pass;
+    longint two_passes;
+    real per_symbol;
+    real run_start_ns;
+    real run_end_ns;
+
+    power_up();
+    expect_read(ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    expect_read(16'h000A, 32'hFFFF_FFFF, 32'h0, "unused address 0x000A");
+    csr_write(16'h000A, 32'hFFFF_FFFF);
+    expect_read(16'h000A, 32'hFFFF_FFFF, 32'h0, "unused address 0x000A after a write");
+    expect_read(partition_address(0, 8'h0B), 32'hFFFF_FFFF, 32'h0, "unused partition address 0x0B");
+    check_reset_values(8'h01, 8'h01, 1'b0);
+    settle("identity and reset values");
+    check_capabilities();
+
+    // Run eight cases from one START
+    load_cases("tx_static,combined,tx_offset,saturate,rx_adapt,qpsk,qam16,pol_rotate");
+    setup_channels(8'hFF);
+    enable_irq(1'b1);
+    csr_write(RESP_CHAN, 32'd3);
+    for (int k = 0; k < CHANNELS; k++) begin
+      arm(k);
+      start_burst(k, 25);
+    end
+    run_start_ns = $realtime;
+    run_sequence(8'hFF, 20 * SYMBOLS * 46 * 8, 1'b1, cycles);
+    run_end_ns = $realtime;
+    compare_channels(8'hFF, 8'b0000_1100, 3);
+    for (int k = 0; k < CHANNELS; k++)
+      if (k != 3) begin
+        engine_response(k);
+        settle($sformatf("engine command and response of channel %0d", k));
+      end
+
+    // Time two runs of different length
+    timed_run(8'h01, 1, one_pass);
+    timed_run(8'h01, 2, two_passes);
+    per_symbol = real'(two_passes - one_pass) / real'(SYMBOLS);
+    progress($sformatf("START to done_irq: %0d cycles for one pass, %0d for two", one_pass, two_passes));
+    $display("FIGURE cycles_per_symbol %.3f", per_symbol);
+    $display("FIGURE products_per_cycle %0d", products_per_cycle);
+    $display("FIGURE workload_from_ns %.1f", run_start_ns);
+    $display("FIGURE workload_to_ns %.1f", run_end_ns);
+    if (per_symbol < real'(slot_cycles) - 0.02 || per_symbol > real'(slot_cycles) + 0.02)
+      mismatch($sformatf("%.3f cycles a symbol measured, CAPS gives %0d", per_symbol, slot_cycles));
+    settle("throughput");
+  endtask
+
+  task automatic test_stream();
+    logic [31:0] value;
+    longint cycles;
+    int gaps [CHANNELS];
+
+    power_up();
+    load_cases("rx_static,hold,rx_static,hold,rx_static,hold,rx_static,hold");
+    linear_passes = 2;
+    setup_channels(8'hFF);
+    enable_irq(1'b1);
+    csr_write(RESP_CHAN, 32'd6);
+
+    // Hold beats on idle channels
+    for (int k = 0; k < CHANNELS - 1; k++)
+      start_burst(k, 0);
+    clk_wait(300);
+    for (int k = 0; k < CHANNELS - 1; k++)
+      if (beat_index[k] != 0 || smp_valid[k] !== 1'b1)
+        mismatch($sformatf("channel %0d: %0d beats moved while idle", k, beat_index[k]));
+    settle("beats wait while the channels are idle");
+
+    // Arm a channel with valid low
+    arm(7);
+    clk_wait(200);
+    if (smp_ready[7] !== 1'b1 || smp_valid[7] !== 1'b0)
+      mismatch("smp7_ready is not high on the armed channel with valid low");
+    settle("ready does not wait for valid");
+
+    // Capture with gaps and start early
+    gaps = '{0, 5, 20, 40, 60, 80, 90, 50};
+    for (int k = 0; k < CHANNELS - 1; k++) begin
+      clk_wait(1);
+      gap_percent[k] = gaps[k];
+      arm(k);
+    end
+    start_burst(7, gaps[7]);
+    start_sequence(8'hFF);
+    for (int i = 0; i <= 20; i++) begin
+      part_read(6, P_STATUS, value);
+      if (value[1:0] == ARMED && value[3] == 1'b1)
+        break;
+      if (i == 20 || captured[6] >= BURST_BEATS - 8) begin
+        mismatch($sformatf("channel 6 STATUS reads 0x%08h while capturing after START, expected armed with RUN pending",
+                           value));
+        break;
+      end
+    end
+    settle("RUN pending while capturing");
+
+    // Offer the next bursts at once
+    for (int done_count = 0; done_count < CHANNELS;) begin
+      clk_wait(1);
+      done_count = 0;
+      for (int k = 0; k < CHANNELS; k++)
+        if (captured[k] == BURST_BEATS && beat_index[k] >= BURST_BEATS)
+          start_burst(k, 0);
+        else if (captured[k] == BURST_BEATS)
+          done_count++;
+    end
+    progress("every burst captured, the next burst waits");
+
+    wait_done_irq(20 * SYMBOLS * 46 * 8);
+    cycles = clk_cycles - start_cycle;
+    progress($sformatf("done_irq %0d cycles after START", cycles));
+    end_sequence(8'hFF, 1'b1);
+    compare_channels(8'b0100_0000, 8'b0100_0000, 6);
+    for (int k = 0; k < CHANNELS; k++)
+      if (beat_index[k] != 0 || smp_valid[k] !== 1'b1)
+        mismatch($sformatf("channel %0d: the waiting beat moved or was dropped", k));
+    settle("waiting beats held through the run");
+
+    // Abort a capture in progress
+    gap_percent[3] = 50;
+    arm(3);
+    wait (captured[3] >= 40);
+    csr_write(partition_address(3, P_CONTROL), ABORT);
+    capture_open[3] = 1'b0;
+    expect_read(partition_address(3, P_STATUS), 32'h0000_000F, 32'h0, "channel 3 STATUS after ABORT");
+    settle("partition ABORT ends a capture");
+
+    // Abort a sequence that waits for a capture
+    enable_irq(1'b0);
+    gap_percent[4] = 95;
+    arm(4);
+    start_sequence(8'h10);
+    expect_read(STATUS, 32'h0002_0000, 32'h0002_0000, "STATUS sequence busy after START");
+    expect_read(partition_address(4, P_STATUS), 32'h0000_000B, 32'h0000_0009,
+                "channel 4 STATUS armed with RUN pending");
+    csr_write(CONTROL, ABORT_ALL);
+    wait_state(4, IDLE, 20);
+    capture_open[4] = 1'b0;
+    for (int i = 0; i <= 40; i++) begin
+      csr_read(STATUS, value);
+      if (value[17:16] == 2'b00)
+        break;
+      if (i == 40)
+        mismatch($sformatf("STATUS reads 0x%08h long after ABORT", value));
+      clk_wait(100);
+    end
+    sequence_open = 1'b0;
+    expect_read(partition_address(4, P_STATUS), 32'h0000_000F, 32'h0, "channel 4 STATUS after ABORT");
+    settle("global ABORT ends the sequence and the capture");
+  endtask
+
+  task automatic test_meet();
+    logic [31:0] value;
+    logic [31:0] baseline [CHANNELS][4];
+    logic [255:0] snap_before;
+    logic [255:0] snap_after;
+    logic [31:0] new_config [CHANNELS][3];
+    logic [31:0] loaded_lo;
+    logic [31:0] loaded_hi;
+    longint cycles;
+
+    power_up();
+    load_cases("hold,rx_static,hold,rx_static,hold,rx_static,hold,rx_static");
+    linear_passes = 4;
+    setup_channels(8'hFF);
+    loaded_lo = tap_lo_shadow[0];
+    loaded_hi = tap_hi_shadow[0];
+    for (int k = 0; k < CHANNELS; k++) begin
+      arm(k);
+      start_burst(k, 10);
+    end
+    wait_captured(8'hFF, 20_000);
+
+    // Record results before the run
+    for (int k = 0; k < CHANNELS; k++)
+      for (int i = 0; i < 4; i++)
+        csr_read(SKEW_X + 16'(4 * k + i), baseline[k][i]);
+    fetch_snapshot(2, 3, snap_before);
+
+    enable_irq(1'b1);
+    csr_write(RESP_CHAN, 32'd1);
+    start_sequence(8'hFF);
+    wait_state(7, RUNNING, 20);
+
+    // Send requests that must be ignored
+    expect_read(STATUS, 32'h0003_FF00, 32'h0002_0000, "STATUS while the sequence runs");
+    csr_write(CONTROL, START);
+    csr_write(ENGINE_CMD, engine_command(3, 0));
+    expect_read(STATUS, 32'h0001_0000, 32'h0, "engine busy after ENGINE_CMD during a sequence");
+    csr_write(SNAP_ADDR, snap_address(2, 5));
+    expect_read(SNAP_STATUS, 32'h1, 32'h0, "SNAP_STATUS after SNAP_ADDR during a sequence");
+    for (int w = 0; w < 8; w++) begin
+      csr_read(SNAP_DATA + 16'(w), value);
+      snap_after[32 * w +: 32] = value;
+    end
+    if (snap_after !== snap_before)
+      mismatch("SNAP_DATA changed after SNAP_ADDR during a sequence");
+    for (int k = 0; k < CHANNELS; k++)
+      for (int i = 0; i < 4; i++)
+        expect_read(SKEW_X + 16'(4 * k + i), 32'hFFFF_FFFF, baseline[k][i],
+                    $sformatf("result register %0d of channel %0d during the run", i, k));
+    settle("START, ENGINE_CMD and SNAP_ADDR ignored during a sequence");
+
+    // Write the next run's configuration
+    for (int k = 0; k < CHANNELS; k++) begin
+      new_config[k][0] = with_passes(case_config[k][0] ^ 32'h0000_0001, 1);
+      new_config[k][1] = case_config[k][1] ^ 32'h0000_1111;
+      new_config[k][2] = case_config[k][2] ^ 32'h0012_3456;
+      part_write(k, P_CONFIG, new_config[k][0]);
+      part_write(k, P_STEP, new_config[k][1]);
+      part_write(k, P_FREQ_INIT, new_config[k][2]);
+      expect_read(partition_address(k, P_CONFIG), 32'hFFFF_FFFF, new_config[k][0], $sformatf("channel %0d CONFIG", k));
+    end
+
+    // Try the tap registers while running
+    for (int k = 0; k < CHANNELS; k += 7) begin
+      part_write(k, P_TAP_LO, 32'hDEAD_BEEF);
+      part_write(k, P_TAP_HI, 32'hCAFE_F00D);
+      expect_read(partition_address(k, P_TAP_LO), 32'hFFFF_FFFF, 32'h0, $sformatf("channel %0d TAP_LO while running", k));
+      expect_read(partition_address(k, P_TAP_HI), 32'hFFFF_FFFF, 32'h0, $sformatf("channel %0d TAP_HI while running", k));
+      part_write(k, P_TAP_ADDR, 32'h105);
+      part_write(k, P_TAP_ADDR, 32'h005);
+      expect_read(partition_address(k, P_TAP_LO), 32'hFFFF_FFFF, 32'h0,
+                  $sformatf("channel %0d TAP_LO after a TAP_ADDR read while running", k));
+      part_write(k, P_RX_TAP + 8'd2, 32'h0000_1234);
+      part_write(k, P_RX_TAP + 8'd3, 32'h0000_5678);
+      expect_read(partition_address(k, P_RX_TAP + 8'd2), 32'hFFFF_FFFF, 32'h0, $sformatf("channel %0d RX_TAP 2", k));
+      expect_read(partition_address(k, P_RX_TAP + 8'd3), 32'hFFFF_FFFF, 32'h0, $sformatf("channel %0d RX_TAP 3", k));
+    end
+    for (int k = 0; k < CHANNELS; k += 7)
+      expect_read(partition_address(k, P_STATUS), 32'h0000_0003, {30'b0, RUNNING},
+                  $sformatf("channel %0d still running after the checks", k));
+    settle("register writes during the run");
+
+    wait_done_irq(20 * SYMBOLS * 46 * 8);
+    cycles = clk_cycles - start_cycle;
+    progress($sformatf("done_irq %0d cycles after START", cycles));
+    end_sequence(8'hFF, 1'b1);
+
+    // Check the run kept the old settings
+    expect_read(partition_address(0, P_TAP_LO), 32'hFFFF_FFFF, loaded_lo, "channel 0 TAP_LO after the run");
+    expect_read(partition_address(0, P_TAP_HI), 32'hFFFF_FFFF, loaded_hi, "channel 0 TAP_HI after the run");
+    compare_channels(8'b1000_0001, 8'b0000_0100, 1);
+    for (int k = 0; k < CHANNELS; k++) begin
+      expect_read(partition_address(k, P_STEP), 32'hFFFF_FFFF, new_config[k][1], $sformatf("channel %0d STEP", k));
+      expect_read(partition_address(k, P_FREQ_INIT), 32'hFFFF_FFFF, new_config[k][2],
+                  $sformatf("channel %0d FREQ_INIT", k));
+    end
+    settle("configuration kept for the next run");
+
+    // Check that no second sequence follows
+    clk_wait(3000);
+    expect_read(STATUS, 32'h0003_0000, 32'h0, "STATUS well after the sequence");
+    for (int k = 0; k < CHANNELS; k++) begin
+      part_read(k, P_STATUS, value);
+      if (value[1:0] == RUNNING)
+        mismatch($sformatf("channel %0d runs again after the sequence", k));
+    end
+    settle("ignored START left no sequence behind");
+
+    // Run an engine command while idle
+    enable_irq(1'b0);
+    engine_response(4);
+    settle("engine command and response of channel 4");
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] value;
+    logic [255:0] data;
+    int latency;
+    longint cycles;
+
+    power_up();
+    load_cases("rx_static,hold,rx_static,hold,rx_static,hold,rx_static,hold");
+    linear_passes = 8;
+
+    // Reset the core during reads
+    part_read(7, P_CONFIG, value);
+    latency = access_cycles;
+    progress($sformatf("a partition read takes %0d register cycles", latency));
+    for (int delay = 0; delay <= latency + 1; delay++)
+      read_across_core_reset(7, delay, 32'h0001_0005 | (32'(delay % 16) << 6));
+    settle("reads across rst_n");
+
+    // Run channels 1 to 3, capture on the rest
+    enable_irq(1'b1);
+    for (int k = 1; k <= 3; k++) begin
+      part_write(k, P_CONFIG, case_config[k][0]);
+      arm(k);
+      start_burst(k, 0);
+    end
+    wait_captured(8'h0E, 20_000);
+    for (int k = 1; k <= 3; k++)
+      part_write(k, P_CONTROL, RUN);
+    wait_state(1, RUNNING, 20);
+    fetch_snapshot(1, 0, data);
+    if (data !== '0)
+      mismatch("a history fetch from a running channel is not zero");
+    part_write(5, P_STEP, 32'h0000_4321);
+    for (int i = 0; i < 5; i++) begin
+      start_burst(SLOW_CHANNELS[i], 90);
+      arm(SLOW_CHANNELS[i]);
+    end
+    clk_wait(60);
+
+    // Reset the core in mid-traffic
+    core_reset_assert();
+    clk_wait(40);
+    expect_read(IRQ_ENABLE, 32'hFFFF_FFFF, 32'h1, "IRQ_ENABLE during rst_n");
+    core_reset_release(1'b1);
+    part_write(5, P_CONFIG, 32'h0001_8005);
+    expect_read(partition_address(5, P_STEP), 32'hFFFF_FFFF, STEP_RESET, "channel 5 STEP after rst_n");
+    expect_read(partition_address(5, P_CONFIG), 32'hFFFF_FFFF, 32'h0001_8005, "channel 5 CONFIG written at rst_n release");
+    part_write(5, P_CONFIG, CONFIG_RESET);
+    check_reset_values(8'hFF, 8'h81, 1'b1);
+    for (int k = 0; k < CHANNELS; k++)
+      if (beat_index[k] != 0 || smp_valid[k] !== 1'b1)
+        mismatch($sformatf("channel %0d: the beat offered after rst_n moved before ARM", k));
+    settle("rst_n in mid-traffic");
+
+    // Run every case from the waiting beats
+    setup_channels(8'hFF);
+    csr_write(RESP_CHAN, 32'd7);
+    for (int k = 0; k < CHANNELS; k++)
+      arm(k);
+    run_sequence(8'hFF, 20 * SYMBOLS * 46 * 8, 1'b0, cycles);
+    compare_channels(8'b1000_0000, 8'b1000_0000, 7);
+
+    // Reset the core alone
+    irq_held_high = 1'b1;
+    core_reset_pulse(30);
+    clk_wait(40);
+    irq_held_high = 1'b0;
+    expect_read(IRQ_STATUS, 32'hFFFF_FFFF, 32'h1, "IRQ_STATUS after rst_n");
+    expect_read(IRQ_ENABLE, 32'hFFFF_FFFF, 32'h1, "IRQ_ENABLE after rst_n");
+    expect_read(STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after rst_n");
+    csr_write(IRQ_STATUS, 32'h1);
+    sequence_open = 1'b0;
+    settle("interrupt registers kept through rst_n");
+  endtask
+
+  task automatic test_register_reset();
+    logic [31:0] value;
+    int latency;
+    longint cycles;
+
+    power_up();
+    load_cases("hold,rx_static,hold,rx_static,hold,rx_static,hold,rx_static");
+    setup_channels(8'hFF);
+    enable_irq(1'b1);
+    csr_write(RESP_CHAN, 32'd5);
+    for (int k = 0; k < CHANNELS; k++) begin
+      arm(k);
+      start_burst(k, 15);
+    end
+    run_sequence(8'hFF, 20 * SYMBOLS * 46 * 8, 1'b0, cycles);
+    compare_channels(8'b0010_0000, 8'b0010_0000, 5);
+    if (done_irq !== 1'b1)
+      mismatch("done_irq is not high before the register reset");
+
+    // Start a single-pass sequence on channel 7
+    arm(7);
+    start_burst(7, 0);
+    wait_captured(8'h80, 20_000);
+    start_sequence(8'h80);
+    wait_state(7, RUNNING, 20);
+
+    part_write(6, P_FREQ_INIT, 32'h0);
+    latency = access_cycles;
+    progress($sformatf("a partition write takes %0d register cycles", latency));
+    write_across_register_reset(partition_address(7, P_STEP), 32'h0000_3355, latency / 2);
+    expect_read(IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE after reg_rst_n");
+    expect_read(IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS after reg_rst_n");
+    expect_read(partition_address(7, P_STEP), 32'hFFFF_FFFF, 32'h0000_3355, "channel 7 STEP written across reg_rst_n");
+    settle("write across reg_rst_n");
+
+    for (int delay = 1; delay <= latency; delay++) begin
+      part_write(delay % 8, P_FREQ_INIT, 32'h0);
+      if (delay > access_cycles - 2)
+        break;
+      write_across_register_reset(partition_address(delay % 8, P_FREQ_INIT), 32'h0000_0101 * 32'(delay), delay);
+      expect_read(partition_address(delay % 8, P_FREQ_INIT), 32'hFFFF_FFFF, 32'h0000_0101 * 32'(delay),
+                  $sformatf("channel %0d FREQ_INIT written across reg_rst_n after %0d register cycles", delay % 8,
+                            delay));
+    end
+    write_across_register_reset(CHANNEL_MASK, 32'h0000_005A, 2);
+    expect_read(CHANNEL_MASK, 32'hFFFF_FFFF, 32'h0000_005A, "CHANNEL_MASK written across reg_rst_n");
+    settle("writes across reg_rst_n at several points");
+
+    // Access right after reg_rst_n
+    reg_reset_assert();
+    reg_wait(16);
+    reg_reset_release();
+    expect_read(partition_address(2, P_CONFIG), 32'hFFFF_FFFF, case_config[2][0],
+                "channel 2 CONFIG read in the first cycle after reg_rst_n");
+    reg_reset_assert();
+    reg_wait(16);
+    reg_reset_release();
+    expect_read(ID, 32'hFFFF_FFFF, ID_VALUE, "ID read in the first cycle after reg_rst_n");
+    settle("accesses in the first cycle after reg_rst_n");
+
+    // Check that the core ran on
+    for (int k = 0; k < CHANNELS; k++) begin
+      part_read(k, P_STATUS, value);
+      if (value[1:0] != RUNNING && value[2] != 1'b1)
+        mismatch($sformatf("channel %0d STATUS reads 0x%08h, neither running nor done", k, value));
+    end
+    for (int i = 0; i <= 400; i++) begin
+      csr_read(STATUS, value);
+      if (value[17] == 1'b0)
+        break;
+      if (i == 400)
+        fail("the sequence started before reg_rst_n does not end");
+      clk_wait(200);
+    end
+    if (value[15:0] != 16'h80FF)
+      mismatch($sformatf("STATUS reads 0x%08h at the end of the sequence", value));
+    expect_read(IRQ_STATUS, 32'hFFFF_FFFF, 32'h1, "IRQ_STATUS at the end of the sequence");
+    if (done_irq !== 1'b0)
+      mismatch("done_irq is high with IRQ_ENABLE clear");
+    for (int k = 0; k < CHANNELS; k++)
+      expect_read(partition_address(k, P_STATUS), 32'h0000_03F4, 32'h0000_0014, $sformatf("channel %0d STATUS", k));
+    csr_write(IRQ_STATUS, 32'h1);
+    sequence_open = 1'b0;
+    settle("core ran through reg_rst_n");
+
+    // Assert both resets during a read
+    both_resets_during_read(partition_address(1, P_CONFIG), 6);
+    clk_wait(40);
+    expect_read(ID, 32'hFFFF_FFFF, ID_VALUE, "ID after both resets");
+    expect_read(partition_address(1, P_CONFIG), 32'hFFFF_FFFF, CONFIG_RESET, "channel 1 CONFIG after both resets");
+    expect_read(CHANNEL_MASK, 32'hFFFF_FFFF, 32'h0, "CHANNEL_MASK after both resets");
+    expect_read(IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE after both resets");
+    settle("both resets during a read");
+  endtask
+
+  // Main
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case_dir=%s", case_dir));
+    void'($value$plusargs("cases=%s", case_list));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("watchdog=%d", watchdog_limit));
+    void'($value$plusargs("reg_phase_ns=%f", reg_phase_ns));
+    if (!$value$plusargs("period_ns=%f", clk_period_ns))
+      clk_period_ns = 1.0;
+    stream_random = xorshift(32'h2545_F491 ^ 32'(seed));
+    options_read = 1'b1;
+    progress($sformatf("test %s, clk %.3f ns, reg_clk %.3f ns, seed %0d", test_name, clk_period_ns, reg_period_ns,
+                       seed));
+    if (test_name != "workload" && test_name != "stream" && test_name != "meet" && test_name != "core_reset"
+        && test_name != "register_reset")
+      fail({"unknown test ", test_name});
+  end
+
+  task automatic finish_pass();
+    $display("FIGURE cycles %0d", clk_cycles);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Each test is a process of its own, which keeps the simulator's generated code small.
+  initial begin
+    wait (options_read);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_pass();
+    end
+  end
+
+  initial begin
+    wait (options_read);
+    if (test_name == "stream") begin
+      test_stream();
+      finish_pass();
+    end
+  end
+
+  initial begin
+    wait (options_read);
+    if (test_name == "meet") begin
+      test_meet();
+      finish_pass();
+    end
+  end
+
+  initial begin
+    wait (options_read);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      finish_pass();
+    end
+  end
+
+  initial begin
+    wait (options_read);
+    if (test_name == "register_reset") begin
+      test_register_reset();
+      finish_pass();
+    end
+  end
+
+
+endmodule
