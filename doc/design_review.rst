@@ -26,7 +26,7 @@ drop.
      - The filter runs before the carrier rotation, so its conjugate taps turn with twice the carrier phase. With an offset of Rs/1024 the pass average of the conjugate taps is zero and the transmitter terms are lost.
      - high
      - The carrier frequency is removed ahead of the filter by a derotation phase, and snapshot averaging moves each 2x2 tap block into the decision frame before it is added (see R9).
-     - model study (doc/model.rst); case ``tx_offset`` in the testbench's ``workload`` run, results and history compared bit for bit
+     - model study in the model description; case ``tx_offset`` in the testbench's ``workload`` run, results and history compared bit for bit
    * - R2
      - 16-bit history fields cannot hold a sum of 512 taps, and scaling each tap by 1/512 first rounds small taps to zero.
      - medium

@@ -4,7 +4,7 @@ Anadyr-EQ interface
 This is what you see at the ports and registers of the top level
 ``anadyr_eq`` and of the estimator partition ``anadyr_chan``. Every number
 that a test needs is given here once. The arithmetic behind the results is
-in the specification (doc/spec.rst).
+in the specification.
 
 Top-level ports
 ---------------

@@ -20,10 +20,9 @@ Offloaded 4x2 WL MIMO Equalizer with Compensating IQ Imbalance" (section 2:
 the conversion of the taps to the IQ-difference response, equations 3 and 4).
 
 The design is built in ASAP7 at a 1.0 GHz core clock. Ports and registers
-are specified in the interface description (doc/interface.rst), plan faults
-and their fixes in the design review (doc/design_review.rst), and the
-integration of the hardened partition in the integration notes
-(doc/integration.rst).
+are specified in the interface description, plan faults and their fixes
+in the design review, and the integration of the hardened partition in the
+integration notes.
 
 Levels and clocks
 -----------------
@@ -384,13 +383,13 @@ cycles a symbol                        46                    error loop above
 partition, placed cells                about 40,000          runs record "Products a
                                                              cycle and the partition's
                                                              size"
-partition outline, revision A          76.0 x 222.75 um      floorplan (doc/floorplan.rst)
+partition outline, revision A          76.0 x 222.75 um      floorplan description
 utilization, final layout              52% (A), 56% (B)      floorplan
-partition port budgets                 450 ps streams,       constraints
-                                       500 ps control,       (doc/constraints.rst)
+partition port budgets                 450 ps streams,       constraints description
+                                       500 ps control,
                                        snapshot and reset
 static IR drop                         1% partition,         integration notes
-                                       2% top                (doc/integration.rst)
+                                       2% top
 =====================================  ====================  ========================
 
 The partition's placed size is larger than the 26,000 cells first planned,
