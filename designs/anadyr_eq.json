@@ -65,7 +65,6 @@
     "plusargs": [
       "+test=workload",
       "+test=stream",
-      "+test=meet",
       "+test=core_reset",
       "+test=register_reset"
     ]

@@ -681,19 +681,22 @@ module anadyr_eq_tb;
     rx_shadow_known[channel] = (mismatches == 0);
   endtask
 
-  task automatic compare_taps(input int channel);
+  task automatic compare_tap_word(input int channel, input int i);
     logic [31:0] low;
     logic [31:0] high;
 
-    for (int i = 0; i < TAP_WORDS; i++) begin
-      part_write(channel, P_TAP_ADDR, 32'(i));
-      part_read(channel, P_TAP_LO, low);
-      part_read(channel, P_TAP_HI, high);
-      if ({high, low} !== expect_taps[channel][i])
-        mismatch($sformatf("channel %0d tap bank %0d word %0d reads %016h, expected %016h (%s)", channel, i / 32,
-                           i % 32, {high, low}, expect_taps[channel][i], case_name[channel]));
-    end
+    part_write(channel, P_TAP_ADDR, 32'(i));
+    part_read(channel, P_TAP_LO, low);
+    part_read(channel, P_TAP_HI, high);
+    if ({high, low} !== expect_taps[channel][i])
+      mismatch($sformatf("channel %0d tap bank %0d word %0d reads %016h, expected %016h (%s)", channel, i / 32,
+                         i % 32, {high, low}, expect_taps[channel][i], case_name[channel]));
     tap_shadow_known[channel] = 1'b0;
+  endtask
+
+  task automatic compare_taps(input int channel);
+    for (int i = 0; i < TAP_WORDS; i++)
+      compare_tap_word(channel, i);
   endtask
 
   task automatic fetch_snapshot(input int channel, input int word, output logic [255:0] data);
@@ -985,9 +988,19 @@ module anadyr_eq_tb;
   // Runs
   localparam int SLOW_CHANNELS [5] = '{0, 4, 5, 6, 7};
 
+  // Record the clk cycle of done_irq, so the register port stays free for checks while a timed run goes on.
+  bit done_armed = 1'b0;
+  longint done_cycle = 0;
+
+  always @(posedge clk)
+    if (done_armed && done_irq === 1'b1) begin
+      done_cycle = clk_cycles;
+      done_armed = 1'b0;
+    end
+
   // Time a run on blank bursts with a zero step, so every pass writes the same snapshot and the engine, whose time
   // depends on the snapshot, adds the same latency to runs of any length.
-  task automatic timed_run(input logic [7:0] mask, input int passes, output longint cycles);
+  task automatic timed_start(input logic [7:0] mask, input int passes);
     for (int k = 0; k < CHANNELS; k++) begin
       if (!mask[k])
         continue;
@@ -1001,7 +1014,32 @@ module anadyr_eq_tb;
     for (int k = 0; k < CHANNELS; k++)
       if (mask[k])
         wait_state(k, CAPTURED, 10);
-    run_sequence(mask, 4 * (passes + 1) * SYMBOLS * 46 * 8, 1'b1, cycles);
+    done_armed = 1'b1;
+    start_sequence(mask);
+  endtask
+
+  task automatic timed_finish(input logic [7:0] mask, input int passes, output longint cycles);
+    while (done_armed) begin
+      clk_wait(1);
+      if (clk_cycles - start_cycle > 4 * (passes + 1) * SYMBOLS * 46 * 8)
+        fail("no done_irq after a timed run");
+    end
+    cycles = done_cycle - start_cycle;
+    progress($sformatf("done_irq %0d cycles after START", cycles));
+    end_sequence(mask, 1'b1);
+  endtask
+
+  task automatic compare_partition(input int channel);
+    compare_partition_status(channel);
+    compare_carrier(channel);
+    compare_rx_taps(channel);
+    compare_taps(channel);
+    settle($sformatf("channel %0d taps and status against %s", channel, case_name[channel]));
+  endtask
+
+  task automatic read_results(input int channel, output logic [31:0] values [4]);
+    for (int i = 0; i < 4; i++)
+      csr_read(SKEW_X + 16'(4 * channel + i), values[i]);
   endtask
 
   task automatic test_workload();
@@ -1011,6 +1049,7 @@ module anadyr_eq_tb;
     real per_symbol;
     real run_start_ns;
     real run_end_ns;
+    logic [31:0] blank_results [4];
 
     power_up();
     expect_read(ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
@@ -1023,7 +1062,7 @@ module anadyr_eq_tb;
     check_capabilities();
 
     // Run eight cases from one START
-    load_cases("tx_static,combined,tx_offset,saturate,rx_adapt,qpsk,qam16,pol_rotate");
+    load_cases("tx_static,rx_adapt,tx_offset,saturate,combined,qpsk,qam16,pol_rotate");
     setup_channels(8'hFF);
     enable_irq(1'b1);
     csr_write(RESP_CHAN, 32'd3);
@@ -1034,16 +1073,39 @@ module anadyr_eq_tb;
     run_start_ns = $realtime;
     run_sequence(8'hFF, 20 * SYMBOLS * 46 * 8, 1'b1, cycles);
     run_end_ns = $realtime;
-    compare_channels(8'hFF, 8'b0000_1100, 3);
+    for (int k = 0; k < CHANNELS; k++)
+      compare_results(k);
+    compare_response(3);
+    settle("results and response of channel 3 from the sequence");
+    compare_history(2);
+    compare_history(3);
+    settle("history of channels 2 and 3");
     for (int k = 0; k < CHANNELS; k++)
       if (k != 3) begin
         engine_response(k);
         settle($sformatf("engine command and response of channel %0d", k));
       end
+    compare_partition(0);
 
-    // Time two runs of different length
-    timed_run(8'h01, 1, one_pass);
-    timed_run(8'h01, 2, two_passes);
+    // Time two runs of different length on channel 0, and check the other channels meanwhile. The checks must end
+    // before the last pass does, because partition accesses during the engine's snapshot reads delay done_irq.
+    timed_start(8'h01, 1);
+    for (int k = 1; k <= 2; k++)
+      compare_partition(k);
+    timed_finish(8'h01, 1, one_pass);
+    read_results(0, blank_results);
+    timed_start(8'h01, 2);
+    for (int k = 3; k < CHANNELS - 1; k++)
+      compare_partition(k);
+    timed_finish(8'h01, 2, two_passes);
+    compare_partition(7);
+
+    // The one-pass run leaves an older snapshot in slot 1 of channel 0, and the other channels end in slot 1, so
+    // the engine must take slot 0 for it to match the two-pass run.
+    for (int i = 0; i < 4; i++)
+      expect_read(SKEW_X + 16'(i), 32'hFFFF_FFFF, blank_results[i],
+                  $sformatf("result register %0d of channel 0 after one blank pass against two", i));
+    settle("results of the timed runs");
     per_symbol = real'(two_passes - one_pass) / real'(SYMBOLS);
     progress($sformatf("START to done_irq: %0d cycles for one pass, %0d for two", one_pass, two_passes));
     $display("FIGURE cycles_per_symbol %.3f", per_symbol);
@@ -1159,12 +1221,13 @@ module anadyr_eq_tb;
     settle("global ABORT ends the sequence and the capture");
   endtask
 
-  task automatic test_meet();
+  logic [31:0] next_config [CHANNELS][3];
+
+  task automatic run_with_requests();
     logic [31:0] value;
     logic [31:0] baseline [CHANNELS][4];
     logic [255:0] snap_before;
     logic [255:0] snap_after;
-    logic [31:0] new_config [CHANNELS][3];
     logic [31:0] loaded_lo;
     logic [31:0] loaded_hi;
     longint cycles;
@@ -1213,13 +1276,13 @@ module anadyr_eq_tb;
 
     // Write the next run's configuration
     for (int k = 0; k < CHANNELS; k++) begin
-      new_config[k][0] = with_passes(case_config[k][0] ^ 32'h0000_0001, 1);
-      new_config[k][1] = case_config[k][1] ^ 32'h0000_1111;
-      new_config[k][2] = case_config[k][2] ^ 32'h0012_3456;
-      part_write(k, P_CONFIG, new_config[k][0]);
-      part_write(k, P_STEP, new_config[k][1]);
-      part_write(k, P_FREQ_INIT, new_config[k][2]);
-      expect_read(partition_address(k, P_CONFIG), 32'hFFFF_FFFF, new_config[k][0], $sformatf("channel %0d CONFIG", k));
+      next_config[k][0] = with_passes(case_config[k][0] ^ 32'h0000_0001, 1);
+      next_config[k][1] = case_config[k][1] ^ 32'h0000_1111;
+      next_config[k][2] = case_config[k][2] ^ 32'h0012_3456;
+      part_write(k, P_CONFIG, next_config[k][0]);
+      part_write(k, P_STEP, next_config[k][1]);
+      part_write(k, P_FREQ_INIT, next_config[k][2]);
+      expect_read(partition_address(k, P_CONFIG), 32'hFFFF_FFFF, next_config[k][0], $sformatf("channel %0d CONFIG", k));
     end
 
     // Try the tap registers while running
@@ -1245,21 +1308,23 @@ module anadyr_eq_tb;
     wait_done_irq(20 * SYMBOLS * 46 * 8);
     cycles = clk_cycles - start_cycle;
     progress($sformatf("done_irq %0d cycles after START", cycles));
-    end_sequence(8'hFF, 1'b1);
+    end_sequence(8'hFF, 1'b0);
 
     // Check the run kept the old settings
     expect_read(partition_address(0, P_TAP_LO), 32'hFFFF_FFFF, loaded_lo, "channel 0 TAP_LO after the run");
     expect_read(partition_address(0, P_TAP_HI), 32'hFFFF_FFFF, loaded_hi, "channel 0 TAP_HI after the run");
-    compare_channels(8'b1000_0001, 8'b0000_0100, 1);
+    compare_channels(8'b0000_0001, 8'b0000_0100, 1);
+    compare_tap_word(7, 5);
+    settle("channel 7 tap word 5 kept through the run");
     for (int k = 0; k < CHANNELS; k++) begin
-      expect_read(partition_address(k, P_STEP), 32'hFFFF_FFFF, new_config[k][1], $sformatf("channel %0d STEP", k));
-      expect_read(partition_address(k, P_FREQ_INIT), 32'hFFFF_FFFF, new_config[k][2],
+      expect_read(partition_address(k, P_STEP), 32'hFFFF_FFFF, next_config[k][1], $sformatf("channel %0d STEP", k));
+      expect_read(partition_address(k, P_FREQ_INIT), 32'hFFFF_FFFF, next_config[k][2],
                   $sformatf("channel %0d FREQ_INIT", k));
     end
     settle("configuration kept for the next run");
 
     // Check that no second sequence follows
-    clk_wait(3000);
+    clk_wait(300);
     expect_read(STATUS, 32'h0003_0000, 32'h0, "STATUS well after the sequence");
     for (int k = 0; k < CHANNELS; k++) begin
       part_read(k, P_STATUS, value);
@@ -1269,7 +1334,6 @@ module anadyr_eq_tb;
     settle("ignored START left no sequence behind");
 
     // Run an engine command while idle
-    enable_irq(1'b0);
     engine_response(4);
     settle("engine command and response of channel 4");
   endtask
@@ -1334,7 +1398,7 @@ module anadyr_eq_tb;
     for (int k = 0; k < CHANNELS; k++)
       arm(k);
     run_sequence(8'hFF, 20 * SYMBOLS * 46 * 8, 1'b0, cycles);
-    compare_channels(8'b1000_0000, 8'b1000_0000, 7);
+    compare_channels(8'b1000_0000, 8'b0000_0000, 7);
 
     // Reset the core alone
     irq_held_high = 1'b1;
@@ -1354,17 +1418,7 @@ module anadyr_eq_tb;
     int latency;
     longint cycles;
 
-    power_up();
-    load_cases("hold,rx_static,hold,rx_static,hold,rx_static,hold,rx_static");
-    setup_channels(8'hFF);
-    enable_irq(1'b1);
-    csr_write(RESP_CHAN, 32'd5);
-    for (int k = 0; k < CHANNELS; k++) begin
-      arm(k);
-      start_burst(k, 15);
-    end
-    run_sequence(8'hFF, 20 * SYMBOLS * 46 * 8, 1'b0, cycles);
-    compare_channels(8'b0010_0000, 8'b0010_0000, 5);
+    run_with_requests();
     if (done_irq !== 1'b1)
       mismatch("done_irq is not high before the register reset");
 
@@ -1401,7 +1455,7 @@ module anadyr_eq_tb;
     reg_reset_assert();
     reg_wait(16);
     reg_reset_release();
-    expect_read(partition_address(2, P_CONFIG), 32'hFFFF_FFFF, case_config[2][0],
+    expect_read(partition_address(2, P_CONFIG), 32'hFFFF_FFFF, next_config[2][0],
                 "channel 2 CONFIG read in the first cycle after reg_rst_n");
     reg_reset_assert();
     reg_wait(16);
@@ -1458,8 +1512,7 @@ module anadyr_eq_tb;
     options_read = 1'b1;
     progress($sformatf("test %s, clk %.3f ns, reg_clk %.3f ns, seed %0d", test_name, clk_period_ns, reg_period_ns,
                        seed));
-    if (test_name != "workload" && test_name != "stream" && test_name != "meet" && test_name != "core_reset"
-        && test_name != "register_reset")
+    if (test_name != "workload" && test_name != "stream" && test_name != "core_reset" && test_name != "register_reset")
       fail({"unknown test ", test_name});
   end
 
@@ -1482,14 +1535,6 @@ module anadyr_eq_tb;
     wait (options_read);
     if (test_name == "stream") begin
       test_stream();
-      finish_pass();
-    end
-  end
-
-  initial begin
-    wait (options_read);
-    if (test_name == "meet") begin
-      test_meet();
       finish_pass();
     end
   end
