@@ -30,7 +30,7 @@ $(1)_RESULTS  = $$($(1)_RUN)/results
 $(1)_KEYS     = $$($(1)_RUN)/keys
 $(1)_FLOW     = DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$($(1)_NAME)/config.mk \
                 PROJECT_ROOT=$(PROJECT_ROOT) BUILD_DIR=$(BUILD_DIR) REVISION=$(REVISION) \
-                NUM_CORES=$(NUM_CORES) SDC_FILE=$$(abspath $$($(1)_SDC)) \
+                NUM_CORES=$(NUM_CORES) SDC_FILE=$$(abspath $$($(1)_SDC)) FLOW_SDC=$$(abspath $$($(1)_SDC)) \
                 FLOW_VARIANT=rev_$(REVISION) WORK_HOME=$$($(1)_RUN) \
                 RESULTS_DIR=$$($(1)_RUN)/results LOG_DIR=$$($(1)_RUN)/logs \
                 REPORTS_DIR=$$($(1)_RUN)/reports OBJECTS_DIR=$$($(1)_RUN)/objects \
@@ -56,15 +56,22 @@ chan_OUTLINE := $(shell grep '^export CHAN_' $(REVISION_FILE))
 eq_OUTLINE   := $(shell grep '^export EQ_' $(REVISION_FILE))
 
 FLOORPLAN_SCRIPTS = tools/flow.mk \
-                    $(addprefix flow/common/,check_sdc.tcl checks.tcl scan_swap.tcl tapcell.tcl post_floorplan.tcl post_pdn.tcl)
+                    $(addprefix flow/common/,set_rc.tcl check_sdc.tcl checks.tcl scan_swap.tcl tapcell.tcl post_floorplan.tcl post_pdn.tcl)
 GLOBAL_PLACE_SCRIPTS = $(addprefix flow/common/,checks.tcl scan_stitch.tcl post_global_place.tcl)
 DETAIL_PLACE_SCRIPTS = $(addprefix flow/common/,checks.tcl post_detail_place.tcl)
+CTS_SCRIPTS = $(addprefix flow/common/,checks.tcl pre_cts.tcl post_cts.tcl)
+ROUTE_SCRIPTS = $(addprefix flow/common/,checks.tcl post_route.tcl)
+FINAL_SCRIPTS = $(addprefix flow/common/,checks.tcl post_final.tcl)
 
 $(eval $(call stage_key,$(chan_DIR)/synth.key,$(chan_RTL) $(wildcard tools/synth.tcl) tools/flow.mk $(wildcard constraints/anadyr_chan/*.sdc)))
 $(eval $(call stage_key,$(chan_KEYS)/floorplan.key,$(FLOORPLAN_SCRIPTS) $(wildcard flow/anadyr_chan/*) $(wildcard constraints/anadyr_chan/*.sdc),$(chan_NETLIST),$(chan_OUTLINE)))
 $(eval $(call stage_key,$(chan_KEYS)/global_place.key,$(GLOBAL_PLACE_SCRIPTS),$(chan_KEYS)/floorplan.key))
 $(eval $(call stage_key,$(chan_KEYS)/place.key,$(DETAIL_PLACE_SCRIPTS),$(chan_KEYS)/global_place.key))
-$(eval $(call stage_key,$(chan_KEYS)/views.key,flow/common/write_views.tcl,$(chan_KEYS)/place.key))
+$(eval $(call stage_key,$(chan_KEYS)/cts.key,$(CTS_SCRIPTS),$(chan_KEYS)/place.key))
+$(eval $(call stage_key,$(chan_KEYS)/grt.key,,$(chan_KEYS)/cts.key))
+$(eval $(call stage_key,$(chan_KEYS)/route.key,$(ROUTE_SCRIPTS),$(chan_KEYS)/grt.key))
+$(eval $(call stage_key,$(chan_KEYS)/final.key,$(FINAL_SCRIPTS),$(chan_KEYS)/route.key))
+$(eval $(call stage_key,$(chan_KEYS)/views.key,flow/common/write_views.tcl,$(chan_KEYS)/final.key))
 
 # The top's synthesis reads the partition's slow view, so the views are
 # written before it, not only keyed
@@ -72,6 +79,10 @@ $(eval $(call stage_key,$(eq_DIR)/synth.key,$(eq_RTL) $(wildcard tools/synth.tcl
 $(eval $(call stage_key,$(eq_KEYS)/floorplan.key,$(FLOORPLAN_SCRIPTS) $(wildcard flow/anadyr_eq/*) $(wildcard constraints/anadyr_eq/*.sdc),$(eq_NETLIST) $(chan_KEYS)/views.key,$(eq_OUTLINE)))
 $(eval $(call stage_key,$(eq_KEYS)/global_place.key,$(GLOBAL_PLACE_SCRIPTS),$(eq_KEYS)/floorplan.key))
 $(eval $(call stage_key,$(eq_KEYS)/place.key,$(DETAIL_PLACE_SCRIPTS),$(eq_KEYS)/global_place.key))
+$(eval $(call stage_key,$(eq_KEYS)/cts.key,$(CTS_SCRIPTS),$(eq_KEYS)/place.key))
+$(eval $(call stage_key,$(eq_KEYS)/grt.key,,$(eq_KEYS)/cts.key))
+$(eval $(call stage_key,$(eq_KEYS)/route.key,$(ROUTE_SCRIPTS),$(eq_KEYS)/grt.key))
+$(eval $(call stage_key,$(eq_KEYS)/final.key,$(FINAL_SCRIPTS),$(eq_KEYS)/route.key))
 
 # Synthesis, floorplan, global and detailed placement of one level; $2 lists
 # what its floorplan needs first
@@ -95,11 +106,27 @@ $$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_KEYS)/global_place.key $$($(1)_RESULT
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_KEYS)/place.key $$($(1)_RESULTS)/3_3_place_gp.odb
 	$$(call flow_command,$$($(1)_FLOW),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place $(1)-check-floorplan
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_KEYS)/cts.key $$($(1)_RESULTS)/3_place.odb
+	$$(call flow_command,$$($(1)_FLOW),do-4_1_cts do-4_cts)
+
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_KEYS)/grt.key $$($(1)_RESULTS)/4_cts.odb
+	$$(call flow_command,$$($(1)_FLOW),do-5_1_grt)
+
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_KEYS)/route.key $$($(1)_RESULTS)/5_1_grt.odb
+	$$(call flow_command,$$($(1)_FLOW),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_KEYS)/final.key $$($(1)_RESULTS)/5_route.odb
+	$$(call flow_command,$$($(1)_FLOW),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-check-floorplan
 $(1)-synth: $$($(1)_NETLIST)
 $(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
 $(1)-global-place: $$($(1)_RESULTS)/3_3_place_gp.odb
 $(1)-place: $$($(1)_RESULTS)/3_place.odb
+$(1)-cts: $$($(1)_RESULTS)/4_cts.odb
+$(1)-grt: $$($(1)_RESULTS)/5_1_grt.odb
+$(1)-route: $$($(1)_RESULTS)/5_route.odb
+$(1)-final: $$($(1)_RESULTS)/6_final.gds
 
 $(1)-check-floorplan: $$($(1)_RESULTS)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level $($(1)_NAME) --revision $(REVISION) \
@@ -109,11 +136,12 @@ endef
 $(eval $(call level_stages,chan,,))
 $(eval $(call level_stages,eq,$(CHAN_VIEWS)/anadyr_chan.lef,--lef $(CHAN_VIEWS)/anadyr_chan.lef))
 
-# Partition views for the top, from the placed partition, one session a corner
-$(CHAN_VIEWS)/anadyr_chan.lef: $(chan_KEYS)/views.key $(chan_RESULTS)/3_place.odb
+# Partition views for the top, from the finished partition, one session a corner
+$(CHAN_VIEWS)/anadyr_chan.lef: $(chan_KEYS)/views.key $(chan_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
 	$(foreach corner,fast typ slow,VIEW_CORNER=$(corner) VIEW_DIR=$(CHAN_VIEWS) \
 	  $(call flow_script,$(chan_FLOW),$(PROJECT_ROOT)/flow/common/write_views.tcl,views_$(corner)) && ) true
+	cp $(chan_RESULTS)/6_final.gds $(CHAN_VIEWS)/anadyr_chan.gds
 
 .PHONY: chan-views
 chan-views: $(CHAN_VIEWS)/anadyr_chan.lef

@@ -71,3 +71,27 @@ export VIEW_SDC = $(PROJECT_ROOT)/constraints/anadyr_chan/func.sdc
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M6
+
+# Parasitic estimates of every stage
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/common/set_rc.tcl
+
+# Clock tree: the memories' clock pins join the register tree after it is
+# built, and timing is repaired after the constraints are read again
+export PRE_CTS_TCL            = $(FLOW_DIR)/common/pre_cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/common/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export MACRO_CLOCK_PINS       = clk rclk wclk
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+# Repair margins: hold inside the partition reads a few ps worse in flat
+# timing of the whole chip than alone, so the partition keeps 15 ps
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 15
+
+# Finish: the register-file macro has no layout of its own in the kit
+export GDS_ALLOW_EMPTY     = fake.*
+export SKIP_REPORT_METRICS = 1
+
+# Stage hooks after placement
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/common/post_route.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/common/post_final.tcl

@@ -61,3 +61,29 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/post_detail_place.tcl
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+
+# Parasitic estimates of every stage
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/common/set_rc.tcl
+
+# Clock tree: the partitions stay on the tree, which balances them by the
+# insertion delay that their timing views give; timing is repaired after the
+# constraints are read again
+export PRE_CTS_TCL            = $(FLOW_DIR)/common/pre_cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/common/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export MACRO_CLOCK_PINS       =
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+# Repair margins
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 10
+
+# Finish: the partitions' layout is merged; the memories inside them have
+# no layout of their own in the kit
+export ADDITIONAL_GDS      = $(CHAN_VIEWS)/anadyr_chan.gds
+export GDS_ALLOW_EMPTY     = fake.*
+export SKIP_REPORT_METRICS = 1
+
+# Stage hooks after placement
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/common/post_route.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/common/post_final.tcl

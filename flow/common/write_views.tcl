@@ -9,18 +9,19 @@ set design $::env(DESIGN_NAME)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/6_final.odb
 
 # Make set_driving_cell a no-op while the constraints are read, because the
 # model would count the port driver into every arc and the top has its own
 rename set_driving_cell set_driving_cell_kept
 proc set_driving_cell {args} {}
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 
