@@ -136,6 +136,9 @@ endef
 $(eval $(call level_stages,chan,,))
 $(eval $(call level_stages,eq,$(CHAN_VIEWS)/anadyr_chan.lef,--lef $(CHAN_VIEWS)/anadyr_chan.lef))
 
+# Own simulation checks: scan shift through every chain, four-state reset
+include tools/sim.mk
+
 # Partition views for the top, from the finished partition, one session a corner
 $(CHAN_VIEWS)/anadyr_chan.lef: $(chan_KEYS)/views.key $(chan_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
@@ -178,8 +181,10 @@ pictures: $(chan_RESULTS)/3_place.odb $(eq_RESULTS)/3_place.odb
 
 .PHONY: help
 help:
-	@echo "targets: chan-synth chan-floorplan chan-global-place chan-place chan-views chan-check-floorplan"
-	@echo "         eq-synth eq-floorplan eq-global-place eq-place eq-check-floorplan"
+	@echo "targets: chan-synth chan-floorplan chan-global-place chan-place chan-cts chan-grt chan-route chan-final"
+	@echo "         chan-views chan-check-floorplan"
+	@echo "         eq-synth eq-floorplan eq-global-place eq-place eq-cts eq-grt eq-route eq-final eq-check-floorplan"
+	@echo "         chan-scan-shift eq-scan-shift test-scan-shift xreset xreset-netlist test-xreset"
 	@echo "         ci ci-flow ci-equivalence pictures tools-versions"
 	@echo "variables: REVISION=$(REVISION) (a or b)"
 
