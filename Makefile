@@ -139,6 +139,9 @@ $(eval $(call level_stages,eq,$(CHAN_VIEWS)/anadyr_chan.lef,--lef $(CHAN_VIEWS)/
 # Own simulation checks: scan shift through every chain, four-state reset
 include tools/sim.mk
 
+# Own timing check across both levels
+include tools/checks.mk
+
 # Partition views for the top, from the finished partition, one session a corner
 $(CHAN_VIEWS)/anadyr_chan.lef: $(chan_KEYS)/views.key $(chan_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
@@ -185,6 +188,7 @@ help:
 	@echo "         chan-views chan-check-floorplan"
 	@echo "         eq-synth eq-floorplan eq-global-place eq-place eq-cts eq-grt eq-route eq-final eq-check-floorplan"
 	@echo "         chan-scan-shift eq-scan-shift test-scan-shift xreset xreset-netlist test-xreset"
+	@echo "         flat-timing test-flat-timing"
 	@echo "         ci ci-flow ci-equivalence pictures tools-versions"
 	@echo "variables: REVISION=$(REVISION) (a or b)"
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan check of a placed level."""
+"""Floorplan, scan and layout check of a placed or routed level."""
 
 import argparse
 import fnmatch
@@ -10,6 +10,7 @@ import sys
 PROJECT_ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 ASAP7_LEF = os.path.join(FLOW_HOME, "platforms", "asap7", "lef")
+TECH_LEF = "asap7_tech_1x_201209.lef"
 KIT_LEFS = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
             "fakeram_256x128.lef", "fakeregfile_64x64.lef", "fakeram7_64x256.lef"]
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
@@ -21,6 +22,41 @@ ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
 # Edge that holds a kit macro's pins, by orientation; all pins are on the
 # west edge of the unturned macro
 PIN_EDGE = {"R0": "west", "MX": "west", "MY": "east", "R180": "east"}
+
+# Cells without logic: fill and decap are left out of the utilization, and
+# taps as well out of the share of SLVT cells
+FILL_PREFIXES = ("FILLER", "DECAP")
+PHYSICAL_PREFIXES = FILL_PREFIXES + ("TAPCELL",)
+
+# The specification's limits: the widest plain channel between partitions,
+# in um, and the share of SLVT cells, in percent of the standard cells
+CHANNEL_LIMIT = 12.0
+SLVT_LIMIT = 35.0
+
+# Pin groups placed in order along an edge, as the floorplan document gives
+# them: each group lists regular expressions, and its pins must rise from
+# west to east (or south to north) in that order, then in name order with
+# bit indices counted as numbers
+PIN_ORDER = {
+    "anadyr_chan": [
+        ("north", [r"smp_.*"]),
+        ("south", [r"ctl_.*"]),
+        ("south", [r"snap_.*"]),
+        ("south", [r"rst_n", r"clk", r"scan_en"]),
+        ("south", [r"scan_in\[\d+\]"]),
+        ("south", [r"scan_out\[\d+\]"]),
+    ],
+    "anadyr_eq": [
+        ("west", [r"csr_.*", r"done_irq", r"reg_.*"]),
+        ("south", [r"rst_n", r"clk", r"scan_en"]),
+        ("south", [r"scan_in\[[0-7]\]"]),
+        ("south", [r"scan_out\[[0-7]\]"]),
+    ],
+}
+
+# Top pins that stand straight above their partition's pin, with the
+# channel number
+STREAM_PIN = re.compile(r"smp(\d+)_")
 
 
 def read_settings(level, revision):
@@ -48,18 +84,28 @@ def pairs(text):
 
 
 def read_lef(paths):
-    """Sizes and pin directions of the cells in LEF files."""
+    """Sizes, pin directions and pin centres of the cells in LEF files, and
+    the metal layers of each via."""
     cells = {}
+    vias = {}
     for path in paths:
         name = None
         pin = None
+        via = None
         for line in open(path):
             words = line.split()
             if not words:
                 continue
-            if words[0] == "MACRO":
+            if words[0] == "VIA" and name is None and len(words) > 1:
+                via = words[1]
+                vias[via] = set()
+            elif via and words[0] == "LAYER" and words[1] in LAYERS:
+                vias[via].add(words[1])
+            elif via and words[0] == "END" and len(words) > 1 and words[1] == via:
+                via = None
+            elif words[0] == "MACRO":
                 name = words[1]
-                cells[name] = {"size": (0.0, 0.0), "pins": {}}
+                cells[name] = {"size": (0.0, 0.0), "pins": {}, "centres": {}}
             elif name and words[0] == "SIZE":
                 cells[name]["size"] = (float(words[1]), float(words[3]))
             elif name and words[0] == "PIN":
@@ -67,14 +113,59 @@ def read_lef(paths):
                 cells[name]["pins"][pin] = "INPUT"
             elif name and pin and words[0] == "DIRECTION":
                 cells[name]["pins"][pin] = words[1]
+            elif name and pin and words[0] == "RECT" and pin not in cells[name]["centres"]:
+                x0, y0, x1, y1 = (float(v) for v in words[1:5])
+                cells[name]["centres"][pin] = ((x0 + x1) / 2, (y0 + y1) / 2)
             elif name and words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
-    return cells
+            elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
+                name = None
+    return cells, vias
+
+
+def natural_key(name):
+    """Sort key that counts the numbers in a name as numbers."""
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
 def statements(text):
     """Split a DEF section into statements that start with '-'."""
     return [part.split() for part in re.split(r"\s;\s", text) if part.strip().startswith("-")]
+
+
+def route_elements(words):
+    """Split the routing of a net into (layer, points, patch, vias) for
+    each ROUTED, NEW, FIXED or COVER element."""
+    elements = []
+    index = 0
+    while index < len(words):
+        if words[index] not in ("ROUTED", "NEW", "FIXED", "COVER") or index + 1 >= len(words):
+            index += 1
+            continue
+        layer = words[index + 1]
+        points = 0
+        patch = False
+        vias = []
+        index += 2
+        while index < len(words) and words[index] not in ("ROUTED", "NEW", "FIXED", "COVER", "+"):
+            word = words[index]
+            if word == "(":
+                points += 1
+                index = words.index(")", index) + 1
+            elif word == "RECT":
+                patch = True
+                index = words.index(")", index) + 1
+            elif word == "VIRTUAL":
+                index = words.index(")", index) + 1
+            elif word in ("MASK", "STYLE", "TAPERRULE", "SHAPE"):
+                index += 2
+            elif word == "TAPER":
+                index += 1
+            else:
+                vias.append(word)
+                index += 1
+        elements.append((layer, points, patch, vias))
+    return elements
 
 
 def section(text, name):
@@ -88,7 +179,7 @@ def read_def(path):
     die = [float(v) / units for v in re.search(
         r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
     layout = {"die": die, "components": {}, "pins": {}, "nets": {}, "blockages": [],
-              "special_layers": set(), "wire_layers": set(), "rows": []}
+              "special_layers": set(), "wire_layers": set(), "via_names": set(), "vias": {}, "rows": []}
 
     for row in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
         x, y, count_x, count_y, step_x, step_y = (float(v) for v in row.groups())
@@ -124,9 +215,13 @@ def read_def(path):
             terms.append((words[index + 1], words[index + 2]))
             index += 4
         layout["nets"][name] = terms
-        for position, word in enumerate(words):
-            if word in ("ROUTED", "NEW", "FIXED") and position + 1 < len(words) and words[position + 1] in LAYERS:
-                layout["wire_layers"].add(words[position + 1])
+        for layer, points, patch, vias in route_elements(words[index:]):
+            if points > 1 or patch:
+                layout["wire_layers"].add(layer)
+            layout["via_names"].update(vias)
+
+    for words in statements(section(text, "VIAS")):
+        layout["vias"][words[1]] = {word for word in words if word in LAYERS}
 
     for words in statements(section(text, "SPECIALNETS")):
         for position, word in enumerate(words):
@@ -143,9 +238,11 @@ def read_def(path):
 
 
 class Checker:
-    def __init__(self, layout, cells, settings, stage):
+    def __init__(self, layout, cells, settings, stage, vias=None):
         self.layout = layout
         self.cells = cells
+        self.vias = dict(vias or {})
+        self.vias.update(layout["vias"])
         self.settings = settings
         self.stage = stage
         self.faults = []
@@ -187,6 +284,9 @@ class Checker:
         master = self.master(component)
         return master.startswith("fake") or master == "anadyr_chan"
 
+    def is_partition(self, component):
+        return self.master(component) == "anadyr_chan"
+
     # Utilization: standard cells with taps, without fill and decap, over
     # the core less the macros
     def check_utilization(self):
@@ -198,7 +298,7 @@ class Checker:
             width, height = self.cells[master]["size"]
             if self.is_macro(name):
                 macro_area += width * height
-            elif not master.startswith(("FILLER", "DECAP")):
+            elif not master.startswith(FILL_PREFIXES):
                 cell_area += width * height
         utilization = 100.0 * cell_area / (core_area - macro_area)
         target = self.settings.get("UTILIZATION_TARGET")
@@ -230,7 +330,8 @@ class Checker:
         return macros
 
     # Keep-outs: no row and no cell within the halo, and a soft blockage
-    # of the set width beside each kit macro's pin edge
+    # of the set width beside each kit macro's pin edge. The blockages only
+    # steer placement, and the flow drops them before the final layout.
     def check_keepouts(self, macros):
         halo_x = float(self.settings.get("MACRO_ROWS_HALO_X", 0))
         halo_y = float(self.settings.get("MACRO_ROWS_HALO_Y", 0))
@@ -240,7 +341,7 @@ class Checker:
             box = self.box(name)
             halos.append((name, [box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y]))
             master = self.master(name)
-            if master not in strips:
+            if master not in strips or self.stage == "final":
                 continue
             edge = PIN_EDGE.get(self.layout["components"][name]["orient"])
             if edge is None:
@@ -295,6 +396,121 @@ class Checker:
             checked += 1
         print("pin sides: %d pins checked" % checked)
 
+    # Channels: the plain routing space between neighbouring partitions in a
+    # row, no wider than the limit and with no row of cells
+    def check_channels(self, expected):
+        partitions = sorted((self.box(name), name) for name in self.layout["components"]
+                            if self.is_partition(name) and self.layout["components"][name]["location"])
+        widths = []
+        for (left, west), (right, east) in zip(partitions, partitions[1:]):
+            if min(left[3], right[3]) <= max(left[1], right[1]):
+                continue
+            width = right[0] - left[2]
+            widths.append(width)
+            if width < -1e-3:
+                self.fault("partitions %s and %s overlap by %.3f um" % (west, east, -width))
+            elif width > CHANNEL_LIMIT + 1e-3:
+                self.fault("channel between %s and %s is %.3f um wide, more than %.0f um" % (west, east, width, CHANNEL_LIMIT))
+            bottom, top = max(left[1], right[1]), min(left[3], right[3])
+            for x0, y, x1 in self.layout["rows"]:
+                if x0 < right[0] - 1e-3 and left[2] < x1 - 1e-3 and bottom - 1e-3 < y < top - 1e-3:
+                    self.fault("row at y %.2f enters the channel between %s and %s" % (y, west, east))
+                    break
+        if widths:
+            print("channels: %d between %d partitions, %.3f to %.3f um wide" % (len(widths), len(partitions), min(widths), max(widths)))
+        elif expected:
+            self.fault("no two partitions stand side by side, so no channel can be checked")
+
+    def position_along(self, pin, edge):
+        x, y = self.layout["pins"][pin]["location"]
+        return x if edge in ("north", "south") else y
+
+    # Pin order: each group rises along its edge in the order of its
+    # patterns and then of its names; at the top, each stream pin stands
+    # straight above its partition's pin, in channel order
+    def check_pin_order(self, level):
+        placed = [name for name, pin in self.layout["pins"].items() if not pin["special"] and pin["location"]]
+        checked = 0
+        for edge, patterns in PIN_ORDER.get(level, []):
+            group = []
+            for rank, pattern in enumerate(patterns):
+                names = [name for name in placed if re.fullmatch(pattern, name)]
+                group += sorted(names, key=lambda name: (rank, natural_key(name)))
+            if not group:
+                self.fault("no pin matches the %s group %s" % (edge, " ".join(patterns)))
+                continue
+            for before, after in zip(group, group[1:]):
+                if self.position_along(after, edge) <= self.position_along(before, edge):
+                    self.fault("pin %s at %.3f um does not follow %s at %.3f um on the %s edge"
+                               % (after, self.position_along(after, edge), before, self.position_along(before, edge), edge))
+                    break
+            checked += len(group)
+        partitions = sorted((self.box(name)[0], name) for name in self.layout["components"] if self.is_partition(name))
+        order = [name for _, name in partitions]
+        streams = 0
+        for name in placed:
+            match = STREAM_PIN.match(name)
+            if not match or not order:
+                continue
+            found = self.partition_pin(self.layout["pins"][name]["net"])
+            if found is None:
+                self.fault("stream pin %s reaches no partition pin" % name)
+                continue
+            component, pin = found
+            want = int(match.group(1))
+            if order.index(component) != want:
+                self.fault("stream pin %s feeds %s, partition %d from the west, not %d"
+                           % (name, component, order.index(component), want))
+            x = self.pin_centre(component, pin)[0]
+            if abs(self.layout["pins"][name]["location"][0] - x) > 0.005:
+                self.fault("stream pin %s at x %.3f um is not above %s/%s at x %.3f um"
+                           % (name, self.layout["pins"][name]["location"][0], component, pin, x))
+            streams += 1
+        print("pin order: %d pins in %d groups%s" % (checked, len(PIN_ORDER.get(level, [])),
+                                                     ", %d stream pins above their partitions" % streams if streams else ""))
+
+    def partition_pin(self, net):
+        """Partition pin that a net reaches through buffers, either way."""
+        queue = [net]
+        seen = set()
+        while queue:
+            net = queue.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            terms = self.loads.get(net, []) + ([self.driver[net]] if net in self.driver else [])
+            for component, pin in terms:
+                if component == "PIN":
+                    continue
+                if self.is_partition(component):
+                    return component, pin
+                if self.master(component).startswith(("BUF", "HB")):
+                    queue.append(self.net_of.get((component, "Y" if pin == "A" else "A")))
+        return None
+
+    def pin_centre(self, component, pin):
+        entry = self.layout["components"][component]
+        width, height = self.cells[entry["master"]]["size"]
+        x, y = self.cells[entry["master"]]["centres"][pin]
+        if entry["orient"] in ("MY", "R180"):
+            x = width - x
+        if entry["orient"] in ("MX", "R180"):
+            y = height - y
+        return entry["location"][0] + x, entry["location"][1] + y
+
+    # SLVT share: standard cells by count, fill, decap, taps and macros left
+    # out; a cell counts as SLVT when its master name ends in _SL
+    def check_slvt_share(self):
+        masters = [entry["master"] for name, entry in self.layout["components"].items()
+                   if not self.is_macro(name) and not entry["master"].startswith(PHYSICAL_PREFIXES)]
+        slvt = sum(1 for master in masters if master.endswith("_SL"))
+        share = 100.0 * slvt / len(masters) if masters else 0.0
+        print("SLVT share: %d of %d standard cells, %.1f%% (fill, decap and tap cells left out)" % (slvt, len(masters), share))
+        if not masters:
+            self.fault("no standard cells to count the SLVT share of")
+        elif share > SLVT_LIMIT:
+            self.fault("SLVT share %.1f%% exceeds %.0f%% (%d of %d standard cells)" % (share, SLVT_LIMIT, slvt, len(masters)))
+
     def check_layers(self):
         lowest = LAYERS.index(self.settings.get("MIN_ROUTING_LAYER", "M2"))
         highest = LAYERS.index(self.settings["MAX_ROUTING_LAYER"])
@@ -306,13 +522,22 @@ class Checker:
                     self.fault("supply pin %s is on %s, not %s" % (name, layer, supply))
                 if not pin["special"] and not lowest <= LAYERS.index(layer) <= highest:
                     self.fault("pin %s is on %s, outside %s to %s" % (name, layer, LAYERS[lowest], LAYERS[highest]))
-        for layer in self.layout["wire_layers"]:
-            if LAYERS.index(layer) > highest:
-                self.fault("signal wires on %s, above %s" % (layer, LAYERS[highest]))
+        for layer in sorted(self.layout["wire_layers"]):
+            if not lowest <= LAYERS.index(layer) <= highest:
+                self.fault("signal wires on %s, outside %s to %s" % (layer, LAYERS[lowest], LAYERS[highest]))
+        for via in sorted(self.layout["via_names"]):
+            metals = self.vias.get(via)
+            if not metals:
+                self.fault("signal via %s has no definition in the LEF or the DEF" % via)
+            elif max(LAYERS.index(layer) for layer in metals) > highest:
+                self.fault("signal via %s reaches %s, above %s" % (via, max(metals, key=LAYERS.index), LAYERS[highest]))
         for layer in self.layout["special_layers"]:
             if LAYERS.index(layer) > supply_top:
                 self.fault("supply wires on %s, above %s" % (layer, LAYERS[supply_top]))
-        print("layers: signals %s to %s, supply pins on %s" % (LAYERS[lowest], LAYERS[highest], supply))
+        print("layers: signals %s to %s, supply pins on %s; signal wires on %s, %d kinds of via"
+              % (LAYERS[lowest], LAYERS[highest], supply,
+                 " ".join(sorted(self.layout["wire_layers"], key=LAYERS.index)) or "no layer",
+                 len(self.layout["via_names"])))
 
     def follow_clock(self, net):
         """Port that reaches a clock net through buffers and clock gates."""
@@ -481,19 +706,22 @@ def main():
         return 1
     print("checking %s (%s, revision %s)" % (args.def_file, args.level, args.revision))
     settings = read_settings(args.level, args.revision)
-    cells = read_lef([os.path.join(ASAP7_LEF, name) for name in KIT_LEFS] + args.lef)
+    cells, vias = read_lef([os.path.join(ASAP7_LEF, name) for name in [TECH_LEF] + KIT_LEFS] + args.lef)
     layout = read_def(args.def_file)
     unknown = {entry["master"] for entry in layout["components"].values()} - set(cells)
     if unknown:
         print("FAIL: no LEF for %s" % ", ".join(sorted(unknown)))
         return 1
 
-    checker = Checker(layout, cells, settings, args.stage)
+    checker = Checker(layout, cells, settings, args.stage, vias)
     if args.level == "anadyr_chan":
         checker.check_utilization()
     macros = checker.check_macros()
     checker.check_keepouts(macros)
+    checker.check_channels(args.level == "anadyr_eq")
     checker.check_pin_sides()
+    checker.check_pin_order(args.level)
+    checker.check_slvt_share()
     checker.check_layers()
     checker.check_scan()
 
