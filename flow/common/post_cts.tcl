@@ -33,44 +33,87 @@ proc clock_leaf_nets {root} {
   return $leaves
 }
 
-# The driver's location of a net, in database units
-proc net_driver_location {net} {
+# The driver of a net
+proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getLocation]
+      return $iterm
     }
   }
   error "Clock tree: net [$net getName] has no driver"
 }
 
-# Join each memory clock pin to the nearest leaf net of its clock's
-# register tree, so that the memory is clocked with the registers around it
+# The signal pin of an instance in one direction
+proc signal_pin {inst output} {
+  foreach iterm [$inst getITerms] {
+    if {$output ? [$iterm isOutputSignal] : [$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  error "Clock tree: [$inst getName] has no signal pin of that direction"
+}
+
+# Give each memory its own clock buffer beside its clock pins, driven from
+# the same net as the nearest leaf buffer of its clock's register tree, so
+# that the memory is clocked with the registers around it. Joining a leaf
+# net straight would load that leaf, and slow the clock edge at every
+# register on it.
 set block [ord::get_db_block]
+set memories [dict create]
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin net_name
+  dict lappend memories $inst_name [list $pin $net_name]
+}
+set index 0
+dict for {inst_name pins} $memories {
   set inst [$block findInst $inst_name]
-  set iterm [$inst findITerm $pin]
-  set root [$block findNet $net_name]
-  set leaves [clock_leaf_nets $root]
-  if {[llength $leaves] == 0} {
-    error "Clock tree: no register tree below $net_name for $inst_name/$pin"
-  }
-  set box [$iterm getBBox]
+  set inst_box [$inst getBBox]
+  lassign [lindex $pins 0] first_pin net_name
+  set first [$inst findITerm $first_pin]
+  set box [$first getBBox]
   set px [expr {([$box xMin] + [$box xMax]) / 2}]
   set py [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  set leaves [clock_leaf_nets [$block findNet $net_name]]
+  if {[llength $leaves] == 0} {
+    error "Clock tree: no register tree below $net_name for $inst_name"
+  }
   set best ""
   set best_distance 0
   foreach leaf $leaves {
-    lassign [net_driver_location $leaf] dx dy
+    lassign [[[net_driver $leaf] getInst] getLocation] dx dy
     set distance [expr {abs($dx - $px) + abs($dy - $py)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $leaf
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "Clock tree: %s/%s joins %s, driver %.1f um away" $inst_name $pin [$best getName] [micron $best_distance]]
+  set leaf_buffer [[net_driver $best] getInst]
+  set parent [[signal_pin $leaf_buffer 0] getNet]
+
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_memory_$index]
+  set net [odb::dbNet_create $block clknet_memory_$index]
+  $net setSigType CLOCK
+  [signal_pin $buffer 0] connect $parent
+  [signal_pin $buffer 1] connect $net
+  foreach entry $pins {
+    [$inst findITerm [lindex $entry 0]] connect $net
+  }
+
+  # Put the buffer just outside the memory's pin edge
+  set gap [expr {[$block getDbUnitsPerMicron] * 2}]
+  if {$px - [$inst_box xMin] < [$inst_box xMax] - $px} {
+    set x [expr {[$inst_box xMin] - $gap - [[$buffer getMaster] getWidth]}]
+  } else {
+    set x [expr {[$inst_box xMax] + $gap}]
+  }
+  $buffer setLocation $x $py
+  $buffer setPlacementStatus PLACED
+  puts [format "Clock tree: %s clocked by %s beside its pins, a sibling of %s (%.1f um away)" \
+    $inst_name [$buffer getName] [$leaf_buffer getName] [micron $best_distance]]
+  incr index
 }
+global_connect
 
 # Read the constraints again with the tree built, so that the port budgets
 # count from the mean clock arrival at the registers, then repair timing
