@@ -16,6 +16,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Join the memories' M4 supply pins to the M5 straps that cross them
+# Cross the memories' M4 supply rails with M5 straps at 1.08 um. At the
+# core pitch a tap bank, 8.36 um wide, met one or two straps of each net,
+# and its current ran along the thin M4 rails to them (1.6% static drop at
+# the tap banks).
 define_pdn_grid -name memories -macro -default -voltage_domains CORE -halo 1.0
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}

@@ -208,45 +208,45 @@ dict for {domain flops} $domains {
       set head $in_net
     }
 
-    # Loads already on the head net (the next partition) move to the chain's end
-    set tail_loads [net_loads $head]
-    foreach load $tail_loads {
-      $load disconnect
-    }
+    # A chain that runs through partitions keeps them next to its input port,
+    # as the RTL threads it, and its flops follow the last partition ahead of
+    # the scan output. The partitions' scan inputs then stay as synthesized,
+    # and only the scan output port is rewired.
+    set out_term [$block findBTerm "scan_out\[$chain\]"]
+    set out_net [$out_term getNet]
+    set out_box [[lindex [$out_term getBPins] 0] getBBox]
+    set driver [net_driver $out_net]
+    set through_partitions [expr {$driver ne "" && [[[$driver getInst] getMaster] isBlock]}]
 
     # Link the flops
-    set previous $head
+    set previous [expr {$through_partitions ? $out_net : $head}]
     foreach inst $order {
       [$inst findITerm SI] connect $previous
       set previous [output_net [$inst findITerm QN] "[$inst getName]_scan_out"]
     }
 
-    if {[llength $tail_loads] > 0} {
-      foreach load $tail_loads {
-        $load connect $previous
-      }
-    } else {
+    if {$through_partitions} {
+      # Give the scan output a net of its own, driven from the chain's end
+      $out_term disconnect
+      set port_net [odb::dbNet_create $block "scan_tail_$chain"]
+      $out_term connect $port_net
+      add_buffer "scan_out_buffer_$chain" $previous $port_net [$out_box xMin] [$out_box yMin]
+    } elseif {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
       # Drive the scan output from the chain's end, replacing its tie
-      set out_term [$block findBTerm "scan_out\[$chain\]"]
-      set out_net [$out_term getNet]
-      set out_box [[lindex [$out_term getBPins] 0] getBBox]
-      set driver [net_driver $out_net]
-      if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        set buffer_input [[$driver getInst] findITerm $buffer_in]
-        set tie [$buffer_input getNet]
-        $buffer_input disconnect
-        $buffer_input connect $previous
-        remove_if_unused_tie $tie
-      } else {
-        if {$driver ne ""} {
-          set tie_inst [$driver getInst]
-          $driver disconnect
-          if {[string match TIE* [[$tie_inst getMaster] getName]]} {
-            odb::dbInst_destroy $tie_inst
-          }
+      set buffer_input [[$driver getInst] findITerm $buffer_in]
+      set tie [$buffer_input getNet]
+      $buffer_input disconnect
+      $buffer_input connect $previous
+      remove_if_unused_tie $tie
+    } else {
+      if {$driver ne ""} {
+        set tie_inst [$driver getInst]
+        $driver disconnect
+        if {[string match TIE* [[$tie_inst getMaster] getName]]} {
+          odb::dbInst_destroy $tie_inst
         }
-        add_buffer "scan_out_buffer_$chain" $previous $out_net [$out_box xMin] [$out_box yMin]
       }
+      add_buffer "scan_out_buffer_$chain" $previous $out_net [$out_box xMin] [$out_box yMin]
     }
 
     puts $report "$chain $domain [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
