@@ -59,6 +59,35 @@ proc output_net {iterm name} {
   return $net
 }
 
+# Whether a net is driven by a hardened block, through buffers and inverters
+proc driven_by_block {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getInst] getMaster]
+    if {[$master isBlock]} {
+      return 1
+    }
+    if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} {
+      return 0
+    }
+    set net [[lindex [net_loads_of_inst [$driver getInst]] 0] getNet]
+  }
+  return 0
+}
+
+proc net_loads_of_inst {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  return $inputs
+}
+
 proc inst_center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -216,7 +245,7 @@ dict for {domain flops} $domains {
     set out_net [$out_term getNet]
     set out_box [[lindex [$out_term getBPins] 0] getBBox]
     set driver [net_driver $out_net]
-    set through_partitions [expr {$driver ne "" && [[[$driver getInst] getMaster] isBlock]}]
+    set through_partitions [driven_by_block $out_net]
 
     # Link the flops
     set previous [expr {$through_partitions ? $out_net : $head}]
