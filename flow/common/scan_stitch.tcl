@@ -247,19 +247,23 @@ dict for {domain flops} $domains {
     set driver [net_driver $out_net]
     set through_partitions [driven_by_block $out_net]
 
+    # Move the last partition's output onto a net of its own, so that the
+    # port keeps its net and name
+    set previous $head
+    if {$through_partitions} {
+      set previous [odb::dbNet_create $block "scan_tail_$chain"]
+      $driver disconnect
+      $driver connect $previous
+    }
+
     # Link the flops
-    set previous [expr {$through_partitions ? $out_net : $head}]
     foreach inst $order {
       [$inst findITerm SI] connect $previous
       set previous [output_net [$inst findITerm QN] "[$inst getName]_scan_out"]
     }
 
     if {$through_partitions} {
-      # Give the scan output a net of its own, driven from the chain's end
-      $out_term disconnect
-      set port_net [odb::dbNet_create $block "scan_tail_$chain"]
-      $out_term connect $port_net
-      add_buffer "scan_out_buffer_$chain" $previous $port_net [$out_box xMin] [$out_box yMin]
+      add_buffer "scan_out_buffer_$chain" $previous $out_net [$out_box xMin] [$out_box yMin]
     } elseif {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
       # Drive the scan output from the chain's end, replacing its tie
       set buffer_input [[$driver getInst] findITerm $buffer_in]
