@@ -27,37 +27,35 @@ placed area. Utilization is the standard-cell area, taps included and fill
 and decap left out, over the core area less the macro area, and it must read
 52% on the final layout. The final area is estimated from the placed area:
 
-``A_final = 1.06 A_placed + A_hold``
+``A_final = 1.13 A_placed``
 
-The 6% covers the clock tree, the repair after the tree and the hold buffers
-of the scan shift paths. ``A_hold`` is the hold buffers of the macro inputs
-(see Keep-outs). The core keeps 1.08 um (four rows) from each edge of the
-die and is 1367 sites (73.818 um) wide, so the height is
+The factor is measured on the first routed partition (run chan-first-route
+in the run records): the clock tree, the repair after the tree and the hold
+buffers of the scan shift paths and of the macro inputs took the standard-cell
+area from 6,128 um2 at placement to 6,940 um2 routed. The core keeps 1.08 um
+(four rows) from each edge of the die and is 1367 sites (73.818 um) wide, so
+the height is
 
 ``H = 2.16 + 0.27 ceil((A_final / 0.52 + A_macros) / (73.818 x 0.27))``
 
-The outline of revision A was set from the placement of the partition
-synthesized at 35,620 cells with the synthesis margin (see Placed results),
-placed in the previous outline of 76 x 220.86 um:
+The outline of revision A was set from that routed run, on the RTL that was
+then frozen:
 
 ==========================================  ==============
 figure                                      value
 ==========================================  ==============
-placed cells (taps included)                39,882
-placed standard-cell area ``A_placed``      6,111 um2
-macro-input hold buffers ``A_hold``         203 um2
-estimated final area ``A_final``            6,681 um2
+placed standard-cell area ``A_placed``      6,128 um2
+routed standard-cell area ``A_final``       6,940 um2
 macro area ``A_macros``                     3,429 um2
-rows                                        817
-die, revision A                             76.0 x 222.75 um
-utilization at placement in that die        47.7%
-estimated final utilization                 52.1%
+rows                                        842
+die, revision A                             76.0 x 229.5 um
+utilization of the routed partition         52.4%
 ==========================================  ==============
 
-The first estimate of about 154 um assumed 4,300 um2 of placed cells. The
-synthesized partition is larger, so the outline was set again from the
-placed area, as row R8 of the design review requires. The RTL was still changing while this was
-done, and the outline must be set again in the same way once it is frozen.
+An earlier outline of 76 x 222.75 um had been set with a factor of 1.06 and
+separate macro-input hold buffers. Routed, it read 54.0%, because the hold
+buffers of the scan shift paths (about 8,000 cells) had been left out of the
+estimate.
 
 Memories
 ~~~~~~~~
@@ -131,11 +129,19 @@ Power grid
 layer   direction    width (um)  pitch (um)  use
 ======  ===========  ==========  ==========  ==========================
 M1, M2  along rows   0.018       0.54        followpin rails
-M5      vertical     0.12        5.4         straps, joined to the
-                                             memories' M4 supply pins
+M5      vertical     0.12        2.7         straps
+M5      vertical     0.12        1.08        straps over the memories,
+                                             joined to their M4 supply
+                                             rails and to M6
 M6      horizontal   0.288       5.4         straps, the partition's
                                              ``VDD`` and ``VSS`` pins
 ======  ===========  ==========  ==========  ==========================
+
+The M5 pitch was halved from 5.4 um, and the straps over the memories were
+added, after the first whole sign-off run read a static drop of 1.6% at the
+tap banks against the 1% limit (run record of the first routed partition).
+The flow's own drop analysis, which reads a vectorless activity, went from
+2.1% to 1.1% with both changes.
 
 Taps stand every 25 um along each row and at each row end.
 
@@ -171,13 +177,13 @@ space.
 =================  ====================================================
 item               revision A
 =================  ====================================================
-die                686.0 x 250.53 um
+die                686.0 x 257.28 um
 core               1.08 um inside the die
 spine              rows from 1.08 um up to the partitions' halo
 partitions         x = 3.888, 89.856, 175.824, 261.792, 348.192,
                    434.160, 520.128 and 606.096 um, y = 24.0 um
-north strip        five rows above the partitions' halo, 247.86 to
-                   249.21 um
+north strip        five rows above the partitions' halo, 254.61 to
+                   255.96 um
 =================  ====================================================
 
 Pins
