@@ -23,3 +23,10 @@ source [file join $constraints_dir crossing.sdc]
 # shift paths and build a buffer tree for the enable. Sign-off holds it by case analysis in each mode instead.
 set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+
+# Time scan_en into the register domain's chain on that domain's clock, and take its core clock timing off those
+# flops. Otherwise the enable counts as a crossing and its chain budget and the crossing bound add up on one path.
+set_input_delay {*}$register_outside -max $scan_budget -add_delay [get_ports scan_en]
+set_input_delay {*}$register_outside -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
