@@ -52,7 +52,8 @@
     ],
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=sequence"
     ]
   },
   "spec": "doc/spec.rst",

@@ -66,7 +66,8 @@
       "+test=workload",
       "+test=stream",
       "+test=core_reset",
-      "+test=register_reset"
+      "+test=register_reset",
+      "+test=sequence"
     ]
   },
   "spec": "doc/spec.rst",

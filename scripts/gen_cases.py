@@ -96,6 +96,14 @@ CASES = [
          channel=dict(tx_skew=TX_SKEW, tx_gain=TX_GAIN, snr_db=32, seed=21),
          config=Config(fmt=2, passes=1, rx_passes=1, kf=4, mu_step=0, rx_step=255),
          taps="extreme"),
+    dict(name="saturate_high",
+         text="Full-scale samples as in saturate, with large negative starting taps, the largest "
+              "main step and FREQ_INIT near the positive end of its range, in one pass with no "
+              "linear phase. The frequency saturates at its positive end, the main taps at their "
+              "negative end, and the imaginary part of an engine ratio at its positive end.",
+         channel=dict(tx_skew=TX_SKEW, tx_gain=TX_GAIN, amplitude=4.0, snr_db=32, seed=17),
+         config=Config(fmt=2, passes=1, kp=0, kf=1, mu_step=255, freq_init=0x700000),
+         taps="large_negative", rx_taps="large"),
     dict(name="slot_wrap",
          text="Five passes, so pass 4 writes history slot 0 again and the last slot is 0.",
          channel=dict(tx_skew=TX_SKEW, tx_gain=TX_GAIN, freq=SLOW_OFFSET, snr_db=32, seed=20),
@@ -128,10 +136,12 @@ def starting_taps(case):
         return inverse_rotation_taps(channel.get("rotation", 0.0), channel.get("amplitude", 1.0))
     if kind == "extreme":
         return extreme_taps()
-    if kind == "large":
+    if kind in ("large", "large_negative"):
         taps = identity_taps(scale=30000)
         rng = np.random.default_rng(case["channel"]["seed"])
         taps += rng.integers(-3000, 3000, taps.shape)
+        if kind == "large_negative":
+            taps = -taps
         return np.clip(taps, -32768, 32767)
     return identity_taps()
 

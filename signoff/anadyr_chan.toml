@@ -70,3 +70,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan is inserted after synthesis and compared in functional mode"
+
+# code that no input reaches
+[[coverage.exclude]]
+module = "rx_stage"
+text = ["register_tap < 3'd5 ? tap_row[register_tap] : 16'sd0"]
+reason = "RX_TAP addresses run from 0x10 to 0x37, so rx_tap_index is at most 39 and the tap within its group of five at most 4. The zero arm only keeps the array read in range."
+
+[[coverage.exclude]]
+module = "trig_rom"
+text = ["default: quarter = 11'd0;"]
+reason = "The folded angle index is at most 256, and every index up to 256 has its own case item."

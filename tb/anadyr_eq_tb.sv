@@ -987,6 +987,7 @@ module anadyr_eq_tb;
 
   // Runs
   localparam int SLOW_CHANNELS [5] = '{0, 4, 5, 6, 7};
+  localparam logic [7:0] SWEEP_MASKS [3] = '{8'hFF, 8'h80, 8'h01};
 
   // Record the clk cycle of done_irq, so the register port stays free for checks while a timed run goes on.
   bit done_armed = 1'b0;
@@ -1498,6 +1499,132 @@ module anadyr_eq_tb;
     settle("both resets during a read");
   endtask
 
+  // Poll STATUS until the sequence has ended
+  task automatic wait_sequence_idle(input string what);
+    logic [31:0] value;
+    for (int i = 0; i <= 100; i++) begin
+      csr_read(STATUS, value);
+      if (value[17:16] == 2'b00)
+        return;
+    end
+    fail($sformatf("the sequence stays busy after %s (STATUS 0x%08h)", what, value));
+  endtask
+
+  // START, then ABORT after a delay, with every channel idle, so the abort meets the sequence while it sends RUN,
+  // waits out the guard time or watches the done levels.
+  task automatic abort_after_start(input logic [7:0] mask, input int delay);
+    csr_write(CHANNEL_MASK, {24'b0, mask});
+    csr_write(CONTROL, START);
+    reg_wait(delay);
+    csr_write(CONTROL, ABORT_ALL);
+    wait_sequence_idle($sformatf("ABORT %0d register cycles after START, mask 0x%02h", delay, mask));
+  endtask
+
+  task automatic test_sequence();
+    logic [31:0] value;
+    logic [31:0] first_results [4];
+    longint cycles;
+    int polls;
+
+    power_up();
+    load_cases("saturate_high,tx_static,rx_static,hold,hold,hold,hold,hold");
+
+    // Abort with no sequence
+    csr_write(CONTROL, ABORT_ALL);
+    wait_sequence_idle("ABORT with no sequence");
+    for (int k = 0; k < CHANNELS; k++)
+      expect_read(partition_address(k, P_STATUS), 32'hFFFF_FFFF, 32'h0,
+                  $sformatf("channel %0d STATUS after ABORT", k));
+    expect_read(IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS after ABORT with no sequence");
+    settle("ABORT with no sequence");
+
+    // Run a sequence with an empty mask
+    enable_irq(1'b1);
+    run_sequence(8'h00, 2000, 1'b1, cycles);
+    settle("START with an empty mask");
+
+    // Abort sequences early, with the interrupt disabled because an aborted sequence may set it
+    enable_irq(1'b0);
+    foreach (SWEEP_MASKS[m])
+      for (int delay = 0; delay <= 6; delay += 3)
+        abort_after_start(SWEEP_MASKS[m], delay);
+    for (int k = 0; k < CHANNELS; k++)
+      expect_read(partition_address(k, P_STATUS), 32'h0000_000B, 32'h0,
+                  $sformatf("channel %0d STATUS after the aborts", k));
+    csr_write(IRQ_STATUS, 32'h1);
+    settle("ABORT while RUN is sent, in the guard time and while watching");
+
+    // Channel 1 runs two passes and ends in slot 1. Channels 0 and 2 start one pass each while channel 1 runs its
+    // second, so channel 1 is processed first, while channel 0 still shows slot 0 from reset. Channels 0 and 2 are
+    // loaded while channel 1 runs.
+    setup_channels(8'h02);
+    arm(1);
+    start_burst(1, 0);
+    wait_captured(8'h02, 20_000);
+    arm(0);
+    arm(2);
+    read_results(2, first_results);
+    enable_irq(1'b0);
+    csr_write(RESP_CHAN, 32'd0);
+    start_sequence(8'h07);
+    wait_state(1, RUNNING, 20);
+    setup_channels(8'h05);
+    for (int i = 0; i <= 100; i++) begin
+      part_read(1, P_STATUS, value);
+      if (value[7:4] != 4'd0)
+        break;
+      if (i == 100)
+        fail("channel 1 does not finish its first pass");
+      clk_wait(500);
+    end
+    start_burst(0, 10);
+    start_burst(2, 30);
+    progress("channel 1 in its second pass, bursts offered to channels 0 and 2");
+
+    // Abort while the engine processes channel 2, the last one
+    polls = 0;
+    forever begin
+      csr_read(STATUS, value);
+      polls++;
+      if (value[15:8] == 8'h03 || value[17] == 1'b0 || polls > 5000)
+        break;
+      clk_wait(200);
+    end
+    if (value[17] != 1'b1 || value[15:8] != 8'h03)
+      fail($sformatf("STATUS reads 0x%08h while waiting for channels 0 and 1 to be processed", value));
+    clk_wait(50);
+    polls = 0;
+    forever begin
+      csr_read(STATUS, value);
+      polls++;
+      if (value[16] == 1'b1 || value[17] == 1'b0 || polls > 5000)
+        break;
+    end
+    if (value[17:16] != 2'b11 || value[15:8] != 8'h03)
+      fail($sformatf("STATUS reads 0x%08h while waiting for the engine on channel 2", value));
+    csr_write(CONTROL, ABORT_ALL);
+    wait_sequence_idle("ABORT while the engine processes channel 2");
+    sequence_open = 1'b0;
+    expect_read(STATUS, 32'h0003_FFFF, 32'h0000_0307, "STATUS after the ABORT");
+    for (int i = 0; i < 4; i++)
+      expect_read(SKEW_X + 16'(4 * 2 + i), 32'hFFFF_FFFF, first_results[i],
+                  $sformatf("result register %0d of channel 2 after the aborted engine run", i));
+    csr_write(IRQ_STATUS, 32'h1);
+    settle("ABORT while the engine processes a channel");
+
+    // Compare the channels, channel 2 without its results
+    compare_channel(0, 1'b0, 1'b0);
+    compare_response(0);
+    settle("response of channel 0");
+    compare_channel(1, 1'b0, 1'b0);
+    compare_partition_status(2);
+    compare_carrier(2);
+    compare_rx_taps(2);
+    for (int i = 0; i < TAP_WORDS; i += 8)
+      compare_tap_word(0, i);
+    settle("channel 2 and main taps of channel 0");
+  endtask
+
   // Main
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1512,7 +1639,8 @@ module anadyr_eq_tb;
     options_read = 1'b1;
     progress($sformatf("test %s, clk %.3f ns, reg_clk %.3f ns, seed %0d", test_name, clk_period_ns, reg_period_ns,
                        seed));
-    if (test_name != "workload" && test_name != "stream" && test_name != "core_reset" && test_name != "register_reset")
+    if (test_name != "workload" && test_name != "stream" && test_name != "core_reset" && test_name != "register_reset"
+        && test_name != "sequence")
       fail({"unknown test ", test_name});
   end
 
@@ -1551,6 +1679,14 @@ module anadyr_eq_tb;
     wait (options_read);
     if (test_name == "register_reset") begin
       test_register_reset();
+      finish_pass();
+    end
+  end
+
+  initial begin
+    wait (options_read);
+    if (test_name == "sequence") begin
+      test_sequence();
       finish_pass();
     end
   end
