@@ -383,7 +383,7 @@ cycles a symbol                        46                    error loop above
 partition, placed cells                about 40,000          runs record "Products a
                                                              cycle and the partition's
                                                              size"
-partition outline, revision A          76.0 x 222.75 um      floorplan description
+partition outline, revision A          76.0 x 229.5 um       floorplan description
 utilization, final layout              52% (A), 56% (B)      floorplan
 partition port budgets                 450 ps streams,       constraints description
                                        500 ps control,
@@ -471,8 +471,9 @@ asserted together, which is required at power-up. The outcome of each reset
 during an access is given in the interface description.
 
 Full scan uses every flop. A partition has eight chains on its south edge.
-The top has nine: chains 0 to 7 run through the spine and through the
-partitions in channel order, and chain 8 holds the register domain. Chains
+The top has nine: chains 0 to 7 run from their input pins through the
+partitions in channel order, as the RTL threads them, and then through the
+spine to their output pins, and chain 8 holds the register domain. Chains
 never mix clock domains and never end on a synchronizer's first stage.
 ``scan_en`` is a buffered net from the top pin to every scan flop and clock
 gate test pin, never registered. Clock gates are ICG cells behind the
@@ -496,3 +497,13 @@ Each macro sits behind a wrapper (``sram_capture``, ``sram_tap_bank``,
 Liberty is typical only, so timing through them carries a 10% derate and
 figures that rest on it are estimates. The register file's write mask is
 tied to all ones.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit ``7931de4``, the last commit that
+changed a file under ``rtl/``. Both levels of revision A were routed on it
+and taken through a whole sign-off run at each level, and the testbench runs
+reach 99.7% of lines and branches at the top and 100% in the partition.
+From here on, an RTL change needs a reason from a report, a design review
+finding or a failing test, and its commit names that reason.
