@@ -40,11 +40,22 @@ step trig_rom_current python3 scripts/gen_trig_rom.py --check
 
 # Sign-off function checks on the RTL and the bench
 step signoff_bench signoff_step build/ci/signoff_bench.txt signoff/anadyr_eq.toml \
-    --only lock,design,bench,mutants --out build/ci/signoff_bench
+    --only lock,design,bench,coverage,mutants --out build/ci/signoff_bench
+step partition_coverage signoff_step build/ci/partition_coverage.txt signoff/anadyr_chan.toml \
+    --only design,coverage --out build/ci/partition_coverage
+
+# Four-state reset check of both levels' RTL, and its test on damaged inputs
+step reset_unknowns make xreset
+step reset_unknowns_test make test-xreset
 
 # Partition through global placement, its checks, and equivalence with the RTL
 step partition_flow make ci-flow
 step partition_equivalence make ci-equivalence
+
+# Scan shift through the stitched chains of the placed partition, and the
+# check's test on damaged copies
+step partition_scan_shift make chan-scan-shift CHAN_SCAN_NETLIST=build/anadyr_chan/rev_a/results/3_3_place_gp.v
+step partition_scan_shift_test make test-scan-shift CHAN_SCAN_NETLIST=build/anadyr_chan/rev_a/results/3_3_place_gp.v
 
 # Early sign-off of both levels
 step early_partition signoff_step build/ci/early_partition.txt signoff/anadyr_chan.toml \
