@@ -279,22 +279,31 @@ stitched, when a macro is unplaced, outside the die, off the
 manufacturing grid, turned otherwise than set or overlapping another, and
 when a supply pin is open or the grid does not reach it.
 
-``scripts/check_floorplan.py`` reads a placed DEF and the flow settings and
-fails on any of these:
+``scripts/check_floorplan.py`` reads a placed or final DEF and the flow
+settings (``--stage global``, ``place`` or ``final``; the top also needs
+``--lef`` with the partition's abstract) and fails on any of these:
 
 ==================  ==========================================================
 item                rule
 ==================  ==========================================================
-utilization         partition only; at placement no more than the target
-                    plus 1 point, on the final layout the target within 1
-                    point
+utilization         partition only; standard cells with taps, without fill
+                    and decap, over the core less the macros. At placement
+                    no more than the target plus 1 point, on the final
+                    layout the target within 1 point
 macros              placed inside the die and turned as set
-keep-outs           no row and no cell within the halo, and a soft blockage of
-                    the set width beside each memory's pin edge
+keep-outs           no row and no cell within the halo, and at placement a
+                    soft blockage of the set width beside each memory's pin
+                    edge (the flow drops these blockages after placement)
+channels            top only; every gap between neighbouring partitions at
+                    most 12 um, with no row in it
 pin sides           each pin on the edge that the first matching setting names
+pin order           each bus in bit order along its edge, and each top stream
+                    pin straight above its pin on its own partition
+SLVT share          at most 35% of the standard cells, by count, fill, decap
+                    and taps left out
 layers              signal pins between the lowest and highest routing
-                    layers, supply pins on their set layer, no wire above the
-                    top layer
+                    layers, supply pins on their set layer, signal wires and
+                    vias within the routing layers
 scan enable         every scan flop, clock gate and partition enable on a tree
                     of buffers and inverter pairs from ``scan_en``, with no
                     register driving it
@@ -303,9 +312,12 @@ chains              each ``scan_in[k]`` reaches ``scan_out[k]`` through flops
                     and a synchronizer's first stage is followed by its second
 ==================  ==========================================================
 
-``scripts/test_check_floorplan.py`` damages a placed DEF six ways (a turned
-memory, a moved pin, a cut chain, a register on the scan enable, a missing
-strip, a pin on M7) and expects each to fail.
+``scripts/test_check_floorplan.py`` damages a DEF in up to eighteen ways
+(a turned memory or partition, a moved or raised pin, a cut chain, a
+register on the scan enable, a missing strip, bits out of order, a wide
+channel, every cell SLVT, decap counted as logic, a wire above or below the
+routing layers), each where it applies to the level and stage, and expects
+each to fail.
 
 Placed results
 --------------

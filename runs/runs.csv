@@ -12,3 +12,14 @@ date,run,level,revision,stage,outline_um,cells,cell_area_um2,utilization_pct,set
 2026-12-21,eq-synthesis-margin,anadyr_eq,a,detailed placement,686.0 x 250.53,22765,3884.9,,31.9,0.0,10.3,not routed,not routed,2026-12-21-synthesis-margin.rst
 2026-12-21,chan-guarded-reads,anadyr_chan,a,detailed placement,76.0 x 222.75,40029,6128.5,47.7,30.2,0.0,-16.1,not routed,not routed,2026-12-21-chan-equivalence.rst
 2026-12-21,eq-guarded-reads,anadyr_eq,a,detailed placement,686.0 x 250.53,22557,3859.5,,118.2,0.0,9.3,not routed,not routed,2026-12-21-chan-equivalence.rst
+2026-12-21,chan-first-route,anadyr_chan,a,GDS,76.0 x 222.75,49080,6939.9,54.0,15.9,0.0,12.0,2 tracks,0,2026-12-21-chan-first-route.rst
+2026-12-21,eq-first-route,anadyr_eq,a,GDS,686.0 x 257.28,30925,4523.7,,-11.6,,7.6,not kept,0,2026-12-21-eq-first-route.rst
+2026-12-21,chan-outline-4,anadyr_chan,a,GDS,76.0 x 229.5,49811,7001.1,52.4,18.7,0.0,11.4,1 track,0,2026-12-21-chan-first-route.rst
+2026-12-21,eq-scan-enable,anadyr_eq,a,GDS,686.0 x 257.28,28311,4305.8,,81.0,0.0,7.5,not kept,0,2026-12-21-eq-first-route.rst
+2026-12-21,chan-memory-clock,anadyr_chan,a,GDS,76.0 x 229.5,48898,6936.6,51.9,33.8,0.0,10.0,3 tracks,0,2026-12-21-chan-first-route.rst
+2026-12-21,eq-memory-clock,anadyr_eq,a,GDS,686.0 x 257.28,28337,4295.0,,106.5,0.0,8.3,not kept,0,2026-12-21-eq-first-route.rst
+2026-12-21,chan-memory-straps,anadyr_chan,a,GDS,76.0 x 229.5,48997,6895.8,51.6,20.3,0.0,11.5,1 track,0,2026-12-21-chan-first-route.rst
+2026-12-21,chan-grid-2p7,anadyr_chan,a,GDS,76.0 x 229.5,49507,6938.9,52.0,27.5,0.0,10.7,1 track,0,2026-12-21-chan-first-route.rst
+2026-12-21,eq-chain-cut,anadyr_eq,a,GDS,686.0 x 257.28,30979,4533.5,,39.3,0.0,1.9,82 tracks,0,2026-12-21-eq-first-route.rst
+2026-12-21,eq-chain-buffers,anadyr_eq,a,GDS,686.0 x 257.28,not kept,not kept,,94.3,0.0,7.8,not kept,0,2026-12-21-eq-first-route.rst
+2026-12-21,eq-chain-order,anadyr_eq,a,GDS,686.0 x 257.28,32536,4645.6,,94.1,0.0,8.2,89 tracks,0,2026-12-21-eq-first-route.rst
