@@ -104,6 +104,16 @@ CASES = [
          channel=dict(tx_skew=TX_SKEW, tx_gain=TX_GAIN, amplitude=4.0, snr_db=32, seed=17),
          config=Config(fmt=2, passes=1, kp=0, kf=1, mu_step=255, freq_init=0x700000),
          taps="large_negative", rx_taps="large"),
+    dict(name="tx_phase",
+         text="QPSK with transmitter impairments at a static carrier phase of 0.7 rad, in one pass "
+              "with the fastest phase loop (KP 0) and the largest main step. The samples are scaled by "
+              "1.5. The residual phase turns away from zero during the pass, so the snapshot rotation "
+              "works at angles other than zero. Seed 211 was taken from the seeds 100 to 299 because "
+              "its history depends most on the rounding of the conjugate sums. A rounding offset 8 LSB "
+              "too large changes six of its history fields, where most seeds change none or one.",
+         channel=dict(tx_skew=TX_SKEW, tx_gain=TX_GAIN, phase=0.7, amplitude=1.5, snr_db=20,
+                      seed=211),
+         config=Config(fmt=0, passes=1, kp=0, mu_step=255)),
     dict(name="slot_wrap",
          text="Five passes, so pass 4 writes history slot 0 again and the last slot is 0.",
          channel=dict(tx_skew=TX_SKEW, tx_gain=TX_GAIN, freq=SLOW_OFFSET, snr_db=32, seed=20),
@@ -189,6 +199,8 @@ def case_text(case, impairments, config, engine):
     other = []
     if impairments.rotation:
         other.append(f"polarization rotation {math.degrees(impairments.rotation):g} degrees")
+    if impairments.phase:
+        other.append(f"carrier phase {impairments.phase:g} rad")
     if impairments.freq:
         other.append(f"carrier offset {impairments.freq:.5f} rad a symbol")
     if impairments.amplitude != 1.0:

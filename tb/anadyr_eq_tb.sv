@@ -1051,6 +1051,7 @@ module anadyr_eq_tb;
     real run_start_ns;
     real run_end_ns;
     logic [31:0] blank_results [4];
+    logic [31:0] value;
 
     power_up();
     expect_read(ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
@@ -1095,6 +1096,14 @@ module anadyr_eq_tb;
       compare_partition(k);
     timed_finish(8'h01, 1, one_pass);
     read_results(0, blank_results);
+
+    // Start tx_phase on channel 1, to run beside the two-pass timed run. Its checks come after the timed runs.
+    load_case(1, "tx_phase");
+    setup_channel(1);
+    arm(1);
+    start_burst(1, 25);
+    part_write(1, P_CONTROL, RUN);
+    progress("tx_phase loaded on channel 1, RUN pending");
     timed_start(8'h01, 2);
     for (int k = 3; k < CHANNELS - 1; k++)
       compare_partition(k);
@@ -1116,6 +1125,19 @@ module anadyr_eq_tb;
     if (per_symbol < real'(slot_cycles) - 0.02 || per_symbol > real'(slot_cycles) + 0.02)
       mismatch($sformatf("%.3f cycles a symbol measured, CAPS gives %0d", per_symbol, slot_cycles));
     settle("throughput");
+
+    // Compare tx_phase on channel 1, with its results from an engine command
+    for (int i = 0; i <= 100; i++) begin
+      part_read(1, P_STATUS, value);
+      if (value[2] == 1'b1)
+        break;
+      if (i == 100)
+        fail($sformatf("channel 1 does not finish tx_phase (STATUS 0x%08h)", value));
+      clk_wait(500);
+    end
+    csr_write(ENGINE_CMD, engine_command(1, int'(value[9:8])));
+    wait_engine_idle();
+    compare_channel(1, 1'b0, 1'b1);
   endtask
 
   task automatic test_stream();
