@@ -5,16 +5,17 @@ The top level ``anadyr_eq`` holds eight copies of the estimator partition
 ``anadyr_chan`` (``u_chan0`` to ``u_chan7``) in one row above a spine of top
 logic on the south edge. Each partition is placed and hardened once, and the
 top uses its abstract and timing views. The layout scripts under ``flow/``
-build both floorplans through detailed placement, and
-``scripts/check_floorplan.py`` holds every placed layout to the rules below.
+build both levels to GDS (see the layout flow description), and
+``scripts/check_floorplan.py`` holds every placed and final layout to the
+rules below.
 
-.. image:: images/anadyr_eq_placed.png
+.. image:: images/anadyr_eq_routed.png
    :width: 100%
 
 Partition
 ---------
 
-.. image:: images/anadyr_chan_placed.png
+.. image:: images/anadyr_chan_routed.png
    :width: 30%
    :align: right
 
