@@ -32,3 +32,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# revision A outline: 76 x 229.5 um, where the routed partition's standard
+# cells fill 52% of the core area outside the memories
+[[goal]]
+figure = "die_area_um2"
+max = 17442

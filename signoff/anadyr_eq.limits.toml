@@ -78,3 +78,9 @@ min = 21.7
 figure = "error_loop_cycles"
 value = "bench_cycles_per_symbol - 256 / bench_products_per_cycle"
 max = 14
+
+# revision A outline: 686 x 257.28 um, eight partitions at 52% in one row
+# above the spine
+[[goal]]
+figure = "die_area_um2"
+max = 176495
