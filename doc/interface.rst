@@ -180,9 +180,22 @@ address  name             kind  fields
                                 word in the copy that holds the current taps
 0x09     ``TAP_LO``       RW    [15:0] field a, [31:16] field b
 0x0A     ``TAP_HI``       RW    [15:0] field c, [31:16] field d
+0x0B     ``PILOT_CFG``    RW    [8:0] first pilot symbol F, [17:9] spacing G
+                                (0 counts as 1), [23:18] count N (above 32
+                                counts as 32, 0 turns the reference off);
+                                reset 0
+0x0C+w   ``PILOT_w``      RW    w = 0 to 3: [4 i + 3 : 4 i] signs of pilot
+                                8 w + i on XI, XQ, YI, YQ from bit 0 up, 1
+                                for negative; reset 0
 0x10+n   ``RX_TAP``       RW    [15:0] signed receiver-side tap n (0 to 39):
                                 n = 20 pol + 10 i + 5 j + l, with i and j
                                 0 for I and 1 for Q
+0x38     ``REF_RESULT``   R     slot s in [8 s + 4 : 8 s]: [1:0] turn k of
+                                output X, [3:2] turn k of output Y, [4]
+                                outputs exchanged; reset 0
+0x39     ``REF_MATCH``    R     last pass: [6:0] count S_0 of output
+                                X, [14:8] count S_1 of output Y, [22:16] U,
+                                twice the pilots used; reset 0
 =======  ===============  ====  ===============================================
 
 ARM empties the capture buffer and captures the next 256 beats. RUN starts a
@@ -190,8 +203,11 @@ run of ``PASSES`` passes on the captured burst, or marks it pending while the
 channel is armed. ARM or RUN clears DONE, and DONE sets when the run's last
 pass has written its snapshot. ABORT ends a capture or run at once and
 returns to idle, and clears RUN pending; the history and taps then hold
-whatever was written. ``CONFIG``, ``STEP`` and ``FREQ_INIT`` are taken at
-the start of a run, so a write during a run changes the next one.
+whatever was written. ``CONFIG``, ``STEP``, ``FREQ_INIT``, ``PILOT_CFG`` and ``PILOT_0`` to
+``PILOT_3`` are taken at the start of a run, so a write during a run
+changes the next one. The specification's section "Quadrant and
+polarization reference" defines the reference and how the snapshot port
+turns each history word by its slot's ``REF_RESULT``.
 
 ``TAP_ADDR``, ``TAP_LO``, ``TAP_HI`` and ``RX_TAP`` writes are ignored while
 the channel runs, and their reads then return 0. The tap banks and

@@ -323,6 +323,63 @@ History word ``16 * slot + k`` holds the 16 taps of delay ``k``. Field
 ``4 * (2 p + q) + e``, with ``e`` = 0 to 3 for ``a``, ``b``, ``c``, ``d``,
 takes bits ``[16 f + 15 : 16 f]``.
 
+Quadrant and polarization reference
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The square slicer is symmetric under a quarter turn, so the carrier loop can
+lock with each output's decisions turned by ``j^k`` against the symbols sent
+(``k`` = 0 to 3), and the 4x4 filter can put the transmitter's Y
+polarization on output X and X on output Y. An odd ``k`` on an output turns
+its conjugate taps by a half turn in the decision frame, which changes the
+sign of that output's ``SKEW``, ``GAIN`` and response. The partition resolves
+both from known symbols that firmware loads, for example the link's pilots
+or frame word.
+
+Firmware gives the reference in ``PILOT_CFG`` (first symbol ``F``, spacing
+``G``, count ``N``) and ``PILOT_0`` to ``PILOT_3``, which are taken at the
+start of a run like ``CONFIG``. A spacing of 0 counts as 1, and a count above
+32 as 32. Pilot ``i`` (``i`` = 0 to ``N - 1``) is symbol ``n_i = F + i G`` of
+every pass; a pilot with ``n_i`` above 511 is not used. Its four bits
+``P_i = PILOT_(i div 8)[4 (i mod 8) + 3 : 4 (i mod 8)]`` are the signs of
+the symbol sent on XI, XQ, YI and YQ, from bit 0 up, 1 for negative. The
+reference symbol of polarization ``q`` is ``sI = 1 - 2 P_i[2 q]`` and
+``sQ = 1 - 2 P_i[2 q + 1]``.
+
+In each pass, for each output polarization ``p`` and reference polarization
+``q``, the partition counts at the pilot symbols how many of the signs of the
+decisions ``dI_p`` and ``dQ_p`` equal those of ``(sI, sQ)`` (``M0[p][q]``) and
+of ``j (sI + j sQ) = (-sQ, sI)`` (``M1[p][q]``). With ``U`` = 2 times the
+number of pilots used in the pass, the counts of the four turns ``j^k`` are
+``M0``, ``M1``, ``U - M0`` and ``U - M1`` for ``k`` = 0 to 3. After the
+pass's last symbol:
+
+* ``k[p][q]`` is the turn with the largest count, the lowest ``k`` among
+  equal ones, and ``S[p][q]`` is that count;
+* the outputs are exchanged (``x = 1``) when ``S[0][1] + S[1][0]`` is larger
+  than ``S[0][0] + S[1][1]``, and not when it is equal or smaller;
+* the turn of output ``p`` is ``k_p = k[p][p xor x]``, and its count
+  ``S_p = S[p][p xor x]``.
+
+The pass keeps ``k_0``, ``k_1`` and ``x`` as the reference result of the
+history slot that it wrote, and ``S_0`` and ``S_1`` as the last pass's
+counts. Without pilots (``N`` = 0, or every pilot past symbol 511) every
+count is 0 and the result is ``k_0 = k_1 = 0``, ``x = 0``. A slot that no run
+has written since the partition's reset has the result 0, and a pass that
+ABORT ends leaves its slot's result and the counts as they were.
+
+The snapshot port turns each history word of slot ``s`` by that slot's
+result on its way out, so the engine and a ``SNAP_ADDR`` fetch both see the
+snapshot in the frame of the symbols sent; the history memory keeps the
+averaged words as they are. Group ``p`` of the word that leaves the port
+(fields ``8 p`` to ``8 p + 7``, both input polarizations) is group
+``p xor x`` of the stored word. Within the group taken from output
+``o = p xor x``, when ``k_o`` is odd, each block's fields ``(a, b, c, d)``
+become ``(d, sat16(-c), sat16(-b), a)``, which keeps the linear part
+``(a + d) + j (c - b)`` and negates the conjugate part
+``(a - d) + j (c + b)``. An even ``k_o`` leaves the group as it is.
+Firmware reads the result in ``REF_RESULT`` and the counts in ``REF_MATCH``,
+and can judge from ``S_p`` against ``U`` whether the reference was found.
+
 Tap storage and schedule
 ------------------------
 
