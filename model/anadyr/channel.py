@@ -8,6 +8,8 @@ from .partition import SAMPLES, LANES
 
 SAMPLE_SCALE = 16
 LEVELS = {0: 1, 1: 2, 2: 4, 3: 4}
+# With the starting taps' centre at delay 7, output n decides the symbol sent at n - 4
+DECISION_LAG = 4
 
 
 @dataclass
@@ -57,8 +59,32 @@ def random_symbols(rng, fmt, count):
     return in_phase + 1j * quadrature
 
 
-def burst(fmt, impairments, total_symbols=4096, start_symbol=1024):
-    """Raw samples of one 512-symbol capture, shape (1024, 4), and the symbols sent."""
+def corner_pilots(fmt, symbols, seed, lag=DECISION_LAG):
+    """Pilots on the constellation's corner points with random signs.
+
+    symbols are the decision symbols n_i of the pilots. Returns the sent
+    symbols to place, {capture symbol n_i - lag: (X, Y)}, and the four sign
+    bits of each pilot (XI, XQ, YI, YQ from bit 0 up, 1 for negative) as
+    PILOT_0 to PILOT_3 hold them.
+    """
+    rng = np.random.default_rng(seed)
+    corner = 2 * LEVELS[fmt] - 1
+    placed = {}
+    bits = []
+    for symbol in symbols:
+        signs = rng.integers(0, 2, 4)
+        lanes = corner * (1 - 2 * signs)
+        placed[symbol - lag] = (lanes[0] + 1j * lanes[1], lanes[2] + 1j * lanes[3])
+        bits.append(int(signs[0] | (signs[1] << 1) | (signs[2] << 2) | (signs[3] << 3)))
+    return placed, bits
+
+
+def burst(fmt, impairments, total_symbols=4096, start_symbol=1024, placed=None):
+    """Raw samples of one 512-symbol capture, shape (1024, 4), and the symbols sent.
+
+    placed maps capture symbols (0 to 511) to the symbols (X, Y) sent there
+    instead of random ones, for example pilots; the random draws stay the same.
+    """
     rng = np.random.default_rng(impairments.seed)
     count = 2 * total_symbols
     freq_axis = np.fft.fftfreq(count) * 2
@@ -66,6 +92,9 @@ def burst(fmt, impairments, total_symbols=4096, start_symbol=1024):
 
     # Shape the symbols of both polarizations
     symbols = [random_symbols(rng, fmt, total_symbols) for _ in range(2)]
+    for symbol, sent in (placed or {}).items():
+        for pol in range(2):
+            symbols[pol][start_symbol + symbol] = sent[pol]
     shaped = []
     for pol in range(2):
         upsampled = np.zeros(count, dtype=complex)

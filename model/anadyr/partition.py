@@ -20,6 +20,10 @@ GRADIENT_OFFSET = 16
 GRADIENT_LAG = 32
 PHASE_BITS = 24
 LEVEL_COUNT = {0: 1, 1: 2, 2: 4, 3: 4}
+PILOT_WORDS = 4
+PILOTS_PER_WORD = 8
+MAX_PILOTS = PILOT_WORDS * PILOTS_PER_WORD
+TURNS = 4
 
 COS = np.array([cos_tab(index) for index in range(TABLE_SIZE)], dtype=np.int64)
 SIN = np.array([sin_tab(index) for index in range(TABLE_SIZE)], dtype=np.int64)
@@ -35,9 +39,17 @@ class Config:
     mu_step: int = 32
     rx_step: int = 0
     freq_init: int = 0
+    # PILOT_CFG fields as written (F, G, N) and the words PILOT_0 to PILOT_3
+    pilot_first: int = 0
+    pilot_spacing: int = 0
+    pilot_count: int = 0
+    pilot_words: tuple = (0, 0, 0, 0)
 
     @classmethod
-    def from_registers(cls, config, step, freq_init):
+    def from_registers(cls, config, step, freq_init, pilot_cfg=0, *pilot_words):
+        words = tuple(word & 0xFFFFFFFF for word in pilot_words)
+        words = words + (0,) * (PILOT_WORDS - len(words))
+        assert len(words) == PILOT_WORDS
         return cls(fmt=config & 3,
                    passes=(config >> 2) & 15,
                    rx_passes=(config >> 6) & 15,
@@ -45,17 +57,94 @@ class Config:
                    kf=(config >> 14) & 15,
                    mu_step=step & 255,
                    rx_step=(step >> 8) & 255,
-                   freq_init=signed(freq_init, PHASE_BITS))
+                   freq_init=signed(freq_init, PHASE_BITS),
+                   pilot_first=pilot_cfg & 0x1FF,
+                   pilot_spacing=(pilot_cfg >> 9) & 0x1FF,
+                   pilot_count=(pilot_cfg >> 18) & 0x3F,
+                   pilot_words=words)
 
     def registers(self):
+        """CONFIG, STEP, FREQ_INIT, PILOT_CFG and PILOT_0 to PILOT_3."""
         config = (self.fmt | (self.passes << 2) | (self.rx_passes << 6)
                   | (self.kp << 10) | (self.kf << 14))
         step = self.mu_step | (self.rx_step << 8)
-        return config, step, wrap(self.freq_init, PHASE_BITS)
+        pilot_cfg = (self.pilot_first | (self.pilot_spacing << 9)
+                     | (self.pilot_count << 18))
+        return (config, step, wrap(self.freq_init, PHASE_BITS), pilot_cfg,
+                *self.pilot_words)
 
     @property
     def pass_count(self):
         return max(self.passes, 1)
+
+    def pilots(self):
+        """Pilots used in every pass: (symbol n_i, four sign bits P_i), pilot 0 first.
+
+        A spacing of 0 counts as 1, a count above 32 as 32, and a pilot past
+        symbol 511 is not used.
+        """
+        spacing = max(self.pilot_spacing, 1)
+        count = min(self.pilot_count, MAX_PILOTS)
+        used = []
+        for index in range(count):
+            symbol = self.pilot_first + index * spacing
+            if symbol < SYMBOLS:
+                word = self.pilot_words[index // PILOTS_PER_WORD]
+                used.append((symbol, (word >> (4 * (index % PILOTS_PER_WORD))) & 15))
+        return used
+
+
+def pilot_words_from_bits(bits):
+    """PILOT_0 to PILOT_3 from the four sign bits of each pilot, pilot 0 first."""
+    assert len(bits) <= MAX_PILOTS
+    words = [0] * PILOT_WORDS
+    for index, value in enumerate(bits):
+        words[index // PILOTS_PER_WORD] |= (value & 15) << (4 * (index % PILOTS_PER_WORD))
+    return tuple(words)
+
+
+@dataclass(frozen=True)
+class Reference:
+    """Reference result of a history slot: turns k_0, k_1 and the exchange x."""
+    k: tuple = (0, 0)
+    x: int = 0
+
+    def word(self):
+        """The slot's 5-bit field of REF_RESULT."""
+        return self.k[0] | (self.k[1] << 2) | (self.x << 4)
+
+
+def reference_from_counts(m0, m1, used):
+    """Reference of a pass from the match counts M0[p][q], M1[p][q] and U.
+
+    Returns the Reference and the counts (S_0, S_1) of the chosen turns.
+    """
+    turn = [[0, 0], [0, 0]]
+    best = [[0, 0], [0, 0]]
+    for p in range(2):
+        for q in range(2):
+            counts = (m0[p][q], m1[p][q], used - m0[p][q], used - m1[p][q])
+            # The lowest turn among equal counts
+            k = max(range(TURNS), key=lambda index: (counts[index], -index))
+            turn[p][q] = k
+            best[p][q] = counts[k]
+    x = 1 if best[0][1] + best[1][0] > best[0][0] + best[1][1] else 0
+    k_out = (turn[0][x], turn[1][1 ^ x])
+    s_out = (best[0][x], best[1][1 ^ x])
+    return Reference(k=k_out, x=x), s_out
+
+
+def count_matches(decision, bits, counts_0, counts_1):
+    """Add one pilot's matches: decision holds dI, dQ of X then Y, bits the sign bits P_i."""
+    for p in range(2):
+        neg_i = 1 if decision[2 * p] < 0 else 0
+        neg_q = 1 if decision[2 * p + 1] < 0 else 0
+        for q in range(2):
+            ref_i = (bits >> (2 * q)) & 1
+            ref_q = (bits >> (2 * q + 1)) & 1
+            # j (sI + j sQ) = (-sQ, sI)
+            counts_0[p][q] += (neg_i == ref_i) + (neg_q == ref_q)
+            counts_1[p][q] += (neg_i == 1 - ref_q) + (neg_q == ref_i)
 
 
 @dataclass
@@ -66,7 +155,78 @@ class RunResult:
     phase: int
     freq: int
     last_slot: int
+    references: dict = field(default_factory=dict)
+    match: tuple = (0, 0, 0)
     trace: dict = field(default_factory=dict)
+
+    def snapshot(self, slot):
+        """History slot as the snapshot port returns it, turned by the slot's reference."""
+        return turn_history(self.history[slot], self.references.get(slot, Reference()))
+
+    @property
+    def snapshots(self):
+        return {slot: self.snapshot(slot) for slot in self.history}
+
+    @property
+    def ref_result(self):
+        """REF_RESULT: slot s in bits [8 s + 4 : 8 s]."""
+        return ref_result_word(self.references)
+
+    @property
+    def ref_match(self):
+        """REF_MATCH: S_0 in [6:0], S_1 in [14:8], U in [22:16]."""
+        return ref_match_word(self.match)
+
+
+def ref_result_word(references):
+    word = 0
+    for slot in range(HISTORY_SLOTS):
+        word |= references.get(slot, Reference()).word() << (8 * slot)
+    return word
+
+
+def ref_match_word(match):
+    s_0, s_1, used = match
+    return s_0 | (s_1 << 8) | (used << 16)
+
+
+def turn_history(history, reference):
+    """Turn a slot's fields as the snapshot port does.
+
+    history[k][p][q][e] holds field e (a, b, c, d) of block (p, q, k). Group p
+    of the result is group p xor x of the stored slot, and a group taken from
+    output o with an odd k_o has each block (a, b, c, d) made
+    (d, sat16(-c), sat16(-b), a).
+    """
+    history = np.asarray(history, dtype=np.int64)
+    turned = np.empty_like(history)
+    for p in range(2):
+        source = p ^ reference.x
+        group = history[:, source]
+        if reference.k[source] & 1:
+            group = np.stack([group[..., 3],
+                              sat_array(-group[..., 2], 16),
+                              sat_array(-group[..., 1], 16),
+                              group[..., 0]], axis=-1)
+        turned[:, p] = group
+    return turned
+
+
+def turn_word(word, reference):
+    """One 256-bit history word as the snapshot port returns it."""
+    fields = [signed(word >> (16 * index), 16) for index in range(16)]
+    out = [0] * 16
+    for p in range(2):
+        source = p ^ reference.x
+        for q in range(2):
+            a, b, c, d = fields[4 * (2 * source + q):4 * (2 * source + q) + 4]
+            if reference.k[source] & 1:
+                a, b, c, d = d, sat(-c, 16), sat(-b, 16), a
+            out[4 * (2 * p + q):4 * (2 * p + q) + 4] = [a, b, c, d]
+    result = 0
+    for index, value in enumerate(out):
+        result |= wrap(value, 16) << (16 * index)
+    return result
 
 
 def identity_taps(center=7, scale=1 << 13):
@@ -149,8 +309,15 @@ class Partition:
         rx_taps = identity_rx_taps() if rx_taps is None else np.array(rx_taps, dtype=np.int64)
         self.rx = rx_matrix(rx_taps)
         self.history = {}
+        # Reference result of each slot written since reset, and the last pass's counts
+        self.references = {}
+        self.match = (0, 0, 0)
         self.phase = 0
         self.freq = 0
+
+    def snapshot(self, slot):
+        """History slot as the snapshot port returns it, turned by the slot's reference."""
+        return turn_history(self.history[slot], self.references.get(slot, Reference()))
 
     def run(self, samples, config, rotate_snapshots=True, rewind_phase=True, trace=False):
         samples = np.asarray(samples, dtype=np.int64)
@@ -167,8 +334,11 @@ class Partition:
         raw[:, RX_TAPS - 1:] = samples.T
         taps = self.taps
         rx = self.rx
-        records = ({"phase": [], "theta": [], "freq": [], "error": [], "z": []}
+        records = ({"phase": [], "theta": [], "freq": [], "error": [], "z": [],
+                    "decision": [], "reference": []}
                    if trace else None)
+        pilots = dict(config.pilots())
+        used = 2 * len(pilots)
 
         phase = 0
         theta = 0
@@ -185,6 +355,8 @@ class Partition:
             rx_flat = rx.reshape(LANES, LANES * RX_TAPS)
             pending = None
             gradient = None
+            counts_0 = [[0, 0], [0, 0]]
+            counts_1 = [[0, 0], [0, 0]]
 
             # Rewind the derotation phase to symbol 0, keep phi and f
             if pass_index > 0 and rewind_phase:
@@ -235,6 +407,10 @@ class Partition:
                         error[2 * pol] = sat(rnd(eps_i * cos_value - eps_q * sin_value, 10), 12)
                         error[2 * pol + 1] = sat(rnd(eps_q * cos_value + eps_i * sin_value, 10), 12)
                         phase_error += z_q * d_i - z_i * d_q
+
+                # Count the decisions' sign matches at a pilot symbol
+                if symbol in pilots:
+                    count_matches(decision, pilots[symbol], counts_0, counts_1)
 
                 # Sample taps for the snapshot average
                 position = symbol % SNAPSHOT_SPACING
@@ -303,6 +479,7 @@ class Partition:
                     records["freq"].append(freq)
                     records["error"].append(error)
                     records["z"].append(z)
+                    records["decision"].append(decision)
                 last_theta = theta
                 last_freq = freq
                 theta = wrap(theta + freq, PHASE_BITS)
@@ -310,6 +487,11 @@ class Partition:
                 freq = sat(freq + (phase_error >> kf), PHASE_BITS)
 
             self.history[slot] = history
+            reference, best = reference_from_counts(counts_0, counts_1, used)
+            self.references[slot] = reference
+            self.match = (best[0], best[1], used)
+            if trace:
+                records["reference"].append((counts_0, counts_1, reference, best, used))
 
         self.taps = taps
         self.rx = rx
@@ -317,9 +499,12 @@ class Partition:
         self.freq = freq
         result = RunResult(history=dict(self.history), taps=taps.copy(),
                            rx_taps=rx_taps_from_matrix(rx), phase=phase,
-                           freq=wrap(freq, PHASE_BITS), last_slot=last_slot)
+                           freq=wrap(freq, PHASE_BITS), last_slot=last_slot,
+                           references=dict(self.references), match=self.match)
         if trace:
+            references = records.pop("reference")
             result.trace = {key: np.array(value) for key, value in records.items()}
+            result.trace["reference"] = references
         return result
 
 
