@@ -19,17 +19,26 @@ EXPECT_FILES = {
 }
 
 
+CONFIG_LINES = 8
+
+
 def run_registers(beats, taps, rx_taps, config_values):
-    """Expected register-level outputs of one run, as lists of integers."""
+    """Expected register-level outputs of one run from reset, as lists of integers.
+
+    config_values are CONFIG, STEP, FREQ_INIT, PILOT_CFG and PILOT_0 to PILOT_3.
+    The history words and the engine results are the slots as the snapshot port
+    returns them, turned by each slot's reference result.
+    """
+    assert len(config_values) == CONFIG_LINES
     config = Config.from_registers(*config_values)
     partition = Partition(taps_from_words(taps), rx_taps_from_values(rx_taps))
     result = partition.run(unpack_beats(beats), config)
-    engine = transform(result.history[result.last_slot])
+    engine = transform(result.snapshot(result.last_slot))
     return {
-        "history": history_image(result.history, config.pass_count),
+        "history": history_image(result.snapshots, config.pass_count),
         "taps": tap_words(result.taps),
         "rx_taps": rx_tap_values(result.rx_taps),
-        "status": [result.phase, result.freq],
+        "status": [result.phase, result.freq, result.ref_result, result.ref_match],
         "results": engine.words(),
     }, result, engine
 
