@@ -11,9 +11,11 @@ import numpy as np
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from anadyr.channel import Impairments, burst, inverse_rotation_taps  # noqa: E402
+from anadyr.channel import Impairments, burst, corner_pilots, inverse_rotation_taps  # noqa: E402
+from anadyr.engine import transform  # noqa: E402
 from anadyr.formats import pack_beats, tap_words, rx_tap_values, write_hex  # noqa: E402
-from anadyr.partition import Config, identity_taps, identity_rx_taps  # noqa: E402
+from anadyr.partition import (Config, Partition, identity_taps, identity_rx_taps,  # noqa: E402
+                              pilot_words_from_bits, SYMBOLS, MAX_PILOTS)
 from anadyr.run import run_registers, compare, run_directory, EXPECT_FILES  # noqa: E402
 
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
@@ -118,6 +120,36 @@ CASES = [
          text="Five passes, so pass 4 writes history slot 0 again and the last slot is 0.",
          channel=dict(tx_skew=TX_SKEW, tx_gain=TX_GAIN, freq=SLOW_OFFSET, snr_db=32, seed=20),
          config=Config(fmt=2, passes=5, freq_init=phase_step(SLOW_OFFSET))),
+    dict(name="quarter",
+         text="The channel of tx_static (same seed), with 32 pilots in place of random symbols, "
+              "at a static carrier phase of a quarter turn (90 degrees). The loop locks with its "
+              "decisions turned by j against the symbols sent, which alone would change the signs "
+              "of SKEW and GAIN (design review row R10). "
+              "The pilots are sent on the corner points with random signs and loaded into "
+              "PILOT_0 to PILOT_3, so the reference finds k = 1 on both outputs, and the snapshot "
+              "port turns the conjugate taps back.",
+         channel=dict(tx_skew=TX_SKEW, tx_gain=TX_GAIN, phase=math.pi / 2, snr_db=32, seed=11),
+         config=Config(fmt=2, passes=2),
+         pilots=dict(first=16, spacing=15, count=32, seed=111),
+         compare=[("the same burst at a 0 degree start", dict(phase=0.0), True),
+                  ("this burst without pilots (PILOT_CFG 0)", {}, False)]),
+    dict(name="exchange",
+         text="The fiber rotates the polarization by -90 degrees, so the X symbols sent arrive "
+              "on Y (negated) and the Y symbols on X. The starting taps do not undo it: they are "
+              "the identity on output X and a quarter turn (j) on output Y. Output X then decides "
+              "the Y symbols (k = 0) and output Y the X symbols turned by -j (k = 3), so the "
+              "reference exchanges the outputs (x = 1) and the snapshot port returns the stored "
+              "output Y, with its conjugate taps turned, as X, and the stored X as Y. "
+              "PILOT_CFG asks for 40 pilots from symbol 20 at a spacing of 16: 40 counts as 32, "
+              "and pilot 31 (symbol 516) is past symbol 511, so 31 pilots are used (U = 62).",
+         channel=dict(tx_skew=TX_SKEW, tx_gain=TX_GAIN, rotation=-math.pi / 2, snr_db=32,
+                      seed=23),
+         config=Config(fmt=2, passes=2),
+         taps="quarter_y",
+         pilots=dict(first=20, spacing=16, count=40, seed=122),
+         compare=[("the burst without exchange, identity taps",
+                   dict(rotation=0.0), True, "identity"),
+                  ("this burst without pilots (PILOT_CFG 0)", {}, False)]),
 ]
 
 
@@ -146,6 +178,14 @@ def starting_taps(case):
         return inverse_rotation_taps(channel.get("rotation", 0.0), channel.get("amplitude", 1.0))
     if kind == "extreme":
         return extreme_taps()
+    if kind == "quarter_y":
+        # Output Y turned by j: YI = -YQ, YQ = YI at the centre delay
+        taps = identity_taps()
+        taps[2, 2, 7] = 0
+        taps[3, 3, 7] = 0
+        taps[2, 3, 7] = -(1 << 13)
+        taps[3, 2, 7] = 1 << 13
+        return taps
     if kind in ("large", "large_negative"):
         taps = identity_taps(scale=30000)
         rng = np.random.default_rng(case["channel"]["seed"])
@@ -164,7 +204,77 @@ def starting_rx_taps(case):
     return rx_taps
 
 
-def case_text(case, impairments, config, engine):
+def pilot_setup(case, fmt):
+    """Configuration with the case's pilots, and the pilot symbols to send.
+
+    Pilot i is decision symbol first + i * spacing; the symbols sent are the
+    corner points with random signs, placed where the starting taps decide them.
+    """
+    config = case["config"]
+    settings = case.get("pilots")
+    if settings is None:
+        return config, None
+    spacing = max(settings["spacing"], 1)
+    symbols = [settings["first"] + index * spacing
+               for index in range(min(settings["count"], MAX_PILOTS))]
+    placed, bits = corner_pilots(fmt, symbols, settings["seed"])
+    placed = {sent: value for (sent, value), symbol in zip(placed.items(), symbols)
+              if symbol < SYMBOLS}
+    config = Config(**{**config.__dict__, "pilot_first": settings["first"],
+                       "pilot_spacing": settings["spacing"],
+                       "pilot_count": settings["count"],
+                       "pilot_words": pilot_words_from_bits(bits)})
+    return config, placed
+
+
+def comparison_runs(case, config, placed):
+    """SKEW and GAIN of the runs that the case is compared with."""
+    rows = []
+    for entry in case.get("compare", []):
+        label, channel_change, with_pilots = entry[:3]
+        taps_kind = entry[3] if len(entry) > 3 else case.get("taps", "identity")
+        impairments = Impairments(**{**case["channel"], **channel_change})
+        samples, _ = burst(config.fmt, impairments, placed=placed)
+        run_config = config if with_pilots else Config(**{**config.__dict__, "pilot_count": 0})
+        partition = Partition(starting_taps({**case, "taps": taps_kind}),
+                              starting_rx_taps(case))
+        result = partition.run(samples, run_config)
+        engine = transform(result.snapshot(result.last_slot))
+        rows.append((label, engine, result))
+    return rows
+
+
+def reference_lines(config, result):
+    """Pilots, reference result and counts of a case with pilots."""
+    pilots = config.pilots()
+    lines = [
+        f"Pilots: PILOT_CFG first symbol {config.pilot_first}, spacing {config.pilot_spacing}, "
+        f"count {config.pilot_count}; {len(pilots)} used, at symbols {pilots[0][0]} to "
+        f"{pilots[-1][0]} of every pass, sent on the corner points with random signs.",
+        "",
+    ]
+    slots = ", ".join(f"slot {slot} k_0 = {ref.k[0]}, k_1 = {ref.k[1]}, x = {ref.x}"
+                      for slot, ref in sorted(result.references.items()))
+    s_0, s_1, used = result.match
+    lines.append(f"Reference: {slots}. REF_RESULT 0x{result.ref_result:08x}, "
+                 f"REF_MATCH 0x{result.ref_match:08x} (last pass S_0 = {s_0}, S_1 = {s_1}, "
+                 f"U = {used}).")
+    lines.append("")
+    return lines
+
+
+def comparison_lines(engine, comparisons):
+    rule = "=" * 42 + "  " + "=" * 12 + "  " + "=" * 12
+    lines = [rule, f"{'run':<42}  {'SKEW X / Y':<12}  GAIN X / Y", rule]
+    for label, result in [("this case", engine)] + [(label, other)
+                                                   for label, other, _ in comparisons]:
+        lines.append(f"{label:<42}  {result.skew[0]:>5} / {result.skew[1]:<4}  "
+                     f"{result.gain[0]:>5} / {result.gain[1]:<4}".rstrip())
+    lines.extend([rule, ""])
+    return lines
+
+
+def case_text(case, impairments, config, engine, result=None, comparisons=()):
     title = case["name"]
     lines = [
         ".. Generated by scripts/gen_cases.py. Do not edit.",
@@ -208,24 +318,34 @@ def case_text(case, impairments, config, engine):
     if other:
         lines.append("Channel: " + ", ".join(other) + ".")
         lines.append("")
+    if result is not None and config.pilot_count:
+        lines.extend(reference_lines(config, result))
+    if comparisons:
+        lines.append("The same model run on related bursts, for comparison (not in the case's "
+                     "files):")
+        lines.append("")
+        lines.extend(comparison_lines(engine, comparisons))
     return "\n".join(lines)
 
 
 def build(case):
+    config, placed = pilot_setup(case, case["config"].fmt)
     impairments = Impairments(**case["channel"])
-    samples, _ = burst(case["config"].fmt, impairments)
+    samples, _ = burst(config.fmt, impairments, placed=placed)
     beats = pack_beats(samples)
     taps = tap_words(starting_taps(case))
     rx_taps = rx_tap_values(starting_rx_taps(case))
-    registers = list(case["config"].registers())
-    expected, _, engine = run_registers(beats, taps, rx_taps, registers)
-    return impairments, beats, taps, rx_taps, registers, expected, engine
+    registers = list(config.registers())
+    expected, result, engine = run_registers(beats, taps, rx_taps, registers)
+    return impairments, config, placed, beats, taps, rx_taps, registers, expected, result, engine
 
 
 def write_case(case):
     directory = os.path.join(CASES_DIR, case["name"])
     os.makedirs(directory, exist_ok=True)
-    impairments, beats, taps, rx_taps, registers, expected, engine = build(case)
+    (impairments, config, placed, beats, taps, rx_taps, registers, expected, result,
+     engine) = build(case)
+    comparisons = comparison_runs(case, config, placed)
     write_hex(os.path.join(directory, "beats.hex"), beats, 32)
     write_hex(os.path.join(directory, "taps.hex"), taps, 16)
     write_hex(os.path.join(directory, "rx_taps.hex"), rx_taps, 4)
@@ -233,7 +353,7 @@ def write_case(case):
     for key, (name, digits) in EXPECT_FILES.items():
         write_hex(os.path.join(directory, name), expected[key], digits)
     with open(os.path.join(directory, "case.rst"), "w") as handle:
-        handle.write(case_text(case, impairments, case["config"], engine))
+        handle.write(case_text(case, impairments, config, engine, result, comparisons))
     return engine
 
 

@@ -44,3 +44,16 @@ def test_check_fails_on_changed_input(tmp_path):
     lines[1] = "00000040"
     path.write_text("\n".join(lines) + "\n")
     assert compare(str(tmp_path), run_directory(str(tmp_path))) != []
+
+
+@pytest.mark.parametrize("line,status_line", [(3, 2), (4, 3), (7, 3)])
+def test_check_reads_the_pilot_registers(tmp_path, line, status_line):
+    """Clearing PILOT_CFG of the quarter case changes REF_RESULT; a pilot word, REF_MATCH."""
+    shutil.copytree(os.path.join(CASES_DIR, "quarter"), tmp_path, dirs_exist_ok=True)
+    path = tmp_path / "config.hex"
+    lines = path.read_text().splitlines()
+    assert len(lines) == 8 and lines[line] != "00000000"
+    lines[line] = "00000000"
+    path.write_text("\n".join(lines) + "\n")
+    mismatches = compare(str(tmp_path), run_directory(str(tmp_path)))
+    assert any(text.startswith(f"expect_status.hex line {status_line}:") for text in mismatches)

@@ -1,6 +1,7 @@
 """Quadrant and polarization reference (design review row R10)."""
 
 import math
+import os
 
 import numpy as np
 import pytest
@@ -8,9 +9,11 @@ import pytest
 from anadyr.arith import signed
 from anadyr.channel import Impairments, burst, corner_pilots, inverse_rotation_taps
 from anadyr.engine import transform
+from anadyr.formats import read_hex
 from anadyr.partition import (Partition, Config, Reference, history_words,
                               history_from_words, pilot_words_from_bits, reference_from_counts,
                               turn_history, turn_word, ref_result_word, ref_match_word)
+from gen_cases import CASES, CASES_DIR, comparison_runs, pilot_setup
 
 TX_SKEW = (0.06, -0.04)
 TX_GAIN = (0.05, -0.03)
@@ -314,3 +317,38 @@ def test_slot_results_and_words():
     assert second.ref_result == 0x0500 and second.ref_match == 0
     assert np.array_equal(second.snapshot(1), turn_history(first.history[1],
                                                            Reference(k=(1, 1))))
+
+
+def case_by_name(name):
+    return next(case for case in CASES if case["name"] == name)
+
+
+def test_quarter_case_resolves_the_quadrant():
+    directory = os.path.join(CASES_DIR, "quarter")
+    status = read_hex(os.path.join(directory, "expect_status.hex"))
+    results = read_hex(os.path.join(directory, "expect_results.hex"))
+    for slot in (0, 1):
+        field = status[2] >> (8 * slot)
+        assert field & 1 and (field >> 2) & 1 and not (field >> 4) & 1
+    skew = [signed(results[0], 32), signed(results[2], 32)]
+    gain = [signed(results[1], 32), signed(results[3], 32)]
+    case = case_by_name("quarter")
+    config, placed = pilot_setup(case, 2)
+    (_, start, _), (_, unresolved, _) = comparison_runs(case, config, placed)
+    assert list(np.sign(skew)) == list(np.sign(start.skew)) == [1, -1]
+    assert list(np.sign(gain)) == list(np.sign(start.gain)) == [1, -1]
+    assert list(np.sign(unresolved.skew)) == [-1, 1]
+
+
+def test_exchange_case_exchanges_the_outputs():
+    directory = os.path.join(CASES_DIR, "exchange")
+    status = read_hex(os.path.join(directory, "expect_status.hex"))
+    results = read_hex(os.path.join(directory, "expect_results.hex"))
+    for slot in (0, 1):
+        assert (status[2] >> (8 * slot)) & 0x1F == Reference(k=(0, 3), x=1).word()
+    assert status[3] == ref_match_word((62, 62, 62))
+    skew = [signed(results[0], 32), signed(results[2], 32)]
+    gain = [signed(results[1], 32), signed(results[3], 32)]
+    # The transmitter's X (61, 819) and Y (-41, -492), within the 2-pass spread
+    assert abs(skew[0] - 61) < 10 and abs(skew[1] + 41) < 10
+    assert abs(gain[0] - 819) < 250 and abs(gain[1] + 492) < 250
