@@ -343,7 +343,8 @@ every pass; a pilot with ``n_i`` above 511 is not used. Its four bits
 ``P_i = PILOT_(i div 8)[4 (i mod 8) + 3 : 4 (i mod 8)]`` are the signs of
 the symbol sent on XI, XQ, YI and YQ, from bit 0 up, 1 for negative. The
 reference symbol of polarization ``q`` is ``sI = 1 - 2 P_i[2 q]`` and
-``sQ = 1 - 2 P_i[2 q + 1]``.
+``sQ = 1 - 2 P_i[2 q + 1]``. A pilot in a fill symbol is counted like any other,
+from that symbol's decisions.
 
 In each pass, for each output polarization ``p`` and reference polarization
 ``q``, the partition counts at the pilot symbols how many of the signs of the
@@ -377,8 +378,11 @@ averaged words as they are. Group ``p`` of the word that leaves the port
 become ``(d, sat16(-c), sat16(-b), a)``, which keeps the linear part
 ``(a + d) + j (c - b)`` and negates the conjugate part
 ``(a - d) + j (c + b)``. An even ``k_o`` leaves the group as it is.
-Firmware reads the result in ``REF_RESULT`` and the counts in ``REF_MATCH``,
-and can judge from ``S_p`` against ``U`` whether the reference was found.
+Firmware reads the result in ``REF_RESULT`` and the counts in ``REF_MATCH``.
+Their ``k_0``, ``S_0`` and ``k_1``, ``S_1`` belong to the filter's outputs X
+and Y as stored, before the exchange, not to the groups that the port
+returns. Firmware can judge from ``S_p`` against ``U`` whether the reference
+was found.
 
 Tap storage and schedule
 ------------------------
