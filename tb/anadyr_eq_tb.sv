@@ -339,13 +339,15 @@ module anadyr_eq_tb;
   logic [127:0] case_beats [CHANNELS][BURST_BEATS];
   logic [63:0] start_taps [CHANNELS][TAP_WORDS];
   logic [15:0] start_rx [CHANNELS][RX_TAPS];
-  logic [31:0] case_config [CHANNELS][3];
+  logic [31:0] case_config [CHANNELS][CONFIG_WORDS];
   logic [255:0] expect_history [CHANNELS][HISTORY_WORDS];
   int expect_history_lines [CHANNELS];
   logic [63:0] expect_taps [CHANNELS][TAP_WORDS];
   logic [15:0] expect_rx [CHANNELS][RX_TAPS];
   logic [23:0] expect_phase [CHANNELS];
   logic [23:0] expect_freq [CHANNELS];
+  logic [31:0] expect_reference [CHANNELS];
+  logic [31:0] expect_match [CHANNELS];
   logic [31:0] expect_results [CHANNELS][RESULT_WORDS];
   logic [255:0] file_values [BURST_BEATS];
 
@@ -403,8 +405,8 @@ module anadyr_eq_tb;
     folder = {case_dir, "/", name};
     case_name[channel] = name;
 
-    read_hex({folder, "/config.hex"}, 3, 8);
-    for (int i = 0; i < 3; i++)
+    read_hex({folder, "/config.hex"}, CONFIG_WORDS, 8);
+    for (int i = 0; i < CONFIG_WORDS; i++)
       case_config[channel][i] = file_values[i][31:0];
 
     read_hex({folder, "/beats.hex"}, BURST_BEATS, 32);
@@ -432,9 +434,11 @@ module anadyr_eq_tb;
     for (int i = 0; i < RX_TAPS; i++)
       expect_rx[channel][i] = file_values[i][15:0];
 
-    read_hex({folder, "/expect_status.hex"}, 2, 8);
+    read_hex({folder, "/expect_status.hex"}, 4, 8);
     expect_phase[channel] = file_values[0][23:0];
     expect_freq[channel] = file_values[1][23:0];
+    expect_reference[channel] = file_values[2][31:0];
+    expect_match[channel] = file_values[3][31:0];
 
     read_hex({folder, "/expect_results.hex"}, RESULT_WORDS, 8);
     for (int i = 0; i < RESULT_WORDS; i++)
@@ -475,14 +479,21 @@ module anadyr_eq_tb;
   bit tap_shadow_known [CHANNELS] = '{default: 1'b0};
   logic [15:0] rx_shadow [CHANNELS][RX_TAPS];
   bit rx_shadow_known [CHANNELS] = '{default: 1'b0};
+  logic [31:0] pilot_shadow [CHANNELS][PILOT_WORDS + 1];
 
-  // Forget register shadows after a core reset
+  // REF_RESULT as each channel's runs have left it: a run sets the fields of the slots it writes
+  logic [31:0] reference_model [CHANNELS];
+
+  // Return register shadows to the reset values after a core reset
   task automatic forget_partition_state();
     for (int k = 0; k < CHANNELS; k++) begin
       tap_shadow_known[k] = 1'b0;
       rx_shadow_known[k] = 1'b1;
       for (int n = 0; n < RX_TAPS; n++)
         rx_shadow[k][n] = rx_tap_reset(n);
+      for (int w = 0; w <= PILOT_WORDS; w++)
+        pilot_shadow[k][w] = '0;
+      reference_model[k] = '0;
     end
   endtask
 
@@ -515,8 +526,18 @@ module anadyr_eq_tb;
   // different bit of the field.
   int linear_passes = 0;
 
+  // PILOT_CFG and PILOT_0 to PILOT_3, skipping a write that would not change the register
+  task automatic load_pilots(input int channel, input logic [31:0] values [PILOT_WORDS + 1]);
+    for (int w = 0; w <= PILOT_WORDS; w++) begin
+      if (pilot_shadow[channel][w] !== values[w])
+        part_write(channel, P_PILOT_CFG + 8'(w), values[w]);
+      pilot_shadow[channel][w] = values[w];
+    end
+  endtask
+
   task automatic setup_channel(input int channel);
     logic [31:0] config_value;
+    logic [31:0] pilots [PILOT_WORDS + 1];
 
     config_value = case_config[channel][0];
     if (linear_passes != 0 && passes_of(config_value) == 1 && config_value[9:6] != 4'd0)
@@ -524,6 +545,9 @@ module anadyr_eq_tb;
     part_write(channel, P_CONFIG, config_value);
     part_write(channel, P_STEP, case_config[channel][1]);
     part_write(channel, P_FREQ_INIT, case_config[channel][2]);
+    for (int w = 0; w <= PILOT_WORDS; w++)
+      pilots[w] = case_config[channel][3 + w];
+    load_pilots(channel, pilots);
     load_taps(channel);
     load_rx_taps(channel);
   endtask
@@ -647,11 +671,20 @@ module anadyr_eq_tb;
       mismatch($sformatf("channel %0d STATUS reads 0x%08h after %0d passes", channel, value, passes));
   endtask
 
+  // REF_RESULT and REF_MATCH are compared whole, so their unused bits must read 0.
   task automatic compare_carrier(input int channel);
+    logic [31:0] written;
+
     expect_read(partition_address(channel, P_PHASE), 32'h00FF_FFFF, {8'b0, expect_phase[channel]},
                 $sformatf("channel %0d PHASE (%s)", channel, case_name[channel]));
     expect_read(partition_address(channel, P_FREQ), 32'h00FF_FFFF, {8'b0, expect_freq[channel]},
                 $sformatf("channel %0d FREQ (%s)", channel, case_name[channel]));
+    written = reference_slots(passes_of(case_config[channel][0]));
+    reference_model[channel] = (reference_model[channel] & ~written) | (expect_reference[channel] & written);
+    expect_read(partition_address(channel, P_REF_RESULT), 32'hFFFF_FFFF, reference_model[channel],
+                $sformatf("channel %0d REF_RESULT (%s)", channel, case_name[channel]));
+    expect_read(partition_address(channel, P_REF_MATCH), 32'hFFFF_FFFF, expect_match[channel],
+                $sformatf("channel %0d REF_MATCH (%s)", channel, case_name[channel]));
   endtask
 
   // SKEW and GAIN are compared as their 16-bit fields.
@@ -957,6 +990,11 @@ module anadyr_eq_tb;
       expect_read(partition_address(k, P_CONFIG), 32'hFFFF_FFFF, CONFIG_RESET, $sformatf("channel %0d CONFIG", k));
       expect_read(partition_address(k, P_STEP), 32'hFFFF_FFFF, STEP_RESET, $sformatf("channel %0d STEP", k));
       expect_read(partition_address(k, P_FREQ_INIT), 32'hFFFF_FFFF, 32'h0, $sformatf("channel %0d FREQ_INIT", k));
+      for (int w = 0; w <= PILOT_WORDS; w++)
+        expect_read(partition_address(k, P_PILOT_CFG + 8'(w)), 32'hFFFF_FFFF, 32'h0,
+                    $sformatf("channel %0d %s", k, (w == 0) ? "PILOT_CFG" : $sformatf("PILOT_%0d", w - 1)));
+      expect_read(partition_address(k, P_REF_RESULT), 32'hFFFF_FFFF, 32'h0, $sformatf("channel %0d REF_RESULT", k));
+      expect_read(partition_address(k, P_REF_MATCH), 32'hFFFF_FFFF, 32'h0, $sformatf("channel %0d REF_MATCH", k));
       for (int n = 0; n < RX_TAPS; n++)
         if (rx_mask[k] || rx_tap_reset(n) != 16'h0)
           expect_read(partition_address(k, P_RX_TAP + 8'(n)), 32'h0000_FFFF, {16'b0, rx_tap_reset(n)},
@@ -1002,12 +1040,17 @@ module anadyr_eq_tb;
   // Time a run on blank bursts with a zero step, so every pass writes the same snapshot and the engine, whose time
   // depends on the snapshot, adds the same latency to runs of any length.
   task automatic timed_start(input logic [7:0] mask, input int passes);
+    logic [31:0] no_pilots [PILOT_WORDS + 1];
+
+    no_pilots = '{default: '0};
     for (int k = 0; k < CHANNELS; k++) begin
       if (!mask[k])
         continue;
       part_write(k, P_CONFIG, with_passes(CONFIG_RESET & ~32'h0000_03C0, passes));
       part_write(k, P_STEP, 32'h0);
       part_write(k, P_FREQ_INIT, 32'h0);
+      load_pilots(k, no_pilots);
+      reference_model[k] &= ~reference_slots(passes);
       arm(k);
       start_blank_burst(k);
     end
@@ -1058,7 +1101,7 @@ module anadyr_eq_tb;
     expect_read(16'h000A, 32'hFFFF_FFFF, 32'h0, "unused address 0x000A");
     csr_write(16'h000A, 32'hFFFF_FFFF);
     expect_read(16'h000A, 32'hFFFF_FFFF, 32'h0, "unused address 0x000A after a write");
-    expect_read(partition_address(0, 8'h0B), 32'hFFFF_FFFF, 32'h0, "unused partition address 0x0B");
+    expect_read(partition_address(0, P_UNUSED), 32'hFFFF_FFFF, 32'h0, $sformatf("unused partition address 0x%02h", P_UNUSED));
     check_reset_values(8'h01, 8'h01, 1'b0);
     settle("identity and reset values");
     check_capabilities();
@@ -1115,6 +1158,9 @@ module anadyr_eq_tb;
     for (int i = 0; i < 4; i++)
       expect_read(SKEW_X + 16'(i), 32'hFFFF_FFFF, blank_results[i],
                   $sformatf("result register %0d of channel 0 after one blank pass against two", i));
+    expect_read(partition_address(0, P_REF_RESULT), 32'hFFFF_FFFF, reference_model[0],
+                "channel 0 REF_RESULT after the timed runs without pilots");
+    expect_read(partition_address(0, P_REF_MATCH), 32'hFFFF_FFFF, 32'h0, "channel 0 REF_MATCH after the timed runs");
     settle("results of the timed runs");
     per_symbol = real'(two_passes - one_pass) / real'(SYMBOLS);
     progress($sformatf("START to done_irq: %0d cycles for one pass, %0d for two", one_pass, two_passes));

@@ -11,6 +11,8 @@ package anadyr_eq_tb_pkg;
   localparam int RX_TAPS = 40;
   localparam int HISTORY_WORDS = 64;
   localparam int RESULT_WORDS = 36;
+  localparam int CONFIG_WORDS = 8;
+  localparam int PILOT_WORDS = 4;
 
   // Global registers
   localparam logic [15:0] ID = 16'h0000;
@@ -45,7 +47,12 @@ package anadyr_eq_tb_pkg;
   localparam logic [7:0] P_TAP_ADDR = 8'h08;
   localparam logic [7:0] P_TAP_LO = 8'h09;
   localparam logic [7:0] P_TAP_HI = 8'h0A;
+  localparam logic [7:0] P_PILOT_CFG = 8'h0B;
+  localparam logic [7:0] P_PILOT = 8'h0C;
   localparam logic [7:0] P_RX_TAP = 8'h10;
+  localparam logic [7:0] P_REF_RESULT = 8'h38;
+  localparam logic [7:0] P_REF_MATCH = 8'h39;
+  localparam logic [7:0] P_UNUSED = 8'h3A;
 
   localparam logic [31:0] ARM = 32'h1;
   localparam logic [31:0] RUN = 32'h2;
@@ -90,6 +97,15 @@ package anadyr_eq_tb_pkg;
     j = (index % 10) / 5;
     l = index % 5;
     return (i == j && l == 2) ? 16'h4000 : 16'h0000;
+  endfunction
+
+  // REF_RESULT fields of the history slots that a run of these passes writes
+  function automatic logic [31:0] reference_slots(int passes);
+    logic [31:0] mask;
+    mask = '0;
+    for (int slot = 0; slot < 4 && slot < passes; slot++)
+      mask[8 * slot +: 5] = 5'h1F;
+    return mask;
   endfunction
 
   function automatic logic [31:0] engine_command(int channel, int slot);

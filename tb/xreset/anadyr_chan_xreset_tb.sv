@@ -17,8 +17,12 @@ module anadyr_chan_xreset_tb;
   localparam logic [7:0] P_CAPS = 8'h07;
   localparam logic [7:0] P_TAP_LO = 8'h09;
   localparam logic [7:0] P_TAP_HI = 8'h0A;
-  localparam logic [7:0] P_UNUSED = 8'h0B;
+  localparam logic [7:0] P_PILOT_CFG = 8'h0B;
+  localparam logic [7:0] P_PILOT = 8'h0C;
   localparam logic [7:0] P_RX_TAP = 8'h10;
+  localparam logic [7:0] P_REF_RESULT = 8'h38;
+  localparam logic [7:0] P_REF_MATCH = 8'h39;
+  localparam logic [7:0] P_UNUSED = 8'h3A;
 
   // Run options
   string skip_reset = "none";
@@ -188,7 +192,12 @@ module anadyr_chan_xreset_tb;
     read_register(P_CAPS, "CAPS");
     read_register(P_TAP_LO, "TAP_LO");
     read_register(P_TAP_HI, "TAP_HI");
-    read_register(P_UNUSED, "unused address 0x0B");
+    read_register(P_PILOT_CFG, "PILOT_CFG");
+    for (int w = 0; w < 4; w++)
+      read_register(P_PILOT + 8'(w), $sformatf("PILOT_%0d", w));
+    read_register(P_REF_RESULT, "REF_RESULT");
+    read_register(P_REF_MATCH, "REF_MATCH");
+    read_register(P_UNUSED, "unused address 0x3A");
     for (int n = 0; n < 40; n++)
       read_register(P_RX_TAP + 8'(n), $sformatf("RX_TAP %0d", n));
     write_register(P_CONFIG, 32'h0000_4815, "CONFIG");

@@ -31,7 +31,11 @@ module anadyr_eq_xreset_tb;
   localparam logic [7:0] P_CAPS = 8'h07;
   localparam logic [7:0] P_TAP_LO = 8'h09;
   localparam logic [7:0] P_TAP_HI = 8'h0A;
+  localparam logic [7:0] P_PILOT_CFG = 8'h0B;
+  localparam logic [7:0] P_PILOT = 8'h0C;
   localparam logic [7:0] P_RX_TAP = 8'h10;
+  localparam logic [7:0] P_REF_RESULT = 8'h38;
+  localparam logic [7:0] P_REF_MATCH = 8'h39;
 
   // Run options
   string skip_reset = "none";
@@ -286,6 +290,11 @@ module anadyr_eq_xreset_tb;
       part_read(k, P_CAPS, "CAPS");
       part_read(k, P_TAP_LO, "TAP_LO");
       part_read(k, P_TAP_HI, "TAP_HI");
+      part_read(k, P_PILOT_CFG, "PILOT_CFG");
+      for (int w = 0; w < 4; w++)
+        part_read(k, P_PILOT + 8'(w), $sformatf("PILOT_%0d", w));
+      part_read(k, P_REF_RESULT, "REF_RESULT");
+      part_read(k, P_REF_MATCH, "REF_MATCH");
       for (int n = 0; n < 40; n++)
         part_read(k, P_RX_TAP + 8'(n), $sformatf("RX_TAP %0d", n));
       progress($sformatf("channel %0d registers read", k));
