@@ -97,6 +97,9 @@ module anadyr_chan #(
   logic [8:0]   phase_symbol;
   logic         derotation_valid;
   logic [8:0]   derotation_symbol;
+  logic         decision_valid;
+  logic [3:0]   decision_sign;
+  logic [19:0]  reference_result;
 
   // The derotation and the snapshot rotation need only the table index bits
   // of the phases.
@@ -119,6 +122,7 @@ module anadyr_chan #(
     .clk              (clk),
     .rst_n            (rst_n),
     .reset            (reset),
+    .scan_en          (scan_en),
     .ctl_valid        (ctl_valid),
     .ctl_write        (ctl_write),
     .ctl_addr         (ctl_addr),
@@ -148,6 +152,9 @@ module anadyr_chan #(
     .capture_arm      (capture_arm),
     .capture_full     (capture_full),
     .snapshot_done    (snapshot_done),
+    .decision_valid   (decision_valid),
+    .decision_sign    (decision_sign),
+    .reference_result (reference_result),
     .tap_access_req   (tap_access_req),
     .tap_access_write (tap_access_write),
     .tap_access_bank  (tap_access_bank),
@@ -298,6 +305,8 @@ module anadyr_chan #(
     .phase_valid      (phase_valid),
     .phase_symbol     (phase_symbol),
     .phase            (phase),
+    .decision_valid   (decision_valid),
+    .decision_sign    (decision_sign),
     .derotation_valid  (derotation_valid),
     .derotation_symbol (derotation_symbol),
     .derotation_phase  (derotation_phase),
@@ -327,6 +336,7 @@ module anadyr_chan #(
     .phase_valid     (phase_valid),
     .phase_symbol    (phase_symbol),
     .phase_angle     (phase[22:14]),
+    .reference_result (reference_result),
     .snap_req        (snap_req),
     .snap_addr       (snap_addr),
     .snap_rvalid     (snap_rvalid),

@@ -28,6 +28,9 @@ module carrier_decision (
   output logic [8:0]  phase_symbol,
   output logic [23:0] phase,
 
+  output logic        decision_valid,
+  output logic [3:0]  decision_sign,
+
   output logic        derotation_valid,
   output logic [8:0]  derotation_symbol,
   output logic [23:0] derotation_phase,
@@ -207,7 +210,12 @@ module carrier_decision (
         slice_level[lane] <= clamped[2:0];
       end
     end
+
+    assign decision_sign[lane] = slice_level[lane][2];
   end
+
+  // Pass the decision signs to the reference
+  assign decision_valid = slice_valid;
 
   // The symbol stays on its broadcast for the whole slot
   assign error_symbol = symbol;

@@ -6,6 +6,7 @@ module chan_control #(
   input  logic        clk,
   input  logic        rst_n,
   output logic        reset,
+  input  logic        scan_en,
 
   // control port
   input  logic        ctl_valid,
@@ -43,6 +44,11 @@ module chan_control #(
 
   // snapshot averaging
   input  logic        snapshot_done,
+
+  // quadrant and polarization reference
+  input  logic        decision_valid,
+  input  logic [3:0]  decision_sign,
+  output logic [19:0] reference_result,
 
   // tap bank access
   output logic        tap_access_req,
@@ -85,8 +91,12 @@ module chan_control #(
   localparam logic [7:0] ADDRESS_TAP_ADDR = 8'h08;
   localparam logic [7:0] ADDRESS_TAP_LO = 8'h09;
   localparam logic [7:0] ADDRESS_TAP_HI = 8'h0A;
+  localparam logic [7:0] ADDRESS_PILOT_CFG = 8'h0B;
+  localparam logic [7:0] ADDRESS_PILOT = 8'h0C;
   localparam logic [7:0] ADDRESS_RX_TAP = 8'h10;
   localparam logic [7:0] ADDRESS_RX_TAP_END = 8'h38;
+  localparam logic [7:0] ADDRESS_REF_RESULT = 8'h38;
+  localparam logic [7:0] ADDRESS_REF_MATCH = 8'h39;
 
   // Register the reset pin
   always_ff @(posedge clk) begin
@@ -174,6 +184,50 @@ module chan_control #(
   end
 
   assign tap_access_wdata = {tap_high, tap_low};
+
+  // Hold the pilot registers
+  logic [23:0]  pilot_config_value;
+  logic [127:0] pilot_value;
+  logic         pilot_config_clk;
+
+  clock_gate u_pilot_config_gate (
+    .clk         (clk),
+    .enable      (write_strobe && request_address == ADDRESS_PILOT_CFG),
+    .test_enable (scan_en),
+    .reset       (reset),
+    .gated_clk   (pilot_config_clk)
+  );
+
+  always_ff @(posedge pilot_config_clk) begin
+    if (reset) begin
+      pilot_config_value <= 24'd0;
+    end else begin
+      pilot_config_value <= request_data[23:0];
+    end
+  end
+
+  for (genvar w = 0; w < 4; w++) begin : g_pilot_word
+    logic        word_clk;
+    logic [31:0] word_bits;
+
+    clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (write_strobe && request_address == ADDRESS_PILOT + 8'(w)),
+      .test_enable (scan_en),
+      .reset       (reset),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      if (reset) begin
+        word_bits <= 32'd0;
+      end else begin
+        word_bits <= request_data;
+      end
+    end
+
+    assign pilot_value[32 * w +: 32] = word_bits;
+  end
 
   // Request a tap bank access
   always_ff @(posedge clk) begin
@@ -323,6 +377,157 @@ module chan_control #(
     end
   end
 
+  // Take the pilots at the run start
+  logic [8:0]   pilot_first;
+  logic [8:0]   pilot_spacing;
+  logic [5:0]   pilot_limit;
+  logic [127:0] pilot_signs;
+  logic         start_clk;
+
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start_run),
+    .test_enable (scan_en),
+    .reset       (reset),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    pilot_first <= pilot_config_value[8:0];
+    pilot_spacing <= pilot_config_value[17:9] == 9'd0 ? 9'd1 : pilot_config_value[17:9];
+    pilot_limit <= (pilot_config_value[23] && pilot_config_value[22:18] != 5'd0) ? 6'd32 : pilot_config_value[23:18];
+    pilot_signs <= pilot_value;
+  end
+
+  // Step to the next pilot. A pilot past symbol 511 sets bit 9 and is never met.
+  logic [5:0] pilot_index;
+  logic [9:0] pilot_symbol;
+  logic [3:0] pilot_bits;
+  logic       pilot_hit;
+  logic       pass_end;
+  logic       count_clear;
+
+  assign pilot_bits = pilot_signs[4 * pilot_index[4:0] +: 4];
+  assign pilot_hit = decision_valid && pilot_index != pilot_limit && pilot_symbol == {1'b0, symbol};
+  assign count_clear = reset || !run_active || pass_end;
+
+  always_ff @(posedge clk) begin
+    if (count_clear) begin
+      pilot_index <= 6'd0;
+      pilot_symbol <= {1'b0, pilot_first};
+    end else if (pilot_hit) begin
+      pilot_index <= pilot_index + 6'd1;
+      pilot_symbol <= pilot_symbol + {1'b0, pilot_spacing};
+    end
+  end
+
+  // Mark the pass end after the last decision
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pass_end <= 1'b0;
+    end else begin
+      pass_end <= decision_valid && symbol == 9'd511;
+    end
+  end
+
+  // Count the sign matches and choose each turn at the pass end
+  logic       choice_clk;
+  logic [5:0] choice_used;
+  logic [1:0] turn [2][2];
+  logic [6:0] best [2][2];
+
+  clock_gate u_choice_gate (
+    .clk         (clk),
+    .enable      (pass_end),
+    .test_enable (scan_en),
+    .reset       (reset),
+    .gated_clk   (choice_clk)
+  );
+
+  always_ff @(posedge choice_clk) begin
+    choice_used <= pilot_index;
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_output
+    for (genvar q = 0; q < 2; q++) begin : g_reference
+      logic       sign_i;
+      logic       sign_q;
+      logic       pilot_i;
+      logic       pilot_q;
+      logic [6:0] match_even;
+      logic [6:0] match_odd;
+      logic [6:0] total;
+      logic       even_ahead;
+      logic       odd_ahead;
+      logic [6:0] even_best;
+      logic [6:0] odd_best;
+      logic       take_odd;
+      logic [1:0] turn_bits;
+      logic [6:0] best_bits;
+
+      assign sign_i = decision_sign[2 * p];
+      assign sign_q = decision_sign[2 * p + 1];
+      assign pilot_i = pilot_bits[2 * q];
+      assign pilot_q = pilot_bits[2 * q + 1];
+
+      // Turn 1 compares with j (sI + j sQ) = (-sQ, sI)
+      always_ff @(posedge clk) begin
+        if (count_clear) begin
+          match_even <= 7'd0;
+          match_odd <= 7'd0;
+        end else if (pilot_hit) begin
+          match_even <= match_even + 7'(sign_i == pilot_i) + 7'(sign_q == pilot_q);
+          match_odd <= match_odd + 7'(sign_i != pilot_q) + 7'(sign_q == pilot_i);
+        end
+      end
+
+      // Turns 2 and 3 count U - M0 and U - M1, so M >= U / 2 keeps turn 0 or 1
+      assign total = {pilot_index, 1'b0};
+      assign even_ahead = match_even >= {1'b0, pilot_index};
+      assign odd_ahead = match_odd >= {1'b0, pilot_index};
+      assign even_best = even_ahead ? match_even : total - match_even;
+      assign odd_best = odd_ahead ? match_odd : total - match_odd;
+
+      // On equal counts the odd turn wins only as turn 1 against turn 2
+      assign take_odd = odd_best > even_best || (odd_best == even_best && !even_ahead && odd_ahead);
+
+      always_ff @(posedge choice_clk) begin
+        turn_bits <= take_odd ? {!odd_ahead, 1'b1} : {!even_ahead, 1'b0};
+        best_bits <= take_odd ? odd_best : even_best;
+      end
+
+      assign turn[p][q] = turn_bits;
+      assign best[p][q] = best_bits;
+    end
+  end
+
+  // Store the result when the pass's snapshot is written, so that a pass that
+  // ABORT ends before then leaves its slot's result and the counts.
+  logic [7:0] straight_sum;
+  logic [7:0] crossed_sum;
+  logic       exchange;
+  logic [6:0] match_x;
+  logic [6:0] match_y;
+  logic [5:0] match_used;
+
+  assign straight_sum = {1'b0, best[0][0]} + {1'b0, best[1][1]};
+  assign crossed_sum = {1'b0, best[0][1]} + {1'b0, best[1][0]};
+  assign exchange = crossed_sum > straight_sum;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reference_result <= 20'd0;
+      match_x <= 7'd0;
+      match_y <= 7'd0;
+      match_used <= 6'd0;
+    end else if (running && snapshot_done) begin
+      reference_result[5 * passes_done[1:0] +: 5] <= {exchange, turn[1][!exchange], turn[0][exchange]};
+      match_x <= best[0][exchange];
+      match_y <= best[1][!exchange];
+      match_used <= choice_used;
+    end
+  end
+
   // Sequence the slots
   logic       active_next;
   logic       prologue_next;
@@ -437,6 +642,14 @@ module chan_control #(
       ADDRESS_CAPS: read_value = CAPS_VALUE;
       ADDRESS_TAP_LO: read_value = running ? 32'd0 : tap_low;
       ADDRESS_TAP_HI: read_value = running ? 32'd0 : tap_high;
+      ADDRESS_PILOT_CFG: read_value = {8'd0, pilot_config_value};
+      ADDRESS_PILOT: read_value = pilot_value[31:0];
+      ADDRESS_PILOT + 8'd1: read_value = pilot_value[63:32];
+      ADDRESS_PILOT + 8'd2: read_value = pilot_value[95:64];
+      ADDRESS_PILOT + 8'd3: read_value = pilot_value[127:96];
+      ADDRESS_REF_RESULT: read_value = {3'd0, reference_result[19:15], 3'd0, reference_result[14:10],
+                                        3'd0, reference_result[9:5], 3'd0, reference_result[4:0]};
+      ADDRESS_REF_MATCH: read_value = {9'd0, match_used, 2'd0, match_y, 1'b0, match_x};
       default: begin
         if (answer_address >= ADDRESS_RX_TAP && answer_address < ADDRESS_RX_TAP_END && !running) begin
           read_value = {16'd0, rx_tap_rdata};

@@ -30,6 +30,7 @@ module snapshot_average #(
   input  logic [8:0]   phase_angle,
 
   // snapshot port
+  input  logic [19:0]  reference_result,
   input  logic         snap_req,
   input  logic [5:0]   snap_addr,
   output logic         snap_rvalid,
@@ -54,6 +55,13 @@ module snapshot_average #(
       return 16'h8000;
     end
     return value[15:0];
+  endfunction
+
+  function automatic logic [15:0] negate16(input logic [15:0] value);
+    if (value == 16'h8000) begin
+      return 16'h7fff;
+    end
+    return -value;
   endfunction
 
   // Hold the snapshot word pairs
@@ -394,6 +402,15 @@ module snapshot_average #(
   logic       snap_pending;
   logic [2:0] beats_left;
   logic [1:0] beat;
+  logic       snap_exchange;
+  logic [1:0] snap_odd;
+  logic [63:0] source_block;
+  logic [63:0] turned_block;
+
+  // The port needs only the parity of each turn.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [4:0] slot_reference;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -408,6 +425,15 @@ module snapshot_average #(
   // request is answered with zero beats.
   assign snap_read = snap_request && !channel_running && !busy;
   assign snap_load = snap_pending && !snap_zero;
+
+  // Turn each word by its slot's reference. An exchange starts the beats at
+  // the stored output Y, and an odd turn of a beat's stored output maps each
+  // block (a, b, c, d) to (d, -c, -b, a), saturated.
+  assign slot_reference = reference_result[5 * snap_address[5:4] +: 5];
+  assign source_block = word[64 * beat +: 64];
+  assign turned_block = snap_odd[beat[1]] ? {source_block[15:0], negate16(source_block[31:16]),
+                                             negate16(source_block[47:32]), source_block[63:48]}
+                                          : source_block;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -424,13 +450,20 @@ module snapshot_average #(
       end
       if (snap_pending) begin
         beats_left <= 3'd4;
-        beat <= 2'd0;
+        beat <= {snap_exchange, 1'b0};
       end else if (beats_left != 3'd0) begin
         beats_left <= beats_left - 3'd1;
         beat <= beat + 2'd1;
       end
       snap_rvalid <= beats_left != 3'd0;
-      snap_rdata <= (beats_left != 3'd0 && !snap_zero) ? word[64 * beat +: 64] : 64'd0;
+      snap_rdata <= (beats_left != 3'd0 && !snap_zero) ? turned_block : 64'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (snap_request) begin
+      snap_exchange <= slot_reference[4];
+      snap_odd <= {slot_reference[2], slot_reference[0]};
     end
   end
 

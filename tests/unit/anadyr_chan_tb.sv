@@ -56,11 +56,11 @@ module anadyr_chan_tb;
   logic [127:0] beats [256];
   logic [63:0]  taps [64];
   logic [15:0]  rx_taps [40];
-  logic [31:0]  registers [3];
+  logic [31:0]  registers [8];
   logic [255:0] expect_history [64];
   logic [63:0]  expect_taps [64];
   logic [15:0]  expect_rx_taps [40];
-  logic [31:0]  expect_status [2];
+  logic [31:0]  expect_status [4];
 
   int passed = 0;
   int failed = 0;
@@ -116,11 +116,14 @@ module anadyr_chan_tb;
     access(1'b0, address, 32'd0, result);
   endtask
 
-  // Configuration and starting taps
+  // Configuration, pilots and starting taps
   task automatic load_case();
     write_register(8'h02, registers[0]);
     write_register(8'h03, registers[1]);
     write_register(8'h04, registers[2]);
+    for (int w = 0; w < 5; w++) begin
+      write_register(8'(8'h0B + w), registers[3 + w]);
+    end
     for (int index = 0; index < 64; index++) begin
       write_register(8'h09, taps[index][31:0]);
       write_register(8'h0A, taps[index][63:32]);
@@ -169,7 +172,8 @@ module anadyr_chan_tb;
     $readmemh({folder, "/expect_rx_taps.hex"}, expect_rx_taps);
     $readmemh({folder, "/expect_status.hex"}, expect_status);
     passes = registers[0][5:2] == 4'd0 ? 1 : int'(registers[0][5:2]);
-    $display("anadyr_chan: case %s, %0d products a cycle, %0d passes", folder, PRODUCTS_PER_CYCLE, passes);
+    $display("anadyr_chan: case %s, %0d products a cycle, %0d passes, PILOT_CFG %06h", folder, PRODUCTS_PER_CYCLE,
+             passes, registers[3]);
 
     repeat (16) @(negedge clk);
     rst_n <= 1'b1;
@@ -229,6 +233,12 @@ module anadyr_chan_tb;
     compare(value === expect_status[0], $sformatf("PHASE %08h, expected %08h", value, expect_status[0]));
     read_register(8'h06, value);
     compare(value === expect_status[1], $sformatf("FREQ %08h, expected %08h", value, expect_status[1]));
+
+    // Reference result and counts
+    read_register(8'h38, value);
+    compare(value === expect_status[2], $sformatf("REF_RESULT %08h, expected %08h", value, expect_status[2]));
+    read_register(8'h39, value);
+    compare(value === expect_status[3], $sformatf("REF_MATCH %08h, expected %08h", value, expect_status[3]));
 
     $display("anadyr_chan: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin

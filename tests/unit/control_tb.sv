@@ -7,6 +7,8 @@ module control_tb;
   localparam int READ_CYCLES = 256 / PRODUCTS_PER_CYCLE;
   localparam int SLOT = READ_CYCLES + 14;
   localparam int SYMBOLS = 512;
+  localparam int MAX_PASSES = 5;
+  localparam int DECISION_CYCLE = SLOT - 5;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -62,6 +64,9 @@ module control_tb;
   logic [15:0]  rx_tap_rdata;
   logic         beat_valid;
   logic [127:0] beat_data;
+  logic         decision_valid = 1'b0;
+  logic [3:0]   decision_sign = '0;
+  logic [19:0]  reference_result;
 
   assign rx_tap_rdata = 16'(rx_tap_index) * 16'd977 + 16'd5;
 
@@ -71,6 +76,7 @@ module control_tb;
     .clk              (clk),
     .rst_n            (rst_n),
     .reset            (reset),
+    .scan_en          (1'b0),
     .ctl_valid        (ctl_valid),
     .ctl_write        (ctl_write),
     .ctl_addr         (ctl_addr),
@@ -100,6 +106,9 @@ module control_tb;
     .capture_arm      (capture_arm),
     .capture_full     (capture_full),
     .snapshot_done    (snapshot_done),
+    .decision_valid   (decision_valid),
+    .decision_sign    (decision_sign),
+    .reference_result (reference_result),
     .tap_access_req   (tap_access_req),
     .tap_access_write (tap_access_write),
     .tap_access_bank  (tap_access_bank),
@@ -302,6 +311,194 @@ module control_tb;
     end
   end
 
+  // Pilots as written, and as the run took them
+  logic [23:0]  pilot_config = '0;
+  logic [127:0] pilot_words = '0;
+  logic [23:0]  run_pilot_config = '0;
+  logic [127:0] run_pilot_words = '0;
+
+  always @(negedge clk) begin
+    if (run_prologue && slot_cycle == 7'd0) begin
+      run_pilot_config = pilot_config;
+      run_pilot_words = pilot_words;
+    end
+  end
+
+  // Pilot number at a symbol under a PILOT_CFG value, or -1
+  function automatic int pilot_at(input logic [23:0] config_value, input int n);
+    int spacing;
+    int count;
+    spacing = config_value[17:9] == 9'd0 ? 1 : int'(config_value[17:9]);
+    count = config_value[23:18] > 6'd32 ? 32 : int'(config_value[23:18]);
+    for (int i = 0; i < count; i++) begin
+      if (int'(config_value[8:0]) + i * spacing == n) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Reference signs {Q, I} turned by j^k, 1 for negative
+  function automatic logic [1:0] turned(input logic [1:0] signs, input int k);
+    case (k)
+      0: return signs;
+      1: return {signs[0], !signs[1]};
+      2: return ~signs;
+      default: return {!signs[0], signs[1]};
+    endcase
+  endfunction
+
+  // Stand-in for the slicer: random decision signs once a slot, and at the
+  // pilots the reference of each pass's aimed exchange and turns, with some
+  // signs flipped
+  logic [3:0] decisions [MAX_PASSES][SYMBOLS];
+  int         aim_exchange [MAX_PASSES];
+  int         aim_turn [MAX_PASSES][2];
+  int         flip_percent = 10;
+
+  always @(negedge clk) begin
+    logic [3:0] signs;
+    int         pilot;
+    decision_valid <= 1'b0;
+    decision_sign <= 4'($urandom);
+    if (run_active && slot_cycle == 7'(DECISION_CYCLE) && pass_counter < MAX_PASSES) begin
+      signs = 4'($urandom);
+      pilot = pilot_at(run_pilot_config, int'(symbol));
+      if (pilot >= 0) begin
+        for (int p = 0; p < 2; p++) begin
+          signs[2 * p +: 2] = turned(run_pilot_words[4 * pilot + 2 * (p ^ aim_exchange[pass_counter]) +: 2],
+                                     aim_turn[pass_counter][p]);
+          for (int lane = 2 * p; lane < 2 * p + 2; lane++) begin
+            if ($urandom % 100 < flip_percent) begin
+              signs[lane] = !signs[lane];
+            end
+          end
+        end
+      end
+      decisions[pass_counter][symbol] = signs;
+      decision_valid <= 1'b1;
+      decision_sign <= signs;
+    end
+  end
+
+  // Expected reference, counted with +1 and -1 signs from the recorded decisions
+  logic [4:0]  expect_slot [4] = '{default: '0};
+  logic [31:0] expect_match = '0;
+  int          ties_seen = 0;
+  int          odd_over_even_ties = 0;
+  int          exchanges_seen = 0;
+  int          odd_turns_seen = 0;
+
+  task automatic expect_pass(input int pass_index);
+    int spacing;
+    int count;
+    int used;
+    int n;
+    int sign_i;
+    int sign_q;
+    int decided_i;
+    int decided_q;
+    int m0 [2][2];
+    int m1 [2][2];
+    int counts [4];
+    int k [2][2];
+    int s [2][2];
+    int x;
+    int best_ties;
+    spacing = run_pilot_config[17:9] == 9'd0 ? 1 : int'(run_pilot_config[17:9]);
+    count = run_pilot_config[23:18] > 6'd32 ? 32 : int'(run_pilot_config[23:18]);
+    used = 0;
+    m0 = '{default: 0};
+    m1 = '{default: 0};
+    for (int i = 0; i < count; i++) begin
+      n = int'(run_pilot_config[8:0]) + i * spacing;
+      if (n < SYMBOLS) begin
+        used++;
+        for (int p = 0; p < 2; p++) begin
+          decided_i = decisions[pass_index][n][2 * p] ? -1 : 1;
+          decided_q = decisions[pass_index][n][2 * p + 1] ? -1 : 1;
+          for (int q = 0; q < 2; q++) begin
+            sign_i = run_pilot_words[4 * i + 2 * q] ? -1 : 1;
+            sign_q = run_pilot_words[4 * i + 2 * q + 1] ? -1 : 1;
+            m0[p][q] += int'(decided_i == sign_i) + int'(decided_q == sign_q);
+            m1[p][q] += int'(decided_i == -sign_q) + int'(decided_q == sign_i);
+          end
+        end
+      end
+    end
+    for (int p = 0; p < 2; p++) begin
+      for (int q = 0; q < 2; q++) begin
+        counts = '{m0[p][q], m1[p][q], 2 * used - m0[p][q], 2 * used - m1[p][q]};
+        k[p][q] = 0;
+        for (int t = 1; t < 4; t++) begin
+          if (counts[t] > counts[k[p][q]]) begin
+            k[p][q] = t;
+          end
+        end
+        s[p][q] = counts[k[p][q]];
+        best_ties = 0;
+        for (int t = 0; t < 4; t++) begin
+          best_ties += int'(counts[t] == s[p][q]);
+        end
+        ties_seen += int'(best_ties > 1);
+        odd_over_even_ties += int'(k[p][q] == 1 && counts[2] == s[p][q]);
+      end
+    end
+    x = int'(s[0][1] + s[1][0] > s[0][0] + s[1][1]);
+    exchanges_seen += x;
+    odd_turns_seen += int'(k[0][x] % 2 == 1) + int'(k[1][1 - x] % 2 == 1);
+    expect_slot[pass_index % 4] = {1'(x), 2'(k[1][1 - x]), 2'(k[0][x])};
+    expect_match = {9'd0, 7'(2 * used), 1'b0, 7'(s[1][1 - x]), 1'b0, 7'(s[0][x])};
+    $display("control: pass %0d reference k_0 %0d, k_1 %0d, x %0d, REF_MATCH %06h", pass_index, k[0][x], k[1][1 - x], x,
+             expect_match);
+  endtask
+
+  task automatic check_reference(input string what);
+    logic [31:0] result_word;
+    result_word = {3'd0, expect_slot[3], 3'd0, expect_slot[2], 3'd0, expect_slot[1], 3'd0, expect_slot[0]};
+    expect_register(8'h38, result_word, $sformatf("REF_RESULT %s", what));
+    expect_register(8'h39, expect_match, $sformatf("REF_MATCH %s", what));
+    check(reference_result === {expect_slot[3], expect_slot[2], expect_slot[1], expect_slot[0]},
+          $sformatf("reference to the snapshot port %s", what));
+  endtask
+
+  task automatic write_pilots(input logic [23:0] config_value);
+    pilot_config = config_value;
+    pilot_words = {$urandom, $urandom, $urandom, $urandom};
+    write_register(8'h0B, {8'd0, config_value});
+    for (int w = 0; w < 4; w++) begin
+      write_register(8'(8'h0C + w), pilot_words[32 * w +: 32]);
+    end
+  endtask
+
+  function automatic logic [23:0] pilot_cfg(input int first, input int spacing, input int count);
+    return {6'(count), 9'(spacing), 9'(first)};
+  endfunction
+
+  task automatic aim_passes(input int flips);
+    flip_percent = flips;
+    for (int pass_index = 0; pass_index < MAX_PASSES; pass_index++) begin
+      aim_exchange[pass_index] = $urandom % 2;
+      aim_turn[pass_index][0] = $urandom % 4;
+      aim_turn[pass_index][1] = $urandom % 4;
+    end
+  endtask
+
+  task automatic reference_run(input int passes, input logic [23:0] config_value, input int flips, input string what);
+    aim_passes(flips);
+    write_register(8'h02, 32'h2_0800 | (32'(passes) << 2));
+    pass_counter = 0;
+    expected_passes = passes;
+    expected_linear = 0;
+    write_register(8'h00, 32'h2);
+    wait_done();
+    check(run_pilot_config == config_value, $sformatf("PILOT_CFG %06h taken %s", run_pilot_config, what));
+    for (int pass_index = 0; pass_index < passes; pass_index++) begin
+      expect_pass(pass_index);
+    end
+    check_reference(what);
+  endtask
+
   task automatic capture_burst(input int percent);
     offered = 0;
     accepted = 0;
@@ -347,8 +544,13 @@ module control_tb;
     expect_register(8'h06, 32'hFE_DCBA, "FREQ");
     expect_register(8'h07, {16'd0, 8'(SLOT), 8'(PRODUCTS_PER_CYCLE)}, "CAPS");
     expect_register(8'h08, 32'd0, "TAP_ADDR");
-    expect_register(8'h0B, 32'd0, "unused 0x0B");
-    expect_register(8'h38, 32'd0, "unused 0x38");
+    expect_register(8'h0B, 32'd0, "PILOT_CFG");
+    for (int w = 0; w < 4; w++) begin
+      expect_register(8'(8'h0C + w), 32'd0, $sformatf("PILOT_%0d", w));
+    end
+    expect_register(8'h38, 32'd0, "REF_RESULT");
+    expect_register(8'h39, 32'd0, "REF_MATCH");
+    expect_register(8'h3A, 32'd0, "unused 0x3A");
     expect_register(8'hFF, 32'd0, "unused 0xFF");
     check(!smp_ready, "ready low after reset");
     $display("control: reset values checked");
@@ -362,6 +564,18 @@ module control_tb;
     expect_register(8'h04, 32'hFF_FFFF, "FREQ_INIT mask");
     write_register(8'h05, 32'h0);
     expect_register(8'h05, 32'h12_3456, "PHASE read only");
+    write_register(8'h0B, 32'hFFFF_FFFF);
+    expect_register(8'h0B, 32'hFF_FFFF, "PILOT_CFG mask");
+    for (int w = 0; w < 4; w++) begin
+      write_register(8'(8'h0C + w), 32'h1234_5678 * (w + 3));
+    end
+    for (int w = 0; w < 4; w++) begin
+      expect_register(8'(8'h0C + w), 32'h1234_5678 * (w + 3), $sformatf("PILOT_%0d", w));
+    end
+    write_register(8'h38, 32'hFFFF_FFFF);
+    write_register(8'h39, 32'hFFFF_FFFF);
+    expect_register(8'h38, 32'd0, "REF_RESULT read only");
+    expect_register(8'h39, 32'd0, "REF_MATCH read only");
 
     // Receiver-side taps
     for (int n = 0; n < 40; n += 13) begin
@@ -392,7 +606,9 @@ module control_tb;
     expect_register(8'h0A, 32'hA5A5_0000 ^ 32'(5'd12), "TAP_HI after a read");
     $display("control: register map checked");
 
-    // Capture with a pending run, then the run
+    // Capture with a pending run, then the run, with 20 pilots from symbol 3
+    write_pilots(pilot_cfg(3, 7, 20));
+    aim_passes(10);
     write_register(8'h02, 32'h2_0800 | (32'd2 << 2) | (32'd1 << 6));
     write_register(8'h00, 32'h3);
     expect_register(8'h01, 32'h9, "STATUS armed, run pending");
@@ -408,9 +624,16 @@ module control_tb;
     check(run_cycles == expected_passes * SYMBOLS * SLOT, $sformatf("run of %0d cycles", run_cycles));
     check(beats_seen == expected_passes * 256, $sformatf("%0d beats replayed", beats_seen));
     expect_register(8'h01, 32'h126, "STATUS after two passes");
+    expect_pass(0);
+    expect_pass(1);
+    check_reference("after two passes");
     $display("control: run of two passes checked");
 
-    // Run the same burst again with one pass (PASSES 0 counts as 1)
+    // Run the same burst again with one pass (PASSES 0 counts as 1). A count
+    // of 45 takes 32 pilots, of which spacing 0 puts 12 on symbols 500 to 511.
+    // The pilots written during the run are for the next one.
+    write_pilots(pilot_cfg(500, 0, 45));
+    aim_passes(5);
     write_register(8'h02, 32'h2_0802);
     run_cycles = 0;
     beats_seen = 0;
@@ -424,9 +647,13 @@ module control_tb;
     expect_register(8'h09, 32'd0, "TAP_LO while running");
     write_register(8'h00, 32'h1);
     expect_register(8'h01, 32'h103, "ARM ignored while running");
+    write_pilots(pilot_cfg(0, 511, 2));
+    expect_register(8'h0B, {8'd0, pilot_cfg(0, 511, 2)}, "PILOT_CFG written while running");
     wait_done();
     check(run_cycles == SYMBOLS * SLOT, $sformatf("run of %0d cycles", run_cycles));
     expect_register(8'h01, 32'h16, "STATUS after one pass");
+    expect_pass(0);
+    check_reference("after one pass with pilots written while running");
 
     // Abort a run
     write_register(8'h00, 32'h2);
@@ -434,8 +661,51 @@ module control_tb;
     write_register(8'h00, 32'h4);
     check(!run_active && !channel_running, "abort stops the run");
     expect_register(8'h01, 32'h0, "STATUS idle after abort");
+    check_reference("after an abort");
     pass_counter = 0;
     $display("control: abort checked");
+
+    // Five passes with pilots on symbols 0 and 511, so pass 4 writes slot 0 again
+    write_register(8'h00, 32'h1);
+    capture_burst(100);
+    reference_run(5, pilot_config, 0, "after five passes");
+
+    // Four passes of random decisions at three pilots, the fourth past symbol 511
+    write_pilots(pilot_cfg(100, 150, 4));
+    reference_run(4, pilot_config, 50, "with random decisions");
+    write_pilots(pilot_cfg(7, 1, 2));
+    reference_run(4, pilot_config, 50, "with random decisions at two pilots");
+
+    // A count of 40 takes 32 pilots, the last on symbol 392
+    write_pilots(pilot_cfg(20, 12, 40));
+    reference_run(2, pilot_config, 20, "with a count of 40");
+
+    // No pilots
+    write_pilots(pilot_cfg(0, 0, 0));
+    reference_run(1, pilot_config, 0, "without pilots");
+    $display("control: %0d ties, %0d of turn 1 over turn 2, %0d exchanges, %0d odd turns", ties_seen,
+             odd_over_even_ties, exchanges_seen, odd_turns_seen);
+    check(ties_seen > 0 && odd_over_even_ties > 0 && exchanges_seen > 0 && odd_turns_seen > 0,
+          "ties, exchanges and odd turns all met");
+
+    // Abort a pass after its last decision, before its snapshot is written
+    write_pilots(pilot_cfg(0, 16, 32));
+    aim_passes(0);
+    write_register(8'h02, 32'h2_0800 | (32'd1 << 2));
+    pass_counter = 0;
+    expected_passes = 1;
+    write_register(8'h00, 32'h2);
+    while (!run_active) begin
+      @(negedge clk);
+    end
+    while (run_active) begin
+      @(negedge clk);
+    end
+    write_register(8'h00, 32'h4);
+    check(!ctl_done, "no done after the late abort");
+    check_reference("after an abort ahead of the snapshot");
+    pass_counter = 0;
+    $display("control: reference checked");
 
     // Core reset in the middle of a capture
     write_register(8'h00, 32'h1);
@@ -455,6 +725,9 @@ module control_tb;
     check(!smp_ready, "ready low after reset until armed");
     stream_on = 1'b0;
     expect_register(8'h01, 32'h0, "STATUS after reset");
+    expect_register(8'h0B, 32'd0, "PILOT_CFG after reset");
+    expect_register(8'h38, 32'd0, "REF_RESULT after reset");
+    expect_register(8'h39, 32'd0, "REF_MATCH after reset");
     write_register(8'h00, 32'h1);
     capture_burst(100);
     expect_register(8'h01, 32'h2, "STATUS captured");

@@ -37,6 +37,7 @@ module snapshot_average_tb;
   logic         phase_valid = 1'b0;
   logic [8:0]   phase_symbol = '0;
   logic [23:0]  phase = '0;
+  logic [19:0]  reference_result = '0;
   logic         snap_req = 1'b0;
   logic [5:0]   snap_addr = '0;
 
@@ -67,6 +68,7 @@ module snapshot_average_tb;
     .phase_valid     (phase_valid),
     .phase_symbol    (phase_symbol),
     .phase_angle     (phase[22:14]),
+    .reference_result (reference_result),
     .snap_req        (snap_req),
     .snap_addr       (snap_addr),
     .snap_rvalid     (snap_rvalid),
@@ -128,6 +130,38 @@ module snapshot_average_tb;
       $display("snapshot_average: word %0d answered with %0d beats", address, beat_count);
     end
   endtask
+
+  // A stored word as the port turns it by its slot's reference
+  int negated_minimum = 0;
+
+  function automatic logic [15:0] negated(input logic [15:0] value);
+    if (value == 16'h8000) begin
+      negated_minimum++;
+      return 16'h7fff;
+    end
+    return 16'(-int'(signed'(value)));
+  endfunction
+
+  function automatic logic [255:0] turn_word(input logic [255:0] stored, input logic [4:0] reference);
+    logic [255:0] result;
+    logic [15:0]  block [4];
+    int           source;
+    for (int p = 0; p < 2; p++) begin
+      source = p ^ int'(reference[4]);
+      for (int q = 0; q < 2; q++) begin
+        for (int e = 0; e < 4; e++) begin
+          block[e] = stored[16 * (4 * (2 * source + q) + e) +: 16];
+        end
+        if (reference[2 * source]) begin
+          block = '{block[3], negated(block[2]), negated(block[1]), block[0]};
+        end
+        for (int e = 0; e < 4; e++) begin
+          result[16 * (4 * (2 * p + q) + e) +: 16] = block[e];
+        end
+      end
+    end
+    return result;
+  endfunction
 
   // Drive one running slot. Inputs change on the falling edge so that
   // registers behind clock gates never race the stimulus.
@@ -234,6 +268,29 @@ module snapshot_average_tb;
         end
       end
     end
+
+    // History turned by each slot's reference, then as stored again
+    for (int round = 0; round <= 8; round++) begin
+      reference_result = round == 8 ? 20'd0 : 20'($urandom);
+      for (int address = 0; address < 64; address++) begin
+        if (!$isunknown(expect_history[address])) begin
+          logic [255:0] expected;
+          expected = turn_word(expect_history[address], reference_result[5 * (address / 16) +: 5]);
+          read_word(address, word, latency);
+          if (word === expected && latency <= 8) begin
+            passed++;
+          end else begin
+            failed++;
+            if (failed <= MAX_REPORTS) begin
+              $display("snapshot_average: word %0d with reference %05h reads %064h, expected %064h, latency %0d",
+                       address, reference_result, word, expected, latency);
+            end
+          end
+        end
+      end
+    end
+    $display("snapshot_average: turned words checked, %0d fields of -32768 negated, last latency %0d cycles",
+             negated_minimum, latency);
 
     $display("snapshot_average: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin

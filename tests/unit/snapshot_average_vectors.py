@@ -17,6 +17,7 @@ SYMBOLS = 512
 CASES = {
     "random": dict(seed=21, passes=5, stimulus="random"),
     "large": dict(seed=22, passes=2, stimulus="large"),
+    "minimum": dict(seed=23, passes=1, stimulus="minimum"),
 }
 
 
@@ -38,6 +39,9 @@ def signed(value, bits):
 def block_fields(rng, stimulus):
     if stimulus == "random":
         return [rng.randrange(-32768, 32768) for _ in range(4)]
+    if stimulus == "minimum":
+        # Averages a, c and d to -32768, so an odd turn at the port negates -32768 in c
+        return [-32768, 32767, -32768, -32768]
     # Large conjugate parts, so that the rotation and the history saturate
     a = rng.randrange(30000, 32768)
     b = rng.randrange(30000, 32768)
@@ -72,6 +76,9 @@ def build(case, out):
             if case["stimulus"] == "large":
                 # 2 phi near 45 degrees turns the conjugate part onto both axes
                 phase = (64 << 14) | (phase & 0x3FFF)
+            if case["stimulus"] == "minimum":
+                # cos 2 phi = 1 keeps the rotated c at -32768
+                phase &= 0x3FFF
             phases.append(phase)
             words = []
             for q in range(2):
