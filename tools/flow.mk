@@ -6,8 +6,8 @@ PNR_EXE     = /usr/local/bin/laypnr
 SIM_EXE     = poppy
 EQUIV_EXE   = eqcheck
 
-# Synthesis of one level ($1); the script writes build/LEVEL/synth/
-synth_command = cd $(PROJECT_ROOT) && $(SYNTH_EXE) tools/synth.tcl $(1)
+# Synthesis of one level ($1); the script writes BUILD_DIR/LEVEL/synth/
+synth_command = cd $(PROJECT_ROOT) && BUILD_DIR=$(BUILD_DIR) CHAN_VIEWS=$(CHAN_VIEWS) $(SYNTH_EXE) tools/synth.tcl $(1)
 
 # One stage of the layout flow, run by the place and route tool
 flow_command = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(1) OPENROAD_EXE=$(PNR_EXE) $(2)

@@ -4,7 +4,8 @@ set level [lindex $argv 0]
 if {$level ni {anadyr_chan anadyr_eq}} {
     error "usage: gatesyn tools/synth.tcl anadyr_chan|anadyr_eq"
 }
-set out build/$level/synth
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+set out $build_dir/$level/synth
 file mkdir $out
 puts "synth: $level into $out"
 
@@ -49,7 +50,8 @@ puts "synth: reading the RTL"
 if {$level eq "anadyr_chan"} {
     read_rtl -top anadyr_chan rtl/common/*.sv rtl/chan/*.sv
 } else {
-    set partition_view build/anadyr_chan/rev_a/views/anadyr_chan_slow.lib
+    set views_dir [expr {[info exists ::env(CHAN_VIEWS)] ? $::env(CHAN_VIEWS) : "$build_dir/anadyr_chan/rev_a/views"}]
+    set partition_view $views_dir/anadyr_chan_slow.lib
     if {[file exists $partition_view]} {
         puts "synth: partition timed by $partition_view"
         read_liberty $partition_view
