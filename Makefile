@@ -8,6 +8,7 @@ NUM_CORES    := 8
 PYTHON       ?= python3
 
 include tools/flow.mk
+include flow/dont_use.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -34,7 +35,7 @@ $(1)_FLOW     = DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$($(1)_NAME)/config.mk \
                 FLOW_VARIANT=rev_$(REVISION) WORK_HOME=$$($(1)_RUN) \
                 RESULTS_DIR=$$($(1)_RUN)/results LOG_DIR=$$($(1)_RUN)/logs \
                 REPORTS_DIR=$$($(1)_RUN)/reports OBJECTS_DIR=$$($(1)_RUN)/objects \
-                CHAN_VIEWS=$$(CHAN_VIEWS)
+                CHAN_VIEWS=$$(CHAN_VIEWS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
 endef
 $(foreach level,chan eq,$(eval $(call level_paths,$(level))))
 CHAN_VIEWS = $(chan_RUN)/views
@@ -55,11 +56,11 @@ REVISION_FILE = flow/revision_$(REVISION).mk
 chan_OUTLINE := $(shell grep '^export CHAN_' $(REVISION_FILE))
 eq_OUTLINE   := $(shell grep '^export EQ_' $(REVISION_FILE))
 
-FLOORPLAN_SCRIPTS = tools/flow.mk \
+FLOORPLAN_SCRIPTS = tools/flow.mk flow/dont_use.mk \
                     $(addprefix flow/common/,set_rc.tcl check_sdc.tcl checks.tcl scan_swap.tcl tapcell.tcl post_floorplan.tcl post_pdn.tcl)
 GLOBAL_PLACE_SCRIPTS = $(addprefix flow/common/,checks.tcl scan_stitch.tcl post_global_place.tcl)
 DETAIL_PLACE_SCRIPTS = $(addprefix flow/common/,checks.tcl post_detail_place.tcl)
-CTS_SCRIPTS = $(addprefix flow/common/,checks.tcl pre_cts.tcl post_cts.tcl)
+CTS_SCRIPTS = $(addprefix flow/common/,checks.tcl hold_classes.tcl pre_cts.tcl post_cts.tcl)
 ROUTE_SCRIPTS = $(addprefix flow/common/,checks.tcl post_route.tcl)
 FINAL_SCRIPTS = $(addprefix flow/common/,checks.tcl post_final.tcl)
 

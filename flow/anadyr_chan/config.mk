@@ -83,10 +83,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export MACRO_CLOCK_PINS       = clk rclk wclk
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
-# Repair margins: hold inside the partition reads a few ps worse in flat
-# timing of the whole chip than alone, so the partition keeps 15 ps
-export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 15
+# Repair margins: on the routed partition the flow's global-route estimate
+# read hold up to 8.6 ps better than sign-off's extraction at the scan and
+# data inputs within 30 ps of their limit (two control-port inputs up to
+# 10.4 ps, with 15 ps left at sign-off), so repair keeps 9 ps in hand. See
+# the runs record "Hold buffers on the scan shift paths".
+export HOLD_SLACK_MARGIN  = 9
 
 # Finish: the register-file macro has no layout of its own in the kit
 export GDS_ALLOW_EMPTY     = fake.*

@@ -1,6 +1,7 @@
 # After the clock tree
 
 source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/common/hold_classes.tcl
 
 # The leaf nets of the tree below a root net: nets reached through the
 # tree's buffers and inverters that clock at least one register
@@ -121,6 +122,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_hold_classes $::env(REPORTS_DIR)/4_cts_hold_classes_before.rpt
 repair_timing_helper
 detailed_placement
 check_placement -verbose
@@ -132,6 +134,7 @@ puts $summary [format "%-12s %.1f" setup_wns [sta::worst_slack -max]]
 puts $summary [format "%-12s %.1f" setup_tns [sta::total_negative_slack -max]]
 puts $summary [format "%-12s %.1f" hold_wns [sta::worst_slack -min]]
 close $summary
+report_hold_classes $::env(REPORTS_DIR)/4_cts_hold_classes.rpt
 report_clock_skew > $::env(REPORTS_DIR)/4_cts_skew.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/4_cts_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/4_cts_hold.rpt
