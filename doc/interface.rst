@@ -182,8 +182,8 @@ address  name             kind  fields
 0x0A     ``TAP_HI``       RW    [15:0] field c, [31:16] field d
 0x0B     ``PILOT_CFG``    RW    [8:0] first pilot symbol F, [17:9] spacing G
                                 (0 counts as 1), [23:18] count N (above 32
-                                counts as 32, 0 turns the reference off);
-                                reset 0
+                                counts as 32; with 0 every pass uses no
+                                pilot and stores the result 0); reset 0
 0x0C+w   ``PILOT_w``      RW    w = 0 to 3: [4 i + 3 : 4 i] signs of pilot
                                 8 w + i on XI, XQ, YI, YQ from bit 0 up, 1
                                 for negative; reset 0
@@ -193,7 +193,9 @@ address  name             kind  fields
 0x38     ``REF_RESULT``   R     slot s in [8 s + 4 : 8 s]: [1:0] turn k of
                                 output X, [3:2] turn k of output Y, [4]
                                 outputs exchanged; reset 0
-0x39     ``REF_MATCH``    R     last pass: [6:0] count S_0 of output
+0x39     ``REF_MATCH``    R     last pass that wrote its slot since reset,
+                                of this run or an earlier one: [6:0] count
+                                S_0 of output
                                 X, [14:8] count S_1 of output Y, [22:16] U,
                                 twice the pilots used; reset 0
 =======  ===============  ====  ===============================================

@@ -365,8 +365,9 @@ The pass keeps ``k_0``, ``k_1`` and ``x`` as the reference result of the
 history slot that it wrote, and ``S_0`` and ``S_1`` as the last pass's
 counts. Without pilots (``N`` = 0, or every pilot past symbol 511) every
 count is 0 and the result is ``k_0 = k_1 = 0``, ``x = 0``. A slot that no run
-has written since the partition's reset has the result 0, and a pass that
-ABORT ends leaves its slot's result and the counts as they were.
+has written since the partition's reset has the result 0. A pass that
+ABORT ends before its snapshot is written leaves its slot's result and the
+counts as they were, as it leaves ``STATUS``.
 
 The snapshot port turns each history word of slot ``s`` by that slot's
 result on its way out, so the engine and a ``SNAP_ADDR`` fetch both see the
