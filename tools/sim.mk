@@ -5,6 +5,7 @@ SIM_THREADS := 3
 SIM_SEED    ?= 1
 SIM_BUILD   ?= $(BUILD_DIR)/sim
 SIM_MODELS  := $(addprefix $(PROJECT_ROOT)/sim/,ICGx1_ASAP7_75t_L.sv fakeram_256x128.sv fakeregfile_64x64.sv fakeram7_64x256.sv)
+TB_PACKAGE  := $(PROJECT_ROOT)/tb/anadyr_eq_tb_pkg.sv
 
 # One run: $1 file lists, $2 top, $3 options and plusargs
 sim_command = $(SIM_EXE) sim $(addprefix -f ,$(1)) --top $(2) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
@@ -16,7 +17,7 @@ CHAN_SCAN_REPORT  ?= $(dir $(chan_RESULTS))reports/scan_chains.rpt
 EQ_SCAN_NETLIST   ?= $(eq_RESULTS)/3_place.v
 EQ_SCAN_REPORT    ?= $(dir $(eq_RESULTS))reports/scan_chains.rpt
 SCAN_DIR           = $(SIM_BUILD)/scan
-SCAN_BENCH        := $(PROJECT_ROOT)/tb/scan/scan_shift_check.sv
+SCAN_BENCH        := $(TB_PACKAGE) $(PROJECT_ROOT)/tb/scan/scan_shift_check.sv
 
 $(SCAN_DIR)/cells.f: scripts/scan_shift.py sim/ICGx1_ASAP7_75t_L.sv
 	@mkdir -p $(@D)
@@ -66,7 +67,7 @@ design_files = $(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sy
 define xreset_run
 	@mkdir -p $(XRESET_DIR)
 	$(call design_files,$(1)) | sed 's#^rtl/common/clock_gate.sv$$#$(if $(4),$(4),&)#' > $(XRESET_DIR)/$(2).f
-	printf '%s\n' $(SIM_MODELS) $(PROJECT_ROOT)/tb/xreset/$(1)_xreset_tb.sv >> $(XRESET_DIR)/$(2).f
+	printf '%s\n' $(SIM_MODELS) $(TB_PACKAGE) $(PROJECT_ROOT)/tb/xreset/$(1)_xreset_tb.sv >> $(XRESET_DIR)/$(2).f
 	$(call sim_command,$(XRESET_DIR)/$(2).f,$(1)_xreset_tb,$(3)) 2>&1 | tee $(XRESET_DIR)/$(2).log
 endef
 
@@ -81,13 +82,13 @@ xreset:
 xreset-netlist: $(SCAN_DIR)/cells.f
 	@mkdir -p $(XRESET_DIR)
 	@for netlist in $(CHAN_SCAN_NETLIST) $(EQ_SCAN_NETLIST); do test -f $$netlist || { echo "xreset: no netlist $$netlist"; exit 1; }; done
-	printf '%s\n' $(SIM_MODELS) $(abspath $(CHAN_SCAN_NETLIST)) $(PROJECT_ROOT)/tb/xreset/anadyr_chan_xreset_tb.sv \
+	printf '%s\n' $(SIM_MODELS) $(abspath $(CHAN_SCAN_NETLIST)) $(TB_PACKAGE) $(PROJECT_ROOT)/tb/xreset/anadyr_chan_xreset_tb.sv \
 	  > $(XRESET_DIR)/anadyr_chan_netlist.f
 	$(call sim_command,$(SCAN_DIR)/cells.f $(XRESET_DIR)/anadyr_chan_netlist.f,anadyr_chan_xreset_tb,-nospecify) 2>&1 \
 	  | tee $(XRESET_DIR)/anadyr_chan_netlist.log
 	@grep -q '^XRESET PASS' $(XRESET_DIR)/anadyr_chan_netlist.log
 	printf '%s\n' $(SIM_MODELS) $(abspath $(CHAN_SCAN_NETLIST) $(EQ_SCAN_NETLIST)) \
-	  $(PROJECT_ROOT)/tb/xreset/anadyr_eq_xreset_tb.sv > $(XRESET_DIR)/anadyr_eq_netlist.f
+	  $(TB_PACKAGE) $(PROJECT_ROOT)/tb/xreset/anadyr_eq_xreset_tb.sv > $(XRESET_DIR)/anadyr_eq_netlist.f
 	$(call sim_command,$(SCAN_DIR)/cells.f $(XRESET_DIR)/anadyr_eq_netlist.f,anadyr_eq_xreset_tb,-nospecify) 2>&1 \
 	  | tee $(XRESET_DIR)/anadyr_eq_netlist.log
 	@grep -q '^XRESET PASS' $(XRESET_DIR)/anadyr_eq_netlist.log
@@ -108,7 +109,7 @@ test-xreset:
 	  substitute=; [ $$name = clock_gate ] && substitute=$(XRESET_DIR)/clock_gate_damaged.sv; \
 	  files=$(XRESET_DIR)/test_$${level}_$$name.f; log=$(XRESET_DIR)/test_$${level}_$$name.log; \
 	  $(call design_files,$$level) | sed "s#^rtl/common/clock_gate.sv\$$#$${substitute:-&}#" > $$files; \
-	  printf '%s\n' $(SIM_MODELS) $(PROJECT_ROOT)/tb/xreset/$${level}_xreset_tb.sv >> $$files; \
+	  printf '%s\n' $(SIM_MODELS) $(TB_PACKAGE) $(PROJECT_ROOT)/tb/xreset/$${level}_xreset_tb.sv >> $$files; \
 	  $(call sim_command,$$files,$${level}_xreset_tb,$$plusargs) > $$log 2>&1; status=$$?; \
 	  if [ $$status -ne 0 ] && grep -q '^XRESET FAIL' $$log; then \
 	    passed=$$((passed + 1)); echo "test-xreset: $$level $$name failed as expected: $$(grep -m1 '^XRESET FAIL' $$log)"; \
