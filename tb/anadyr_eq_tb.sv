@@ -13,8 +13,7 @@ module anadyr_eq_tb;
   int seed = 1;
   longint watchdog_limit = 3_000_000;
   real clk_period_ns = 1.0;
-  real reg_period_ns = 4.0;
-  real reg_phase_ns = 0.37;
+  real reg_phase_ns = REG_PHASE_NS;
   bit options_read = 1'b0;
 
   // Ports
@@ -27,58 +26,14 @@ module anadyr_eq_tb;
   logic [127:0] smp_data [CHANNELS] = '{default: '0};
   wire [CHANNELS-1:0] smp_ready;
 
-  logic csr_req = 1'b0;
-  logic csr_we = 1'b0;
-  logic [15:0] csr_addr = '0;
-  logic [31:0] csr_wdata = '0;
-  wire csr_ack;
-  wire [31:0] csr_rdata;
+  anadyr_csr_port csr (.reg_clk(reg_clk));
   wire done_irq;
 
   logic scan_en = 1'b0;
   logic [8:0] scan_in = '0;
   wire [8:0] scan_out;
 
-  anadyr_eq dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .reg_clk(reg_clk),
-    .reg_rst_n(reg_rst_n),
-    .smp0_valid(smp_valid[0]),
-    .smp0_data(smp_data[0]),
-    .smp0_ready(smp_ready[0]),
-    .smp1_valid(smp_valid[1]),
-    .smp1_data(smp_data[1]),
-    .smp1_ready(smp_ready[1]),
-    .smp2_valid(smp_valid[2]),
-    .smp2_data(smp_data[2]),
-    .smp2_ready(smp_ready[2]),
-    .smp3_valid(smp_valid[3]),
-    .smp3_data(smp_data[3]),
-    .smp3_ready(smp_ready[3]),
-    .smp4_valid(smp_valid[4]),
-    .smp4_data(smp_data[4]),
-    .smp4_ready(smp_ready[4]),
-    .smp5_valid(smp_valid[5]),
-    .smp5_data(smp_data[5]),
-    .smp5_ready(smp_ready[5]),
-    .smp6_valid(smp_valid[6]),
-    .smp6_data(smp_data[6]),
-    .smp6_ready(smp_ready[6]),
-    .smp7_valid(smp_valid[7]),
-    .smp7_data(smp_data[7]),
-    .smp7_ready(smp_ready[7]),
-    .csr_req(csr_req),
-    .csr_we(csr_we),
-    .csr_addr(csr_addr),
-    .csr_wdata(csr_wdata),
-    .csr_ack(csr_ack),
-    .csr_rdata(csr_rdata),
-    .done_irq(done_irq),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
+  anadyr_eq dut (`ANADYR_EQ_PORTS);
 
   // Clocks
   initial begin
@@ -90,7 +45,7 @@ module anadyr_eq_tb;
   initial begin
     wait (options_read);
     #(reg_phase_ns);
-    forever #(reg_period_ns / 2.0) reg_clk = ~reg_clk;
+    forever #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
   end
 
   longint clk_cycles = 0;
@@ -103,21 +58,14 @@ module anadyr_eq_tb;
   endtask
 
   task automatic reg_wait(input int cycles);
-    repeat (cycles) @(posedge reg_clk);
-    #(reg_period_ns * 0.25);
+    csr.wait_cycles(cycles);
   endtask
 
   // Verdict and progress
   int mismatches = 0;
 
   task automatic fail(input string reason);
-    $display("BENCH FAIL %s", reason);
-    $error("%s", reason);
-    $finish;
-  endtask
-
-  task automatic progress(input string text);
-    $display("%12.1f ns  %s", $realtime, text);
+    finish_failed("BENCH", reason);
   endtask
 
   task automatic mismatch(input string text);
@@ -137,15 +85,6 @@ module anadyr_eq_tb;
   always @(posedge clk)
     if (clk_cycles == watchdog_limit)
       fail($sformatf("watchdog: no verdict after %0d clk cycles", watchdog_limit));
-
-  function automatic logic [31:0] xorshift(input logic [31:0] state);
-    logic [31:0] value;
-    value = state;
-    value = value ^ (value << 13);
-    value = value ^ (value >> 17);
-    value = value ^ (value << 5);
-    return value;
-  endfunction
 
   // Sample streams
   logic [127:0] burst [CHANNELS][BURST_BEATS];
@@ -198,32 +137,17 @@ module anadyr_eq_tb;
   // Register port
   localparam int ACCESS_LIMIT = 5000;
 
-  int access_state = 0;
-  int access_cycles = 0;
-  int acknowledges = 0;
   longint request_cycle = 0;
   bit port_checks = 1'b0;
 
   always @(posedge reg_clk) begin
-    if (port_checks && $isunknown({csr_ack, done_irq}))
+    if (port_checks && $isunknown({csr.ack, done_irq}))
       fail("csr_ack or done_irq is unknown");
-    if (port_checks && access_state == 0 && csr_ack === 1'b1)
+    if (port_checks && csr.state == 0 && csr.ack === 1'b1)
       fail("csr_ack is high with no access in flight");
   end
 
-  logic [31:0] bundle_random = 32'h6A09_E667;
-
-  // Change the address, data and direction between accesses, which the port must ignore while csr_req is low.
-  task automatic scramble_bundle();
-    bundle_random = xorshift(bundle_random);
-    csr_we = bundle_random[0];
-    csr_addr = bundle_random[31:16];
-    bundle_random = xorshift(bundle_random);
-    csr_wdata = bundle_random;
-  endtask
-
-  real last_reg_edge = 0.0;
-  always @(posedge reg_clk) last_reg_edge = $realtime;
+  always @(posedge csr.req) request_cycle = clk_cycles;
 
   // One driver process runs every access, so the tasks that ask for one stay small.
   bit access_request = 1'b0;
@@ -233,43 +157,19 @@ module anadyr_eq_tb;
   logic [31:0] access_result = '0;
 
   initial begin
+    csr.idle_kind = csr.IDLE_RANDOM;
     forever begin
-      int waited;
+      int outcome;
 
       wait (access_request);
-      if ($realtime - last_reg_edge < reg_period_ns * 0.24 || $realtime - last_reg_edge > reg_period_ns * 0.26)
-        reg_wait(1);
-      if (csr_ack !== 1'b0)
+      csr.align();
+      if (csr.ack !== 1'b0)
         fail($sformatf("csr_ack is not low before an access to 0x%04h", access_address));
-      csr_req = 1'b1;
-      csr_we = access_write;
-      csr_addr = access_address;
-      csr_wdata = access_data;
-      access_state = 1;
-      request_cycle = clk_cycles;
-
-      waited = 0;
-      do begin
-        reg_wait(1);
-        waited++;
-        if (waited > ACCESS_LIMIT)
-          fail($sformatf("no acknowledge for the %s of 0x%04h", access_write ? "write" : "read", access_address));
-      end while (csr_ack !== 1'b1);
-      access_result = csr_rdata;
-      access_cycles = waited;
-      acknowledges++;
-      csr_req = 1'b0;
-      scramble_bundle();
-      access_state = 2;
-
-      waited = 0;
-      do begin
-        reg_wait(1);
-        waited++;
-        if (waited > ACCESS_LIMIT)
-          fail($sformatf("csr_ack stays high after the access to 0x%04h", access_address));
-      end while (csr_ack !== 1'b0);
-      access_state = 0;
+      csr.access(access_write, access_address, access_data, ACCESS_LIMIT, access_result, outcome);
+      if (outcome == 1)
+        fail($sformatf("no acknowledge for the %s of 0x%04h", access_write ? "write" : "read", access_address));
+      if (outcome == 2)
+        fail($sformatf("csr_ack stays high after the access to 0x%04h", access_address));
       access_request = 1'b0;
     end
   end
@@ -806,7 +706,7 @@ module anadyr_eq_tb;
   bit reg_reset_settled = 1'b0;
 
   always @(posedge reg_clk)
-    if (reg_reset_settled && (csr_ack !== 1'b0 || done_irq !== 1'b0))
+    if (reg_reset_settled && (csr.ack !== 1'b0 || done_irq !== 1'b0))
       fail("csr_ack or done_irq is high while reg_rst_n is held");
 
   // Partition K must drop smpK_ready at edge K + 4, counting the edge that first samples rst_n low as edge 1.
@@ -864,7 +764,7 @@ module anadyr_eq_tb;
 
   task automatic reg_reset_assert();
     @(posedge reg_clk);
-    #(reg_period_ns * 0.3);
+    #(REG_PERIOD_NS * 0.3);
     reg_rst_n = 1'b0;
     progress("reg_rst_n asserted");
     reg_wait(3);
@@ -874,7 +774,7 @@ module anadyr_eq_tb;
 
   task automatic reg_reset_release();
     @(posedge reg_clk);
-    #(reg_period_ns * 0.3);
+    #(REG_PERIOD_NS * 0.3);
     reg_reset_settled = 1'b0;
     reg_rst_n = 1'b1;
     progress("reg_rst_n released");
@@ -903,12 +803,12 @@ module anadyr_eq_tb;
     string outcome;
 
     part_write(channel, P_CONFIG, written);
-    earlier = acknowledges;
+    earlier = csr.acknowledges;
     fork
       csr_read(partition_address(channel, P_CONFIG), value);
       begin
         reg_wait(delay + 1);
-        answered = (acknowledges != earlier);
+        answered = (csr.acknowledges != earlier);
         core_reset_pulse(24);
       end
     join
@@ -929,33 +829,24 @@ module anadyr_eq_tb;
   task automatic write_across_register_reset(input logic [15:0] address, input logic [31:0] data, input int delay);
     progress($sformatf("write to 0x%04h with reg_rst_n after %0d register cycles", address, delay));
     reg_wait(1);
-    if (csr_ack !== 1'b0)
+    if (csr.ack !== 1'b0)
       fail("csr_ack is not low before the write");
-    csr_req = 1'b1;
-    csr_we = 1'b1;
-    csr_addr = address;
-    csr_wdata = data;
-    access_state = 1;
+    csr.raise(1'b1, address, data);
     reg_wait(delay);
-    if (csr_ack === 1'b1)
+    if (csr.ack === 1'b1)
       fail($sformatf("the write to 0x%04h was acknowledged within %0d register cycles, before the reset", address,
                      delay));
     reg_reset_assert();
     reg_wait(1);
-    csr_req = 1'b0;
-    scramble_bundle();
-    access_state = 0;
+    csr.drop();
+    csr.state = 0;
     reg_wait(16);
     reg_reset_release();
   endtask
 
   task automatic both_resets_during_read(input logic [15:0] address, input int delay);
     reg_wait(1);
-    csr_req = 1'b1;
-    csr_we = 1'b0;
-    csr_addr = address;
-    csr_wdata = '0;
-    access_state = 1;
+    csr.raise(1'b0, address, '0);
     reg_wait(delay);
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
@@ -966,9 +857,8 @@ module anadyr_eq_tb;
     reg_reset_settled = 1'b1;
     irq_enabled_model = 1'b0;
     reg_wait(1);
-    csr_req = 1'b0;
-    scramble_bundle();
-    access_state = 0;
+    csr.drop();
+    csr.state = 0;
     reg_wait(20);
     reg_reset_settled = 1'b0;
     rst_n = 1'b1;
@@ -1419,7 +1309,7 @@ module anadyr_eq_tb;
 
     // Reset the core during reads
     part_read(7, P_CONFIG, value);
-    latency = access_cycles;
+    latency = csr.ack_cycles;
     progress($sformatf("a partition read takes %0d register cycles", latency));
     for (int delay = 0; delay <= latency + 1; delay++)
       read_across_core_reset(7, delay, 32'h0001_0005 | (32'(delay % 16) << 6));
@@ -1499,7 +1389,7 @@ module anadyr_eq_tb;
     wait_state(7, RUNNING, 20);
 
     part_write(6, P_FREQ_INIT, 32'h0);
-    latency = access_cycles;
+    latency = csr.ack_cycles;
     progress($sformatf("a partition write takes %0d register cycles", latency));
     write_across_register_reset(partition_address(7, P_STEP), 32'h0000_3355, latency / 2);
     expect_read(IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE after reg_rst_n");
@@ -1509,7 +1399,7 @@ module anadyr_eq_tb;
 
     for (int delay = 1; delay <= latency; delay++) begin
       part_write(delay % 8, P_FREQ_INIT, 32'h0);
-      if (delay > access_cycles - 2)
+      if (delay > csr.ack_cycles - 2)
         break;
       write_across_register_reset(partition_address(delay % 8, P_FREQ_INIT), 32'h0000_0101 * 32'(delay), delay);
       expect_read(partition_address(delay % 8, P_FREQ_INIT), 32'hFFFF_FFFF, 32'h0000_0101 * 32'(delay),
@@ -1705,7 +1595,7 @@ module anadyr_eq_tb;
       clk_period_ns = 1.0;
     stream_random = xorshift(32'h2545_F491 ^ 32'(seed));
     options_read = 1'b1;
-    progress($sformatf("test %s, clk %.3f ns, reg_clk %.3f ns, seed %0d", test_name, clk_period_ns, reg_period_ns,
+    progress($sformatf("test %s, clk %.3f ns, reg_clk %.3f ns, seed %0d", test_name, clk_period_ns, REG_PERIOD_NS,
                        seed));
     if (test_name != "workload" && test_name != "stream" && test_name != "core_reset" && test_name != "register_reset"
         && test_name != "sequence")

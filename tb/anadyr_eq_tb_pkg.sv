@@ -1,4 +1,4 @@
-// Anadyr-EQ testbench register map
+// Anadyr-EQ testbench package
 
 `timescale 1ns/1ps
 
@@ -13,6 +13,9 @@ package anadyr_eq_tb_pkg;
   localparam int RESULT_WORDS = 36;
   localparam int CONFIG_WORDS = 8;
   localparam int PILOT_WORDS = 4;
+
+  localparam real REG_PERIOD_NS = 4.0;
+  localparam real REG_PHASE_NS = 0.37;
 
   // Global registers
   localparam logic [15:0] ID = 16'h0000;
@@ -67,6 +70,75 @@ package anadyr_eq_tb_pkg;
   localparam logic [1:0] CAPTURED = 2'd2;
   localparam logic [1:0] RUNNING = 2'd3;
 
+  // Progress and verdicts
+  task automatic progress(input string text);
+    $display("%12.2f ns  %s", $realtime, text);
+  endtask
+
+  task automatic finish_failed(input string verdict, input string reason);
+    $display("%s FAIL %s", verdict, reason);
+    $error("%s", reason);
+    $finish;
+  endtask
+
+  function automatic string padded(input string text, input int width);
+    string result;
+    result = text;
+    while (result.len() < width)
+      result = {result, " "};
+    return result;
+  endfunction
+
+  function automatic logic [31:0] xorshift(input logic [31:0] state);
+    logic [31:0] value;
+    value = state;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  // Ports that must stay known: when each became known, and when each was first seen unknown while checking
+  class port_watch;
+    string names [$];
+    real known_at [$];
+    real unknown_at [$];
+    bit checking;
+
+    function void add(input string name);
+      names.push_back(name);
+      known_at.push_back(-1.0);
+      unknown_at.push_back(-1.0);
+    endfunction
+
+    function void sample(input int port, input bit unknown);
+      if (unknown) begin
+        known_at[port] = -1.0;
+        if (checking && unknown_at[port] < 0.0) begin
+          unknown_at[port] = $realtime;
+          $display("%12.2f ns  unknown: %s", $realtime, names[port]);
+        end
+      end else if (known_at[port] < 0.0) begin
+        known_at[port] = $realtime;
+      end
+    endfunction
+
+    // Print when each port became known and return how many were seen unknown
+    function int report(input int width);
+      int failures;
+      failures = 0;
+      $display("%s  known from (ns)  unknown after reset (ns)", padded("port", width));
+      foreach (names[port]) begin
+        $display("%s  %s  %s", padded(names[port], width),
+                 padded(known_at[port] < 0.0 ? "never" : $sformatf("%0.2f", known_at[port]), 15),
+                 unknown_at[port] < 0.0 ? "-" : $sformatf("%0.2f", unknown_at[port]));
+        if (unknown_at[port] >= 0.0)
+          failures++;
+      end
+      return failures;
+    endfunction
+  endclass
+
   function automatic logic [15:0] partition_address(int channel, logic [7:0] register);
     return PARTITION_BASE + 16'(channel) * 16'h0100 + 16'(register);
   endfunction
@@ -117,3 +189,152 @@ package anadyr_eq_tb_pkg;
   endfunction
 
 endpackage
+
+// Register port of the top level
+
+interface anadyr_csr_port (input logic reg_clk);
+
+  import anadyr_eq_tb_pkg::*;
+
+  typedef enum {IDLE_ZERO, IDLE_RANDOM, IDLE_UNKNOWN} idle_kind_t;
+
+  logic req = 1'b0;
+  logic we = 1'b0;
+  logic [15:0] addr = '0;
+  logic [31:0] wdata = '0;
+  wire ack;
+  wire [31:0] rdata;
+
+  idle_kind_t idle_kind = IDLE_ZERO;
+  logic [31:0] random_state = 32'h6A09_E667;
+
+  // 0 no access, 1 waiting for the acknowledge, 2 waiting for it to fall
+  int state = 0;
+  int acknowledges = 0;
+  int ack_cycles = 0;
+
+  real last_edge = 0.0;
+  always @(posedge reg_clk) last_edge = $realtime;
+
+  // The bench drives and samples a quarter period after an edge
+  task automatic wait_cycles(input int cycles);
+    repeat (cycles) @(posedge reg_clk);
+    #(REG_PERIOD_NS * 0.25);
+  endtask
+
+  task automatic align();
+    if ($realtime - last_edge < REG_PERIOD_NS * 0.24 || $realtime - last_edge > REG_PERIOD_NS * 0.26)
+      wait_cycles(1);
+  endtask
+
+  // Change the bundle between accesses, which the port must ignore while req is low
+  task automatic release_bundle();
+    case (idle_kind)
+      IDLE_RANDOM: begin
+        random_state = xorshift(random_state);
+        we = random_state[0];
+        addr = random_state[31:16];
+        random_state = xorshift(random_state);
+        wdata = random_state;
+      end
+      IDLE_UNKNOWN: begin
+        we = 1'bx;
+        addr = 'x;
+        wdata = 'x;
+      end
+      default: begin
+        we = 1'b0;
+        addr = '0;
+        wdata = '0;
+      end
+    endcase
+  endtask
+
+  task automatic raise(input bit write, input logic [15:0] address, input logic [31:0] data);
+    req = 1'b1;
+    we = write;
+    addr = address;
+    wdata = data;
+    state = 1;
+  endtask
+
+  task automatic drop();
+    req = 1'b0;
+    release_bundle();
+  endtask
+
+  // Check ack once a cycle until it reaches the level, for at most limit cycles
+  task automatic wait_ack(input logic level, input int limit, output int waited);
+    waited = 0;
+    do begin
+      wait_cycles(1);
+      waited++;
+    end while (ack !== level && waited < limit);
+  endtask
+
+  // One four-phase access. The outcome is 0 when it completed, 1 when ack never rose and 2 when it never fell.
+  task automatic access(input bit write, input logic [15:0] address, input logic [31:0] data, input int limit,
+                        output logic [31:0] read_data, output int outcome);
+    int waited;
+    bit answered;
+
+    raise(write, address, data);
+    wait_ack(1'b1, limit, waited);
+    answered = (ack === 1'b1);
+    read_data = rdata;
+    drop();
+    if (!answered) begin
+      state = 0;
+      outcome = 1;
+      return;
+    end
+    ack_cycles = waited;
+    acknowledges++;
+    state = 2;
+    wait_ack(1'b0, limit, waited);
+    state = 0;
+    outcome = (ack === 1'b0) ? 0 : 2;
+  endtask
+
+endinterface
+
+// Port map of anadyr_eq, by the signal names that every top-level bench declares
+`define ANADYR_EQ_PORTS \
+    .clk(clk), \
+    .rst_n(rst_n), \
+    .reg_clk(reg_clk), \
+    .reg_rst_n(reg_rst_n), \
+    .smp0_valid(smp_valid[0]), \
+    .smp0_data(smp_data[0]), \
+    .smp0_ready(smp_ready[0]), \
+    .smp1_valid(smp_valid[1]), \
+    .smp1_data(smp_data[1]), \
+    .smp1_ready(smp_ready[1]), \
+    .smp2_valid(smp_valid[2]), \
+    .smp2_data(smp_data[2]), \
+    .smp2_ready(smp_ready[2]), \
+    .smp3_valid(smp_valid[3]), \
+    .smp3_data(smp_data[3]), \
+    .smp3_ready(smp_ready[3]), \
+    .smp4_valid(smp_valid[4]), \
+    .smp4_data(smp_data[4]), \
+    .smp4_ready(smp_ready[4]), \
+    .smp5_valid(smp_valid[5]), \
+    .smp5_data(smp_data[5]), \
+    .smp5_ready(smp_ready[5]), \
+    .smp6_valid(smp_valid[6]), \
+    .smp6_data(smp_data[6]), \
+    .smp6_ready(smp_ready[6]), \
+    .smp7_valid(smp_valid[7]), \
+    .smp7_data(smp_data[7]), \
+    .smp7_ready(smp_ready[7]), \
+    .csr_req(csr.req), \
+    .csr_we(csr.we), \
+    .csr_addr(csr.addr), \
+    .csr_wdata(csr.wdata), \
+    .csr_ack(csr.ack), \
+    .csr_rdata(csr.rdata), \
+    .done_irq(done_irq), \
+    .scan_en(scan_en), \
+    .scan_in(scan_in), \
+    .scan_out(scan_out)

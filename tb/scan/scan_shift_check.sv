@@ -11,6 +11,8 @@ module scan_shift_check #(
   input  logic [CHAINS-1:0] scan_out
 );
 
+  import anadyr_eq_tb_pkg::*;
+
   localparam int WINDOW = 128;
 
   real period_ns = 10.0;
@@ -27,23 +29,8 @@ module scan_shift_check #(
     scan_in = '0;
   end
 
-  function automatic logic [31:0] xorshift(input logic [31:0] state);
-    logic [31:0] value;
-    value = state;
-    value = value ^ (value << 13);
-    value = value ^ (value >> 17);
-    value = value ^ (value << 5);
-    return value;
-  endfunction
-
   task automatic fail(input string reason);
-    $display("SCAN FAIL %s", reason);
-    $error("%s", reason);
-    $finish;
-  endtask
-
-  task automatic progress(input string text);
-    $display("%12.1f ns  %s", $realtime, text);
+    finish_failed("SCAN", reason);
   endtask
 
   // Read the expected lengths, which come from the chain reports

@@ -4,25 +4,10 @@
 
 module anadyr_chan_xreset_tb;
 
+  import anadyr_eq_tb_pkg::*;
+
   localparam real CLK_PERIOD = 1.0;
   localparam int ANSWER_LIMIT = 16;
-
-  localparam logic [7:0] P_CONTROL = 8'h00;
-  localparam logic [7:0] P_STATUS = 8'h01;
-  localparam logic [7:0] P_CONFIG = 8'h02;
-  localparam logic [7:0] P_STEP = 8'h03;
-  localparam logic [7:0] P_FREQ_INIT = 8'h04;
-  localparam logic [7:0] P_PHASE = 8'h05;
-  localparam logic [7:0] P_FREQ = 8'h06;
-  localparam logic [7:0] P_CAPS = 8'h07;
-  localparam logic [7:0] P_TAP_LO = 8'h09;
-  localparam logic [7:0] P_TAP_HI = 8'h0A;
-  localparam logic [7:0] P_PILOT_CFG = 8'h0B;
-  localparam logic [7:0] P_PILOT = 8'h0C;
-  localparam logic [7:0] P_RX_TAP = 8'h10;
-  localparam logic [7:0] P_REF_RESULT = 8'h38;
-  localparam logic [7:0] P_REF_MATCH = 8'h39;
-  localparam logic [7:0] P_UNUSED = 8'h3A;
 
   // Run options
   string skip_reset = "none";
@@ -76,50 +61,25 @@ module anadyr_chan_xreset_tb;
 
   initial forever #(CLK_PERIOD / 2.0) clk = ~clk;
 
-  function automatic string padded(input string text, input int width);
-    string result;
-    result = text;
-    while (result.len() < width)
-      result = {result, " "};
-    return result;
-  endfunction
-
-  task automatic progress(input string text);
-    $display("%10.2f ns  %s", $realtime, text);
-  endtask
-
-  // Ports held to known values, and the time each first became known
-  localparam int PORTS = 5;
-  string port_name [PORTS] = '{"smp_ready", "ctl_rvalid", "ctl_done", "snap_rvalid", "ctl_rdata with ctl_rvalid"};
-  real known_at [PORTS] = '{default: -1.0};
-  real unknown_at [PORTS] = '{default: -1.0};
-  bit checking = 1'b0;
+  // Ports held to known values; ctl_rdata counts only with ctl_rvalid, and snap_rdata is only reported
+  port_watch ports = new();
   int snapshot_unknown_beats = 0;
 
-  // ctl_rdata counts only while ctl_rvalid is high, and snap_rdata is reported but not held
-  function automatic bit port_unknown(input int p);
-    case (p)
-      0: return $isunknown(smp_ready);
-      1: return $isunknown(ctl_rvalid);
-      2: return $isunknown(ctl_done);
-      3: return $isunknown(snap_rvalid);
-      default: return ctl_rvalid === 1'b1 && $isunknown(ctl_rdata);
-    endcase
-  endfunction
+  initial begin
+    ports.add("smp_ready");
+    ports.add("ctl_rvalid");
+    ports.add("ctl_done");
+    ports.add("snap_rvalid");
+    ports.add("ctl_rdata with ctl_rvalid");
+  end
 
   always @(posedge clk) begin
-    for (int p = 0; p < PORTS; p++) begin
-      if (port_unknown(p)) begin
-        known_at[p] = -1.0;
-        if (checking && unknown_at[p] < 0.0) begin
-          unknown_at[p] = $realtime;
-          $display("%10.2f ns  unknown: %s", $realtime, port_name[p]);
-        end
-      end else if (known_at[p] < 0.0) begin
-        known_at[p] = $realtime;
-      end
-    end
-    if (checking && snap_rvalid === 1'b1 && $isunknown(snap_rdata))
+    ports.sample(0, $isunknown(smp_ready));
+    ports.sample(1, $isunknown(ctl_rvalid));
+    ports.sample(2, $isunknown(ctl_done));
+    ports.sample(3, $isunknown(snap_rvalid));
+    ports.sample(4, ctl_rvalid === 1'b1 && $isunknown(ctl_rdata));
+    if (ports.checking && snap_rvalid === 1'b1 && $isunknown(snap_rdata))
       snapshot_unknown_beats++;
   end
 
@@ -159,12 +119,12 @@ module anadyr_chan_xreset_tb;
       waited++;
     end
     if (waited >= ANSWER_LIMIT) begin
-      $display("%10.2f ns  no answer to the %s of %s", $realtime, write ? "write" : "read", name);
+      $display("%12.2f ns  no answer to the %s of %s", $realtime, write ? "write" : "read", name);
       missing_answers++;
     end else begin
       answers++;
       if ($isunknown(ctl_rdata)) begin
-        $display("%10.2f ns  unknown: ctl_rdata 0x%08h in the answer to the %s of %s", $realtime, ctl_rdata,
+        $display("%12.2f ns  unknown: ctl_rdata 0x%08h in the answer to the %s of %s", $realtime, ctl_rdata,
                  write ? "write" : "read", name);
         unknown_answers++;
       end
@@ -208,7 +168,7 @@ module anadyr_chan_xreset_tb;
     read_register(P_STATUS, "STATUS when armed");
     clk_wait(4);
     if (smp_ready !== 1'b1)
-      $display("%10.2f ns  note: smp_ready is %b on an armed channel", $realtime, smp_ready);
+      $display("%12.2f ns  note: smp_ready is %b on an armed channel", $realtime, smp_ready);
     write_register(P_CONTROL, 32'h4, "CONTROL.ABORT");
     read_register(P_STATUS, "STATUS after ABORT");
     progress("armed and aborted");
@@ -231,11 +191,8 @@ module anadyr_chan_xreset_tb;
     void'($value$plusargs("idle_cycles=%d", idle_cycles));
     if ($test$plusargs("idle_zero"))
       idle_unknown = 1'b0;
-    if (skip_reset != "none" && skip_reset != "core") begin
-      $display("XRESET FAIL unknown +skip_reset=%s (none or core)", skip_reset);
-      $error("bad option");
-      $finish;
-    end
+    if (skip_reset != "none" && skip_reset != "core")
+      finish_failed("XRESET", $sformatf("unknown +skip_reset=%s (none or core)", skip_reset));
     idle_inputs();
 
     progress($sformatf("power-up, every register and memory unknown; rst_n unknown %0d clk cycles, then %s",
@@ -246,7 +203,7 @@ module anadyr_chan_xreset_tb;
     rst_n = skip_reset == "core" ? 1'b1 : 1'b0;
     clk_wait(reset_cycles);
 
-    checking = 1'b1;
+    ports.checking = 1'b1;
     progress("reset has acted: checking the ports from here on");
     rst_n = 1'b1;
 
@@ -256,21 +213,11 @@ module anadyr_chan_xreset_tb;
     clk_wait(idle_cycles);
     progress($sformatf("%0d idle clk cycles after the accesses", idle_cycles));
 
-    $display("port                       known from (ns)  unknown after reset (ns)");
-    failures = missing_answers + unknown_answers;
-    for (int p = 0; p < PORTS; p++) begin
-      $display("%s  %s  %s", padded(port_name[p], 25),
-               padded(known_at[p] < 0.0 ? "never" : $sformatf("%0.2f", known_at[p]), 15),
-               unknown_at[p] < 0.0 ? "-" : $sformatf("%0.2f", unknown_at[p]));
-      if (unknown_at[p] >= 0.0)
-        failures++;
-    end
-    if (failures != 0) begin
-      $display("XRESET FAIL %0d unknown ports, unknown answers or missing answers after reset", failures);
-      $error("unknown values after reset");
-      $finish;
-    end
-    $display("XRESET PASS anadyr_chan: %0d ports known after reset, %0d answers with known data", PORTS, answers);
+    failures = missing_answers + unknown_answers + ports.report(25);
+    if (failures != 0)
+      finish_failed("XRESET", $sformatf("%0d unknown ports, unknown answers or missing answers after reset", failures));
+    $display("XRESET PASS anadyr_chan: %0d ports known after reset, %0d answers with known data", ports.names.size(),
+             answers);
     $finish;
   end
 
