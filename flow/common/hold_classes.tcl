@@ -15,7 +15,8 @@ proc report_hold_classes {file_name} {
         error "Hold classes: [$inst getName] has no pin $class"
       }
       set slack [get_property $pin slack_min]
-      if {![string is double -strict $slack]} {
+      # Skip an input with no hold check, which reads as a huge slack
+      if {![string is double -strict $slack] || abs($slack) > 1e6} {
         continue
       }
       dict lappend slacks $class [list $slack [get_full_name $pin]]

@@ -59,7 +59,8 @@ proc output_net {iterm name} {
   return $net
 }
 
-# Whether a net is driven by a hardened block, through buffers and inverters
+# Whether a net is driven by a hardened block, through buffers, delay cells
+# and inverters
 proc driven_by_block {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set driver [net_driver $net]
@@ -70,7 +71,7 @@ proc driven_by_block {net} {
     if {[$master isBlock]} {
       return 1
     }
-    if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} {
+    if {![regexp {^(BUF|HB|INV)} [$master getName]]} {
       return 0
     }
     set net [[lindex [net_loads_of_inst [$driver getInst]] 0] getNet]
@@ -225,7 +226,7 @@ dict for {domain flops} $domains {
     set in_box [[lindex [$in_term getBPins] 0] getBBox]
     set loads [net_loads $in_net]
     set port_buffer ""
-    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
       set port_buffer [[lindex $loads 0] getInst]
     }
     if {$port_buffer ne ""} {
@@ -264,7 +265,7 @@ dict for {domain flops} $domains {
 
     if {$through_partitions} {
       add_buffer "scan_out_buffer_$chain" $previous $out_net [$out_box xMin] [$out_box yMin]
-    } elseif {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    } elseif {$driver ne "" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
       # Drive the scan output from the chain's end, replacing its tie
       set buffer_input [[$driver getInst] findITerm $buffer_in]
       set tie [$buffer_input getNet]
