@@ -119,7 +119,7 @@ $$($(1)_RESULTS)/5_route.odb: $$($(1)_KEYS)/route.key $$($(1)_RESULTS)/5_1_grt.o
 $$($(1)_RESULTS)/6_final.gds: $$($(1)_KEYS)/final.key $$($(1)_RESULTS)/5_route.odb
 	$$(call flow_command,$$($(1)_FLOW),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-check-floorplan
+.PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-check-floorplan $(1)-check-final
 $(1)-synth: $$($(1)_NETLIST)
 $(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
 $(1)-global-place: $$($(1)_RESULTS)/3_3_place_gp.odb
@@ -132,6 +132,10 @@ $(1)-final: $$($(1)_RESULTS)/6_final.gds
 $(1)-check-floorplan: $$($(1)_RESULTS)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level $($(1)_NAME) --revision $(REVISION) \
 	  --def $$($(1)_RESULTS)/3_place.def $(3)
+
+$(1)-check-final: $$($(1)_RESULTS)/6_final.gds
+	$(PYTHON) scripts/check_floorplan.py --level $($(1)_NAME) --revision $(REVISION) --stage final \
+	  --def $$($(1)_RESULTS)/6_final.def $(3)
 endef
 
 $(eval $(call level_stages,chan,,))
@@ -185,8 +189,8 @@ pictures: $(chan_RESULTS)/6_final.gds $(eq_RESULTS)/6_final.gds
 .PHONY: help
 help:
 	@echo "targets: chan-synth chan-floorplan chan-global-place chan-place chan-cts chan-grt chan-route chan-final"
-	@echo "         chan-views chan-check-floorplan"
-	@echo "         eq-synth eq-floorplan eq-global-place eq-place eq-cts eq-grt eq-route eq-final eq-check-floorplan"
+	@echo "         chan-views chan-check-floorplan chan-check-final"
+	@echo "         eq-synth eq-floorplan eq-global-place eq-place eq-cts eq-grt eq-route eq-final eq-check-floorplan eq-check-final"
 	@echo "         chan-scan-shift eq-scan-shift test-scan-shift xreset xreset-netlist test-xreset"
 	@echo "         flat-timing test-flat-timing"
 	@echo "         ci ci-flow ci-equivalence pictures tools-versions"

@@ -28,35 +28,39 @@ placed area. Utilization is the standard-cell area, taps included and fill
 and decap left out, over the core area less the macro area, and it must read
 52% on the final layout. The final area is estimated from the placed area:
 
-``A_final = 1.13 A_placed``
+``A_final = 1.07 A_placed``
 
-The factor is measured on the first routed partition (run chan-first-route
-in the run records): the clock tree, the repair after the tree and the hold
-buffers of the scan shift paths and of the macro inputs took the standard-cell
-area from 6,128 um2 at placement to 6,940 um2 routed. The core keeps 1.08 um
-(four rows) from each edge of the die and is 1367 sites (73.818 um) wide, so
-the height is
+The factor is measured on the routed partition of run ``chan-r10-outline``
+in the run records: the clock tree, the repair after the tree and the hold
+delay cells of the scan shift paths and of the macro inputs took the
+standard-cell area from 6,405 um2 at placement to 6,868 um2 routed. The
+core keeps 1.08 um (four rows) from each edge of the die and is 1367 sites
+(73.818 um) wide, so the height is
 
 ``H = 2.16 + 0.27 ceil((A_final / 0.52 + A_macros) / (73.818 x 0.27))``
 
-The outline of revision A was set from that routed run, on the RTL that was
-then frozen:
+The outline of revision A was set again from that run, on the RTL with the
+quadrant reference and the hold repair of the runs record "Hold buffers on
+the scan shift paths":
 
 ==========================================  ==============
 figure                                      value
 ==========================================  ==============
-placed standard-cell area ``A_placed``      6,128 um2
-routed standard-cell area ``A_final``       6,940 um2
+placed standard-cell area ``A_placed``      6,405 um2
+routed standard-cell area ``A_final``       6,868 um2
 macro area ``A_macros``                     3,429 um2
-rows                                        842
-die, revision A                             76.0 x 229.5 um
-utilization of the routed partition         52.4%
+rows                                        834
+die, revision A                             76.0 x 227.34 um
+utilization of the routed partition         52.1%
 ==========================================  ==============
 
-An earlier outline of 76 x 222.75 um had been set with a factor of 1.06 and
-separate macro-input hold buffers. Routed, it read 54.0%, because the hold
-buffers of the scan shift paths (about 8,000 cells) had been left out of the
-estimate.
+The first outline of 76 x 222.75 um had been set with a factor of 1.06 and
+separate macro-input hold buffers, and routed at 54.0%, because the hold
+buffers of the scan shift paths (about 8,000 cells) had been left out. The
+next, 76 x 229.5 um with a factor of 1.13, held those buffers. The hold
+repair now keeps a margin taken from the flow's correlation with sign-off
+and uses the kit's delay cells, which took the factor to 1.07 and the
+outline 8 rows lower.
 
 Memories
 ~~~~~~~~
@@ -178,13 +182,13 @@ space.
 =================  ====================================================
 item               revision A
 =================  ====================================================
-die                686.0 x 257.28 um
+die                686.0 x 255.12 um
 core               1.08 um inside the die
 spine              rows from 1.08 um up to the partitions' halo
 partitions         x = 3.888, 89.856, 175.824, 261.792, 348.192,
                    434.160, 520.128 and 606.096 um, y = 24.0 um
-north strip        five rows above the partitions' halo, 254.61 to
-                   255.96 um
+north strip        five rows above the partitions' halo, 252.45 to
+                   253.80 um
 =================  ====================================================
 
 Pins

@@ -445,7 +445,7 @@ cycles a symbol                        46                    error loop above
 partition, placed cells                about 40,000          runs record "Products a
                                                              cycle and the partition's
                                                              size"
-partition outline, revision A          76.0 x 229.5 um       floorplan description
+partition outline, revision A          76.0 x 227.34 um      floorplan description
 utilization, final layout              52% (A), 56% (B)      floorplan
 partition port budgets                 450 ps streams,       constraints description
                                        500 ps control,

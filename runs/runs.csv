@@ -23,3 +23,11 @@ date,run,level,revision,stage,outline_um,cells,cell_area_um2,utilization_pct,set
 2026-12-21,eq-chain-cut,anadyr_eq,a,GDS,686.0 x 257.28,30979,4533.5,,39.3,0.0,1.9,82 tracks,0,2026-12-21-eq-first-route.rst
 2026-12-21,eq-chain-buffers,anadyr_eq,a,GDS,686.0 x 257.28,not kept,not kept,,94.3,0.0,7.8,not kept,0,2026-12-21-eq-first-route.rst
 2026-12-21,eq-chain-order,anadyr_eq,a,GDS,686.0 x 257.28,32536,4645.6,,94.1,0.0,8.2,89 tracks,0,2026-12-21-eq-first-route.rst
+2026-12-21,chan-hold-margin,anadyr_chan,a,GDS,76.0 x 229.5,47349,6743.1,50.5,25.9,0.0,7.6,1 track,0,2026-12-21-hold-buffers.rst
+2026-12-21,chan-delay-cells,anadyr_chan,a,GDS,76.0 x 229.5,46156,6557.6,49.1,27.8,0.0,7.1,33 tracks,0,2026-12-21-hold-buffers.rst
+2026-12-21,chan-margin-probe,anadyr_chan,a,GDS,76.0 x 229.5,45183,6514.5,48.8,26.7,0.0,5.5,2 tracks,0,2026-12-21-hold-buffers.rst
+2026-12-21,chan-r10-first,anadyr_chan,a,GDS,76.0 x 229.5,47720,6853.8,51.3,23.5,0.0,6.4,not kept,0,2026-12-21-hold-buffers.rst
+2026-12-21,eq-r10-buffers,anadyr_eq,a,GDS,686.0 x 257.28,27474,4189.1,,88.2,0.0,7.6,180 tracks,0,2026-12-21-hold-buffers.rst
+2026-12-21,eq-r10-delay-cells,anadyr_eq,a,GDS,686.0 x 257.28,27055,4075.4,,36.1,0.0,4.8,not kept,0,2026-12-21-hold-buffers.rst
+2026-12-21,chan-r10-outline,anadyr_chan,a,GDS,76.0 x 227.34,47966,6868.2,52.1,27.4,0.0,5.5,1 track,0,2026-12-21-hold-buffers.rst
+2026-12-21,eq-r10-outline,anadyr_eq,a,GDS,686.0 x 255.12,27863,4131.8,,130.0,0.0,7.2,54 tracks,0,2026-12-21-hold-buffers.rst
