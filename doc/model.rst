@@ -53,9 +53,11 @@ From the repository root:
    python3 scripts/gen_cases.py --check      # recompute every case and compare
    PYTHONPATH=model python3 -m anadyr.run tests/cases/tx_static
    python3 -m pytest tests/model             # unit tests
-   python3 scripts/model_study.py            # accuracy study, about 4.5 minutes
+   python3 scripts/model_study.py            # accuracy study
 
-The study uses two worker processes. Set ``--jobs 1`` to run it on one core.
+The study takes about 13 minutes of processor time. It uses two worker
+processes by default, and with ``--jobs 4`` it took 3.6 minutes on a loaded
+machine. Set ``--jobs 1`` to run it on one core.
 
 Results of a run
 ----------------
@@ -151,12 +153,12 @@ Accuracy
 --------
 
 Every figure below was made by ``python3 scripts/model_study.py`` with its
-defaults (four seeds a row, two worker processes, about 4 minutes). The name
-in brackets after each heading runs that table alone, for example
-``python3 scripts/model_study.py accuracy``. Unless a row says otherwise,
-the burst is 64-QAM at 32 dB SNR and a sample scale of 0.75, and the run has
-8 passes at the reset settings (``KP`` 2, ``KF`` 8, ``MU_STEP`` 32,
-``RX_PASSES`` 0). ``FREQ_INIT`` holds the true offset. The transmitter has
+default of four seeds a row. The number of worker processes does not change
+the figures. The name in brackets after each heading runs that table alone,
+for example ``python3 scripts/model_study.py accuracy``. Unless a row says
+otherwise, the burst is 64-QAM at 32 dB SNR and a sample scale of 0.75, and
+the run has 8 passes at the reset settings (``KP`` 2, ``KF`` 8, ``MU_STEP``
+32, ``RX_PASSES`` 0). ``FREQ_INIT`` holds the true offset. The transmitter has
 skew 0.06 and -0.04 symbol (X and Y) and gain imbalance 5 % and -3 %, which
 is ``SKEW`` 61 and -41 and ``GAIN`` 819 and -492. The receiver skew, where
 present, is 0.05 and -0.05 symbol. Figures are X / Y and the mean of the
@@ -199,7 +201,7 @@ combined          2 pi/512   2 / 64               1.88 / -1.22  0.04 / 0.12     
 
 With the transmitter impaired alone and ``RX_PASSES`` 0, the estimator
 recovers the skew to within 0.08 ps and the gain imbalance to within 1 % at
-every offset up to 2 pi / 512 rad a symbol (15.6 MHz at 32 Gbaud). The
+every offset up to 2 pi / 512 rad a symbol (62.5 MHz at 32 Gbaud). The
 derotation makes this work. It turns the samples back before the main
 filter, so the transmitter's conjugate terms stand still in the filter's
 frame. With the block rotation of the snapshots alone, the terms turned at
@@ -225,10 +227,10 @@ leave a random gain imbalance that the engine reports as transmitter gain
 transmitter skew. At 2 pi / 512 the transmitter terms average out of its
 updates, the estimate holds, and the error rms falls from 14.2 to 11.4.
 
-Keep ``RX_PASSES`` at 0. Use ``RX_PASSES`` 2 with ``RX_STEP`` 64 only when
-the offset is at least 2 pi / 512 rad a symbol and receiver impairments
-raise the error rms. The two receiver studies below show how the step was
-chosen.
+Keep ``RX_PASSES`` at 0 unless the carrier offset lies in the operating
+range that the study "separation" below finds, 2 pi / 1024 to 2 pi / 512 rad
+a symbol, and receiver impairments raise the error rms. The receiver
+studies below show how the step was chosen.
 
 Carrier offset and snapshot rotation (rotation)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -386,6 +388,223 @@ the wander small and leaves the transmitter estimate intact at
 2 pi / 512 (accuracy table). ``RX_STEP`` 128 with ``RX_PASSES`` 2 suits a
 receiver skew above about 0.1 symbol.
 
+Receiver skew against carrier offset and polarization rotation (separation)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each row runs two bursts with the same settings: one with the receiver skew
+of the receiver study alone (a quarter sample, 128 / 128 in ``SKEW`` units)
+and one with the transmitter impairments alone. Every run has four full
+passes after the ``RX_PASSES`` linear ones and starts at carrier phase 0.
+Where the polarization is rotated, the starting taps are loaded with the
+inverse rotation, as in the taps study.
+
+The receiver's part of the snapshot turns with twice the carrier phase, and
+the transmitter's does not (phase table below). "Leaked SKEW" is what the
+receiver skew alone makes the engine report, and "leaked RSLOPE" is the
+slope of the real part of its response, as the specification's section
+"Operating range of the receiver-side stage" defines it. At another carrier
+phase the leaked ``SKEW`` is a projection of this pair, so its length, "any
+phase", is the largest leak at any phase. "Transmitter error" is the largest
+error of ``SKEW`` in a single transmitter-only run.
+
+The bound is an eighth of the receiver skew, 16 units (0.49 ps), on "any
+phase" and on the transmitter error alike. For the receiver skew of the
+accuracy study (0.05 symbol) an eighth is 0.20 ps, within the 0.36 ps worst
+transmitter-skew error that the accuracy study reads with the stage on at
+2 pi / 2048, provided the leak scales with the skew, which this study did
+not check. The leak is a bias, so it is judged on the mean of the seeds. The
+last column says whether a row meets the bound.
+
+==========  ===================  =============  =============  =============  ===========  =========  =================  =========
+carrier     RX_PASSES / RX_STEP  leaked SKEW    leaked RSLOPE  any phase      leaked GAIN  error rms  transmitter error  within 16
+==========  ===================  =============  =============  =============  ===========  =========  =================  =========
+static      0 / 0                131.5 / 131.2  0.0 / -1.8     131.5 / 131.3  -138 / -134  8.2        1.6                no
+static      2 / 64               97.8 / 84.2    2.8 / -3.5     97.8 / 84.3    -347 / -40   8.3        34.4               no
+static      2 / 128              75.8 / 57.5    3.8 / -8.5     75.8 / 58.1    -435 / 138   8.3        49.4               no
+2 pi/16384  0 / 0                127.8 / 128.0  25.8 / 25.0    130.3 / 130.4  -145 / -118  8.6        1.6                no
+2 pi/16384  2 / 64               88.2 / 104.8   21.5 / 21.2    90.8 / 106.9   -190 / -146  8.6        33.4               no
+2 pi/16384  2 / 128              68.2 / 55.8    17.0 / 6.8     70.3 / 56.2    -656 / 261   11.0       45.4               no
+2 pi/8192   0 / 0                118.2 / 118.8  49.2 / 48.2    128.1 / 128.2  -74 / -129   10.2       1.6                no
+2 pi/8192   2 / 64               78.5 / 94.0    35.8 / 43.2    86.3 / 103.5   -137 / -120  9.6        32.4               no
+2 pi/8192   2 / 128              64.8 / 70.2    21.8 / 20.2    68.3 / 73.1    -485 / -518  10.6       44.4               no
+2 pi/4096   0 / 0                83.2 / 82.5    84.8 / 84.0    118.8 / 117.7  -48 / -81    14.7       1.6                no
+2 pi/4096   2 / 64               60.2 / 62.0    61.8 / 61.0    86.3 / 87.0    74 / -115    12.8       25.4               no
+2 pi/4096   2 / 128              46.0 / 42.5    47.0 / 35.8    65.8 / 55.5    32 / 1       13.1       35.4               no
+3 pi/4096   0 / 0                27.0 / 30.0    101.8 / 103.2  105.3 / 107.5  10 / -64     19.4       1.6                no
+3 pi/4096   2 / 64               27.5 / 33.8    69.0 / 70.2    74.3 / 77.9    51 / -96     15.9       19.0               no
+3 pi/4096   2 / 128              23.2 / 33.0    47.8 / 50.8    53.1 / 60.5    1 / -12      14.3       27.0               no
+2 pi/2048   0 / 0                -28.0 / -25.0  89.8 / 90.0    94.0 / 93.4    -29 / -6     23.2       2.6                no
+2 pi/2048   2 / 64               -2.8 / 2.0     57.8 / 54.5    57.8 / 54.5    49 / 24      16.9       11.0               no
+2 pi/2048   2 / 128              7.8 / 7.0      40.8 / 38.2    41.5 / 38.9    106 / -14    14.5       23.0               no
+3 pi/2048   0 / 0                -68.0 / -50.8  17.0 / 11.2    70.1 / 52.0    -162 / -208  27.2       1.6                no
+3 pi/2048   2 / 64               -31.2 / -21.2  17.2 / 16.8    35.7 / 27.1    123 / 46     20.2       6.0                no
+3 pi/2048   2 / 128              -17.0 / -8.8   21.0 / 13.0    27.0 / 15.7    -180 / 112   18.2       9.0                no
+2 pi/1024   0 / 0                -11.5 / -23.5  -11.5 / 1.5    16.3 / 23.5    -298 / -152  28.7       1.6                no
+2 pi/1024   2 / 64               -2.2 / -1.8    -1.2 / 1.5     2.6 / 2.3      -36 / 32     20.3       2.6                yes
+2 pi/1024   2 / 128              -1.0 / -5.0    -0.2 / -3.2    1.0 / 6.0      -4 / -14     17.4       3.6                yes
+5 pi/2048   0 / 0                17.5 / 12.8    41.2 / 46.8    44.8 / 48.5    56 / -329    28.2       2.0                no
+5 pi/2048   2 / 64               9.0 / 9.8      8.5 / 13.2     12.4 / 16.5    16 / -8      19.2       2.6                no
+5 pi/2048   2 / 128              6.5 / 6.2      5.2 / 7.5      8.4 / 9.8      54 / 4       15.5       3.4                yes
+3 pi/1024   0 / 0                -12.0 / -8.0   49.5 / 47.5    50.9 / 48.2    -100 / -189  28.2       2.0                no
+3 pi/1024   2 / 64               -2.8 / -2.8    20.0 / 22.2    20.2 / 22.4    -48 / 30     21.6       3.4                no
+3 pi/1024   2 / 128              -2.5 / -1.2    15.0 / 14.2    15.2 / 14.3    2 / 69       18.7       5.4                yes
+7 pi/2048   0 / 0                -26.8 / -25.8  29.2 / 20.5    39.6 / 32.9    -176 / -124  28.5       3.0                no
+7 pi/2048   2 / 64               -7.0 / -13.5   7.8 / 7.5      10.4 / 15.4    50 / 56      20.4       2.4                yes
+7 pi/2048   2 / 128              -3.5 / -6.0    5.2 / 4.8      6.3 / 7.7      84 / 64      16.0       5.0                yes
+2 pi/512    0 / 0                -8.8 / -16.0   3.0 / 1.0      9.2 / 16.0     -124 / -277  29.3       2.0                no
+2 pi/512    2 / 64               -1.8 / -9.8    -1.8 / 3.8     2.5 / 10.4     -136 / -48   23.1       2.6                yes
+2 pi/512    2 / 128              1.2 / -5.5     -0.5 / -0.2    1.3 / 5.5      -114 / 34    19.4       3.0                yes
+-2 pi/1024  0 / 0                -9.0 / -5.8    -9.8 / -7.8    13.3 / 9.7     -121 / -300  28.8       2.6                yes
+-2 pi/1024  2 / 64               -0.8 / -0.5    1.2 / -1.2     1.5 / 1.3      -72 / -138   19.9       2.6                yes
+-2 pi/1024  2 / 128              -1.0 / -2.8    0.8 / 1.2      1.2 / 3.0      -94 / -223   18.0       2.6                yes
+-2 pi/512   0 / 0                -2.0 / -10.8   5.0 / -2.0     5.4 / 10.9     -238 / 79    29.1       2.0                yes
+-2 pi/512   2 / 64               -1.0 / -4.5    -0.8 / 0.8     1.2 / 4.6      -137 / 48    21.3       1.0                yes
+-2 pi/512   2 / 128              -2.2 / -2.5    2.0 / 0.5      3.0 / 2.5      -52 / 64     18.5       2.6                yes
+==========  ===================  =============  =============  =============  ===========  =========  =================  =========
+
+The receiver's conjugate terms turn in the filter's frame at twice the
+offset, by 1024 f over a pass, and the snapshot keeps their pass average.
+The average shrinks as the offset grows, to zero at multiples of
+2 pi / 1024 rad a symbol, and its projection on ``SKEW`` at phase 0 also
+passes through zero at 2 pi / 2048 and 3 pi / 1024, where "any phase" stays
+large (94 and 51 without the stage). Up to 2 pi / 4096 the leak at any phase
+is 118 to 132 without the stage, and the stage brings it only to 56 to 107
+while it takes up part of the transmitter skew as well (transmitter errors
+25 to 49).
+
+With ``RX_PASSES`` 2 and ``RX_STEP`` 128, every offset from 2 pi / 1024 to
+2 pi / 512 rad a symbol, of either sign, meets the bound. The leak at any
+phase is at most 15.2 (0.46 ps, at 3 pi / 1024), the transmitter error at
+most 5.4, and the leaked ``GAIN`` at most 223 (1.4 %), within the 2.2 %
+worst transmitter-only gain error that the accuracy study reads with the
+stage on at 2 pi / 2048. ``RX_STEP`` 64 leaks up to 22.4 inside the range.
+Below 2 pi / 1024 no row of the table meets the bound. Without the stage
+the uncorrected skew raises the error rms to 28 or 29 and the leak at any
+phase to 51.
+
+=========  ==================  =============  ============  =============  ===========  =================  =========
+carrier    rotation (degrees)  SKEW, 0 / 0    SKEW, 2 / 64  SKEW, 2 / 128  any phase    transmitter error  within 16
+=========  ==================  =============  ============  =============  ===========  =================  =========
+static     0                   131.5 / 131.2  97.8 / 84.2   75.8 / 57.5    75.8 / 58.1  49.4               no
+static     15                  130.5 / 130.8  95.8 / 84.8   70.8 / 51.2    70.8 / 51.2  45.4               no
+static     30                  130.5 / 130.5  92.0 / 82.2   68.8 / 55.8    68.8 / 55.9  33.4               no
+static     45                  132.2 / 131.8  90.8 / 91.8   59.0 / 60.2    59.0 / 60.3  39.0               no
+2 pi/4096  0                   83.2 / 82.5    60.2 / 62.0   46.0 / 42.5    65.8 / 55.5  35.4               no
+2 pi/4096  15                  83.0 / 81.8    62.2 / 68.0   48.2 / 46.2    65.5 / 64.4  31.4               no
+2 pi/4096  30                  82.0 / 82.2    60.8 / 55.0   46.8 / 35.2    62.8 / 51.6  25.4               no
+2 pi/4096  45                  83.2 / 82.8    62.5 / 60.5   43.0 / 44.8    61.7 / 62.9  22.0               no
+2 pi/1024  0                   -11.5 / -23.5  -2.2 / -1.8   -1.0 / -5.0    1.0 / 6.0    3.6                yes
+2 pi/1024  15                  -22.5 / -29.2  -3.0 / -0.8   -1.2 / 1.0     1.8 / 2.0    3.0                yes
+2 pi/1024  30                  -16.8 / -25.0  -3.2 / -3.2   -2.8 / 1.0     2.8 / 1.1    4.0                yes
+2 pi/1024  45                  -15.5 / -20.5  -3.8 / -11.0  -1.2 / -3.8    2.2 / 4.1    6.6                yes
+2 pi/512   0                   -8.8 / -16.0   -1.8 / -9.8   1.2 / -5.5     1.3 / 5.5    3.0                yes
+2 pi/512   15                  1.2 / -22.0    -0.8 / -4.8   0.8 / -4.0     1.2 / 4.0    3.4                yes
+2 pi/512   30                  -8.0 / -9.0    1.8 / -8.0    1.2 / -4.5     3.2 / 4.8    7.0                yes
+2 pi/512   45                  0.5 / -11.8    3.0 / -7.2    4.0 / -5.8     4.4 / 5.8    6.0                yes
+=========  ==================  =============  ============  =============  ===========  =================  =========
+
+A polarization rotation changes neither the leak nor the range. At each
+offset the leaked ``SKEW`` changes little from 0 to 45 degrees (131 to 132
+on a static carrier and 82 to 83 at 2 pi / 4096 without the stage), and
+inside the range the leak at any phase with ``RX_STEP`` 128 stays at 6.0 or
+below and the transmitter error at 7.0 or below. The filter meets the
+transmitter's conjugate terms per polarization sent and the receiver's per
+polarization received, but a receiver skew that is the same on both
+received polarizations, as here, acts as a transmitter skew under any real
+rotation.
+
+=========  ===================  =======  ============  ===========  =================  =========
+carrier    RX_PASSES / RX_STEP  MU_STEP  leaked SKEW   any phase    transmitter error  within 16
+=========  ===================  =======  ============  ===========  =================  =========
+3 pi/4096  4 / 64               32       24.0 / 24.2   58.2 / 51.6  24.4               no
+3 pi/4096  4 / 128              32       12.0 / 22.5   26.8 / 32.5  29.0               no
+3 pi/4096  2 / 255              32       9.8 / 21.8    35.1 / 26.7  32.0               no
+3 pi/4096  2 / 128              16       24.0 / 27.2   52.6 / 47.8  30.4               no
+2 pi/2048  4 / 64               32       1.5 / 6.2     35.0 / 35.1  19.0               no
+2 pi/2048  4 / 128              32       2.5 / 9.2     18.4 / 20.9  25.0               no
+2 pi/2048  2 / 255              32       4.0 / 8.8     23.8 / 20.2  25.4               no
+2 pi/2048  2 / 128              16       8.8 / 10.8    40.7 / 44.8  22.0               no
+3 pi/2048  4 / 64               32       -16.8 / -8.8  22.8 / 15.9  8.0                no
+3 pi/2048  4 / 128              32       -3.0 / -1.2   11.4 / 8.1   11.0               yes
+3 pi/2048  2 / 255              32       -9.0 / -5.0   20.1 / 9.2   13.0               no
+3 pi/2048  2 / 128              16       -15.0 / -7.0  26.4 / 16.1  9.0                no
+=========  ===================  =======  ============  ===========  =================  =========
+
+Other settings do not move the range down either. ``RX_PASSES`` 4 with
+``RX_STEP`` 128 brings 3 pi / 2048 within the bound (11.4), but at
+2 pi / 2048 and 3 pi / 4096 every setting leaks 18 to 58 at any phase or
+takes 19 to 32 units of the transmitter skew. A smaller ``MU_STEP`` (16)
+changes little. These settings were not run inside the range.
+
+On a static or slow carrier one run cannot separate the two skews, but
+several runs at different carrier phases can. The runs below have both
+impairments, ``RX_PASSES`` 0, four passes, and ``KP`` 1 and ``KF`` 7 so that
+the starts lock. The uncorrected skew keeps the error rms high even in a
+locked run, so a run counts as locked when fewer than 50 of the decisions of
+its last pass are wrong. The figures are means of the locked runs, and "runs
+locked" counts the runs with both impairments and those with the
+transmitter alone.
+
+=========  ===============  ============  ===============  ========================  =========  ===========
+carrier    phase (degrees)  SKEW          RSLOPE           RSLOPE, transmitter only  error rms  runs locked
+=========  ===============  ============  ===============  ========================  =========  ===========
+static     -30              127.7 / 25.0  -114.3 / -114.0  0.0 / -0.8                8.3        3 / 4 of 4
+static     -20              164.0 / 59.2  -85.5 / -84.8    -0.2 / -1.0               8.2        4 / 4 of 4
+static     -10              187.2 / 81.0  -44.5 / -45.0    0.2 / -1.5                8.2        4 / 4 of 4
+static     0                195.2 / 88.8  0.2 / -1.8       -0.2 / -0.5               8.3        4 / 4 of 4
+static     10               186.8 / 81.8  46.0 / 43.0      0.7 / -0.7                8.2        4 / 3 of 4
+static     20               163.0 / 59.2  85.8 / 83.2      0.5 / -0.8                8.2        4 / 4 of 4
+static     30               127.0 / 25.7  115.3 / 112.3    0.8 / -0.2                8.3        3 / 4 of 4
+2 pi/4096  -30              178.5 / 72.0  -29.0 / -30.5    -0.2 / -1.0               14.8       2 / 4 of 4
+2 pi/4096  -20              180.3 / 75.7  12.3 / 10.7      0.5 / -1.0                15.1       3 / 4 of 4
+2 pi/4096  -10              169.0 / 64.5  53.0 / 50.8      0.2 / -1.2                14.8       4 / 4 of 4
+2 pi/4096  0                145.0 / 41.2  86.2 / 84.0      0.2 / -1.0                14.9       4 / 4 of 4
+2 pi/4096  10               110.0 / 6.8   109.5 / 106.8    0.5 / -1.0                14.9       4 / 4 of 4
+2 pi/4096  20               69.5 / -30.0  119.2 / 117.0    0.2 / -0.8                14.7       4 / 4 of 4
+2 pi/4096  30               28.3 / -72.3  114.7 / 114.7    0.8 / -1.2                14.6       3 / 4 of 4
+2 pi/2048  -30                                             0.5 / -1.2                           0 / 4 of 4
+2 pi/2048  -20              92.0 / 9.0    93.0 / 75.0      1.0 / -1.0                22.7       1 / 4 of 4
+2 pi/2048  -10              66.0 / -22.0  102.0 / 92.0     0.7 / -0.7                22.7       1 / 3 of 4
+2 pi/2048  0                44.0 / -60.0  95.0 / 94.0      0.5 / -0.8                22.7       1 / 4 of 4
+2 pi/2048  10                                              0.2 / -0.8                           0 / 4 of 4
+2 pi/2048  20                                              0.2 / -0.5                           0 / 4 of 4
+2 pi/2048  30                                              1.2 / -0.5                           0 / 4 of 4
+=========  ===============  ============  ===============  ========================  =========  ===========
+
+The transmitter alone leaves ``RSLOPE`` within 1.5 of zero. With the
+receiver skew, the points (``SKEW``, ``RSLOPE``) lie on a circle around the
+transmitter skew. On a static carrier ``SKEW`` reads the transmitter skew
+plus ``c cos 2 psi`` and ``RSLOPE`` reads ``c sin 2 psi``, for a receiver
+skew ``c`` and a carrier phase ``psi`` (195 / 89 and 0 / -2 at 0 degrees,
+127 / 26 and 115 / 112 at 30 degrees). On a slow carrier the circle is
+smaller and the angle shifted. A least-squares fit of
+``SKEW^2 + RSLOPE^2`` against ``SKEW`` over several runs of one seed has a
+slope of twice the transmitter skew:
+
+=========  ================  ============  =======================  ===========
+carrier    phases (degrees)  seeds fitted  fitted transmitter skew  worst error
+=========  ================  ============  =======================  ===========
+static     all seven         4 of 4        64.6 / -43.7             4.2
+static     0, 10, 20, 30     4 of 4        65.0 / -42.8             6.6
+static     0 and 30          3 of 4        63.8 / -42.3             4.9
+2 pi/4096  all seven         4 of 4        61.9 / -41.4             2.6
+2 pi/4096  0, 10, 20, 30     4 of 4        62.3 / -41.2             3.8
+2 pi/4096  0 and 30          3 of 4        62.0 / -42.3             3.5
+2 pi/2048  all seven         1 of 4        63.5 / -48.7             7.7
+2 pi/2048  0, 10, 20, 30     0 of 4
+2 pi/2048  0 and 30          0 of 4
+=========  ================  ============  =======================  ===========
+
+Two runs 30 degrees apart give the transmitter skew within 4.9 units
+(0.15 ps), and every set of runs within 6.6 (0.20 ps), on a static carrier
+and at 2 pi / 4096, where a single run is up to 134 units off. At
+2 pi / 2048 the uncorrected skew breaks the decisions (3 of 28 runs
+locked), so the fit does not reach the range. The fit needs the carrier
+phase to differ between the runs. The partition cannot set it: here the
+channel set it for each run, and on a link it must come from the drift of
+the carrier phase between captures. The integration notes give the
+procedure.
+
 Pass-to-pass wrap (wrap)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -474,9 +693,13 @@ What does not work
 
 * A quarter-turn lock flips the sign of ``SKEW`` and ``GAIN``. Nothing in the
   partition or the engine resolves the quadrant.
-* On a static carrier, and up to about 2 pi / 8192 rad a symbol, receiver
-  skew is reported as transmitter skew, and receiver-side adaptation cannot
-  separate the two.
+* One run keeps receiver skew out of ``SKEW`` only at carrier offsets from
+  2 pi / 1024 to 2 pi / 512 rad a symbol, with ``RX_PASSES`` 2 and
+  ``RX_STEP`` 128. Up to 2 pi / 4096 one run reports up to all of the
+  receiver skew, in a share set by the carrier phase, and only a fit over
+  runs at different carrier phases separates the two. The partition cannot
+  choose those phases. Between 2 pi / 4096 and 2 pi / 1024 nothing shown
+  here separates a quarter-sample receiver skew.
 * The receiver-side stage adapts slowly, never fully removes a skew of a
   quarter sample, and drifts over long linear phases.
 * The loop does not pull in a ``FREQ_INIT`` error of 2 pi / 1024 rad a
@@ -490,7 +713,11 @@ What was not run
 
 The study covers one SNR a format, real polarization rotations only, no
 chromatic dispersion or polarization-mode dispersion, and a transmitter skew
-up to 0.06 symbol. The runs of 12 linear passes quoted for the
-receiver-side drift and the format runs with ``KP`` 1 and ``KF`` 7 were made
-apart from the study script, which does not repeat them. The RTL
-comparison itself runs in the testbench and is not part of these figures.
+up to 0.06 symbol. The separation study ran one receiver skew, the same on
+both polarizations, from a carrier phase of 0 except in its phase table. It
+did not run offsets above 2 pi / 512, a receiver skew that differs between
+the polarizations, or the phase fit under a polarization rotation. The runs
+of 12 linear passes quoted for the receiver-side drift and the format runs
+with ``KP`` 1 and ``KF`` 7 were made apart from the study script, which does
+not repeat them. The RTL comparison itself runs in the testbench and is not
+part of these figures.

@@ -17,8 +17,9 @@ import numpy as np  # noqa: E402
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
+from anadyr.arith import rnd  # noqa: E402
 from anadyr.channel import Impairments, burst, inverse_rotation_taps  # noqa: E402
-from anadyr.engine import transform  # noqa: E402
+from anadyr.engine import BINS, SKEW_WEIGHT, SLOPE_BINS, transform  # noqa: E402
 from anadyr.partition import Partition, Config  # noqa: E402
 
 SYMBOL_PS = 1000.0 / 32
@@ -36,6 +37,30 @@ FAST_OFFSET = 2 * math.pi / 512
 RX_PASSES = 2
 RX_STEP = 64
 LOCKED_RMS = 12.0
+QUARTER_SAMPLE = (0.125, 0.125)
+SEPARATION_OFFSETS = (
+    ("static", 0.0), ("2 pi/16384", 2 * math.pi / 16384), ("2 pi/8192", 2 * math.pi / 8192),
+    ("2 pi/4096", 2 * math.pi / 4096), ("3 pi/4096", 3 * math.pi / 4096),
+    ("2 pi/2048", 2 * math.pi / 2048), ("3 pi/2048", 3 * math.pi / 2048),
+    ("2 pi/1024", 2 * math.pi / 1024), ("5 pi/2048", 5 * math.pi / 2048),
+    ("3 pi/1024", 3 * math.pi / 1024), ("7 pi/2048", 7 * math.pi / 2048),
+    ("2 pi/512", 2 * math.pi / 512), ("-2 pi/1024", -2 * math.pi / 1024),
+    ("-2 pi/512", -2 * math.pi / 512))
+SEPARATION_SETTINGS = ((0, 0), (2, 64), (2, 128))
+MIXING_OFFSETS = ("static", "2 pi/4096", "2 pi/1024", "2 pi/512")
+MIXING_DEGREES = (0, 15, 30, 45)
+EDGE_OFFSETS = ("3 pi/4096", "2 pi/2048", "3 pi/2048")
+EDGE_SETTINGS = ((4, 64, 32), (4, 128, 32), (2, 255, 32), (2, 128, 16))
+# Bound on the leak at any carrier phase and on the transmitter-only error, an eighth of
+# the quarter-sample receiver skew (0.49 ps)
+LEAK_BOUND = 16
+PHASE_OFFSETS = ("static", "2 pi/4096", "2 pi/2048")
+PHASE_DEGREES = (-30, -20, -10, 0, 10, 20, 30)
+FIT_PHASES = (("all seven", PHASE_DEGREES), ("0, 10, 20, 30", (0, 10, 20, 30)),
+              ("0 and 30", (0, 30)))
+# A run with an uncorrected receiver skew has a high error rms even when locked, so these
+# runs count as locked by their wrong decisions in the last pass instead
+LOCKED_WRONG = 50
 OUTPUT_DELAY = 4
 TRUE_TX = "true 61 / -41, 819 / -492"
 
@@ -79,6 +104,12 @@ def rx_stage_skew(rx_taps):
     return result
 
 
+def real_slope(engine):
+    """Slope of RESP's real part over bins -3 to 3, weighted and scaled as SKEW."""
+    return [-rnd(SKEW_WEIGHT * sum(m * response[m % BINS][0] for m in SLOPE_BINS), 14)
+            for response in engine.response]
+
+
 def run(job):
     """One channel and model run; returns the engine figures and run details."""
     channel = dict(snr_db=SNR_DB, amplitude=SAMPLE_SCALE)
@@ -100,7 +131,8 @@ def run(job):
     errors = symbol_errors(result.trace, sent, fmt) if job.get("count_errors") else None
     pass_error = result.trace["error"].reshape(-1, 512, 4)[:, 10:]
     pass_rms = np.sqrt(np.mean(pass_error.astype(float) ** 2, axis=(1, 2)))
-    return dict(skew=engine.skew, gain=engine.gain, errors=errors, pass_rms=pass_rms,
+    return dict(skew=engine.skew, gain=engine.gain, rslope=real_slope(engine), errors=errors,
+                pass_rms=pass_rms,
                 rx_skew=rx_stage_skew(result.rx_taps),
                 error_rms=float(np.sqrt(np.mean(result.trace["error"][-500:] ** 2))))
 
@@ -265,6 +297,182 @@ def receiver_skew(pool, seeds):
     print(flush=True)
 
 
+def separation_jobs(freq, degrees, rx_passes, rx_step, mu_step=32):
+    """A receiver-only and a transmitter-only run at one carrier, rotation and setting."""
+    angle = math.radians(degrees)
+    common = dict(taps=inverse_rotation_taps(angle, SAMPLE_SCALE), passes=rx_passes + 4,
+                  rx_passes=rx_passes, rx_step=rx_step, mu_step=mu_step)
+    channel = dict(freq=freq, rotation=angle)
+    return [dict(common, channel=dict(channel, rx_skew=QUARTER_SAMPLE)),
+            dict(common, channel=dict(channel, **TX))]
+
+
+def leak_figures(receiver, transmitter):
+    """Leak of the receiver-only runs and the error of the transmitter-only runs.
+
+    The receiver's part of the snapshot turns with twice the carrier phase, so at another
+    starting phase the leaked SKEW is a projection of (SKEW, RSLOPE), never longer.
+    """
+    true_skew, _ = true_values(TX)
+    leak = mean_of(receiver, "skew")
+    rslope = mean_of(receiver, "rslope")
+    any_phase = np.hypot(leak, rslope)
+    reference = np.array([r["skew"] for r in transmitter], dtype=float)
+    worst = np.abs(reference - true_skew).max()
+    inside = any_phase.max() <= LEAK_BOUND and worst <= LEAK_BOUND
+    return dict(leak=leak, rslope=rslope, any_phase=any_phase, gain=mean_of(receiver, "gain"),
+                rms=mean_of(receiver, "error_rms"), worst=worst, inside="yes" if inside else "no")
+
+
+def circle_fit(skew, rslope):
+    """Transmitter skew from runs at several carrier phases, or None when they coincide.
+
+    The receiver's part turns with twice the carrier phase, so every run lies on a
+    circle around (transmitter skew, 0): SKEW^2 + RSLOPE^2 = 2 t SKEW + const.
+    """
+    skew = np.asarray(skew, dtype=float)
+    spread = skew - skew.mean()
+    if not spread.any():
+        return None
+    radius = skew ** 2 + np.asarray(rslope, dtype=float) ** 2
+    return float(np.dot(spread, radius - radius.mean()) / (2 * np.dot(spread, spread)))
+
+
+def separation(pool, seeds):
+    print("Receiver skew of a quarter sample against carrier offset and polarization "
+          "rotation, 64-QAM", flush=True)
+    offsets = dict(SEPARATION_OFFSETS)
+    within = f"within {LEAK_BOUND}"
+
+    # Collect the carrier sweep, the rotation sweep and the other settings
+    cases = []
+    for carrier, _ in SEPARATION_OFFSETS:
+        for rx_passes, rx_step in SEPARATION_SETTINGS:
+            cases.append((carrier, 0, rx_passes, rx_step, 32))
+    for carrier in MIXING_OFFSETS:
+        for degrees in MIXING_DEGREES[1:]:
+            for rx_passes, rx_step in SEPARATION_SETTINGS:
+                cases.append((carrier, degrees, rx_passes, rx_step, 32))
+    for carrier in EDGE_OFFSETS:
+        for rx_passes, rx_step, mu_step in EDGE_SETTINGS:
+            cases.append((carrier, 0, rx_passes, rx_step, mu_step))
+    jobs = []
+    for carrier, degrees, rx_passes, rx_step, mu_step in cases:
+        jobs += separation_jobs(offsets[carrier], degrees, rx_passes, rx_step, mu_step)
+    groups = run_group(pool, jobs, seeds)
+    figures = {case: leak_figures(groups[2 * index], groups[2 * index + 1])
+               for index, case in enumerate(cases)}
+
+    # Carrier sweep without rotation
+    rows = []
+    for carrier, _ in SEPARATION_OFFSETS:
+        for rx_passes, rx_step in SEPARATION_SETTINGS:
+            entry = figures[(carrier, 0, rx_passes, rx_step, 32)]
+            rows.append([carrier, f"{rx_passes} / {rx_step}", pair(entry["leak"], 1),
+                         pair(entry["rslope"], 1), pair(entry["any_phase"], 1),
+                         pair(entry["gain"], 0), f"{entry['rms']:.1f}", f"{entry['worst']:.1f}",
+                         entry["inside"]])
+    print(table(["carrier", "RX_PASSES / RX_STEP", "leaked SKEW", "leaked RSLOPE", "any phase",
+                 "leaked GAIN", "error rms", "transmitter error", within], rows))
+    print(f"(receiver only: true 0; transmitter only: {TRUE_TX})", flush=True)
+    print(flush=True)
+
+    # Rotation sweep
+    print("Leaked SKEW under a polarization rotation, starting taps loaded with the inverse",
+          flush=True)
+    rows = []
+    for carrier in MIXING_OFFSETS:
+        for degrees in MIXING_DEGREES:
+            entries = [figures[(carrier, degrees, rx_passes, rx_step, 32)]
+                       for rx_passes, rx_step in SEPARATION_SETTINGS]
+            last = entries[-1]
+            rows.append([carrier, degrees] + [pair(entry["leak"], 1) for entry in entries]
+                        + [pair(last["any_phase"], 1), f"{last['worst']:.1f}", last["inside"]])
+    print(table(["carrier", "rotation (degrees)"]
+                + [f"SKEW, {rx_passes} / {rx_step}" for rx_passes, rx_step in SEPARATION_SETTINGS]
+                + ["any phase", "transmitter error", within], rows))
+    print("(leaked SKEW at each setting; the last three columns for 2 / 128)", flush=True)
+    print(flush=True)
+
+    # Other settings between 2 pi/4096 and 2 pi/1024
+    print("Other receiver-side settings between 2 pi/4096 and 2 pi/1024", flush=True)
+    rows = []
+    for carrier in EDGE_OFFSETS:
+        for rx_passes, rx_step, mu_step in EDGE_SETTINGS:
+            entry = figures[(carrier, 0, rx_passes, rx_step, mu_step)]
+            rows.append([carrier, f"{rx_passes} / {rx_step}", mu_step, pair(entry["leak"], 1),
+                         pair(entry["any_phase"], 1), f"{entry['worst']:.1f}", entry["inside"]])
+    print(table(["carrier", "RX_PASSES / RX_STEP", "MU_STEP", "leaked SKEW", "any phase",
+                 "transmitter error", within], rows))
+    print(flush=True)
+    carrier_phase_fit(pool, seeds)
+
+
+def carrier_phase_fit(pool, seeds):
+    offsets = dict(SEPARATION_OFFSETS)
+
+    # Sweep the starting carrier phase with both impairments and with the transmitter alone
+    print("Starting carrier phase, transmitter and receiver skew, 4 passes, RX_PASSES 0, "
+          "KP 1 / KF 7", flush=True)
+    jobs = []
+    for carrier in PHASE_OFFSETS:
+        for degrees in PHASE_DEGREES:
+            channel = dict(TX, freq=offsets[carrier], phase=math.radians(degrees))
+            common = dict(passes=4, kp=1, kf=7, count_errors=True)
+            jobs.append(dict(common, channel=dict(channel, rx_skew=QUARTER_SAMPLE)))
+            jobs.append(dict(common, channel=channel))
+    groups = run_group(pool, jobs, seeds)
+    rows = []
+    phase_runs = {}
+    index = 0
+    for carrier in PHASE_OFFSETS:
+        for degrees in PHASE_DEGREES:
+            both, transmitter = [[r for r in group if r["errors"][-1] < LOCKED_WRONG]
+                                 for group in groups[2 * index:2 * index + 2]]
+            phase_runs[(carrier, degrees)] = [r if r["errors"][-1] < LOCKED_WRONG else None
+                                              for r in groups[2 * index]]
+            index += 1
+            rows.append([carrier, degrees,
+                         pair(mean_of(both, "skew"), 1) if both else "",
+                         pair(mean_of(both, "rslope"), 1) if both else "",
+                         pair(mean_of(transmitter, "rslope"), 1) if transmitter else "",
+                         f"{mean_of(both, 'error_rms'):.1f}" if both else "",
+                         f"{len(both)} / {len(transmitter)} of {len(seeds)}"])
+    print(table(["carrier", "phase (degrees)", "SKEW", "RSLOPE", "RSLOPE, transmitter only",
+                 "error rms", "runs locked"], rows))
+    print(f"(means of the locked runs; receiver skew 128 / 128, {TRUE_TX})", flush=True)
+    print(flush=True)
+
+    # Fit the circle per seed over the locked runs of the chosen phases
+    print("Transmitter skew fitted from several runs of one seed at different carrier phases",
+          flush=True)
+    true_skew, _ = true_values(TX)
+    rows = []
+    for carrier in PHASE_OFFSETS:
+        for name, chosen in FIT_PHASES:
+            estimates = []
+            for seed_index in range(len(seeds)):
+                runs = [phase_runs[(carrier, degrees)][seed_index] for degrees in chosen]
+                runs = [r for r in runs if r is not None]
+                if len(runs) < 2:
+                    continue
+                fits = [circle_fit([r["skew"][pol] for r in runs], [r["rslope"][pol] for r in runs])
+                        for pol in range(2)]
+                if None not in fits:
+                    estimates.append(fits)
+            if estimates:
+                estimates = np.array(estimates)
+                worst = np.abs(estimates - true_skew).max()
+                rows.append([carrier, name, f"{len(estimates)} of {len(seeds)}",
+                             pair(estimates.mean(0), 1), f"{worst:.1f}"])
+            else:
+                rows.append([carrier, name, f"0 of {len(seeds)}", "", ""])
+    print(table(["carrier", "phases (degrees)", "seeds fitted", "fitted transmitter skew",
+                 "worst error"], rows))
+    print(f"({TRUE_TX})", flush=True)
+    print(flush=True)
+
+
 def receiver_convergence(pool, seeds):
     print("Receiver-side convergence, offset 2 pi/512, every pass linear", flush=True)
     passes = 6
@@ -362,6 +570,7 @@ STUDIES = {
     "quarter": quarter_turn,
     "receiver": receiver_skew,
     "converge": receiver_convergence,
+    "separation": separation,
     "wrap": pass_wrap,
     "taps": starting_taps,
     "formats": formats,
