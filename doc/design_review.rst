@@ -80,8 +80,8 @@ drop.
    * - R12
      - The main taps can absorb receiver skew faster than the receiver-side stage, so it is reported as transmitter skew.
      - medium
-     - During the first ``RX_PASSES`` passes the main update keeps only the strictly linear part of each block, and the receiver-side taps then freeze. The model shows this helps only at carrier offsets of 2 pi/2048 and more; on a slow carrier the skew is still reported as transmitter skew.
-     - model study case (c); case ``rx_adapt``; partly open
+     - During the first ``RX_PASSES`` passes the main update keeps only the strictly linear part of each block, and the receiver-side taps then freeze. The specification's section "Operating range of the receiver-side stage" limits a single run to carrier offsets of 2 pi/1024 to 2 pi/512 rad a symbol with ``RX_PASSES`` 2 and ``RX_STEP`` 128, which firmware checks in ``FREQ``. There a receiver skew of a quarter sample moves ``SKEW`` by at most 15 units (0.46 ps) at any carrier phase. Up to 2 pi/4096 firmware fits the transmitter skew from runs at different carrier phases with the real slope ``RSLOPE`` of the response (integration notes). Between 2 pi/4096 and 2 pi/1024, and where the carrier phase does not move between runs, receiver skew is still reported as transmitter skew.
+     - model study "separation"; case ``rx_adapt``; partly open: no fix between 2 pi/4096 and 2 pi/1024, and the fit needs the carrier phase to move between runs
    * - R13
      - The replay wraps from symbol 511 to 0 with no rule for phase, windows or updates.
      - medium

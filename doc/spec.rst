@@ -295,6 +295,42 @@ taps change once, for the samples of symbol ``s + 32`` onward:
 
 with ``RX_STEP`` unsigned 8 bits. A step of zero leaves the taps unchanged.
 
+Operating range of the receiver-side stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A receiver skew reaches the snapshot as a transmitter skew would, except
+that its conjugate terms turn with twice the carrier phase in the filter's
+frame. The receiver-side stage and the pass average keep it out of
+``SKEW`` only while the carrier turns fast enough. A result is inside the
+operating range when its run met both conditions:
+
+===================  ===================================================
+condition            range
+===================  ===================================================
+carrier frequency    ``16384 <= |FREQ| <= 32768``, with ``FREQ`` read
+                     after the run as a signed 24-bit value (2 pi / 1024
+                     to 2 pi / 512 rad a symbol)
+settings             ``RX_PASSES`` 2, ``RX_STEP`` 128, ``PASSES`` 6
+===================  ===================================================
+
+The range holds under any real polarization rotation when the starting
+taps undo it, so it needs no polarization reading. Outside the range,
+``SKEW`` holds the transmitter skew and a share of the receiver skew that one
+run does not reveal. The model description gives the leak inside the range
+and below it.
+
+On a static or slow carrier with ``RX_PASSES`` 0, a receiver skew moves
+``SKEW_p`` and the slope of the real part of the response together, along
+a circle around the transmitter skew whose angle is twice the carrier
+phase. A transmitter skew or gain imbalance leaves that slope at 0. For
+output ``p`` the slope in ``SKEW`` units is
+
+``RSLOPE_p = -rnd(93 * sum_(m=-3..3) m * Re rho_p[m], 14)``
+
+with ``Re rho_p[m]`` in bits [15:0] of ``RESP_p`` bin ``m mod 16``, the
+weights of ``SKEW`` applied to the real part. Firmware forms it from the
+response registers. The engine does not report it.
+
 Snapshot averaging
 ~~~~~~~~~~~~~~~~~~
 
