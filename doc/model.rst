@@ -299,25 +299,35 @@ consider ``KP`` 1 and ``KF`` 7 where the starting phase is unknown.
 Quarter-turn carrier phase (quarter)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-========  ===============  ============  ==========
-carrier   phase (degrees)  SKEW          GAIN
-========  ===============  ============  ==========
-static    0                62.8 / -41.5  768 / -494
-static    90               -62.0 / 40.5  -882 / 523
-static    180              61.2 / -42.2  840 / -504
-static    270              -62.2 / 42.8  -764 / 484
-2 pi/512  0                62.2 / -42.0  846 / -470
-2 pi/512  90               -62.2 / 41.5  -849 / 461
-2 pi/512  180              62.8 / -41.8  785 / -513
-2 pi/512  270              -62.0 / 41.5  -812 / 513
-========  ===============  ============  ==========
+Each start runs twice: without pilots (``PILOT_CFG`` 0), and with 32 pilots
+from symbol 16, one every 15 symbols. The pilots are corner points with
+random signs, placed in the burst in place of 32 random symbols, so the two
+runs of a start differ by about the spread of the seeds. "k_0 / k_1, x" is
+the reference result of the last slot that most seeds found (all four
+here), and "S_0 / S_1 of U" the mean counts of ``REF_MATCH``.
+
+========  ===============  ===============  ===============  ============  ============  ============  =================
+carrier   phase (degrees)  SKEW, no pilots  GAIN, no pilots  SKEW, pilots  GAIN, pilots  k_0 / k_1, x  S_0 / S_1 of U
+========  ===============  ===============  ===============  ============  ============  ============  =================
+static    0                62.8 / -41.5     768 / -494       62.2 / -41.8  780 / -553    0 / 0, 0      64.0 / 64.0 of 64
+static    90               -62.0 / 40.5     -882 / 523       62.0 / -41.0  866 / -515    1 / 1, 0      64.0 / 64.0 of 64
+static    180              61.2 / -42.2     840 / -504       62.2 / -42.2  876 / -480    2 / 2, 0      64.0 / 64.0 of 64
+static    270              -62.2 / 42.8     -764 / 484       62.2 / -42.2  798 / -496    3 / 3, 0      64.0 / 64.0 of 64
+2 pi/512  0                62.2 / -42.0     846 / -470       63.5 / -41.8  817 / -460    0 / 0, 0      64.0 / 64.0 of 64
+2 pi/512  90               -62.2 / 41.5     -849 / 461       62.5 / -41.8  857 / -489    1 / 1, 0      64.0 / 64.0 of 64
+2 pi/512  180              62.8 / -41.8     785 / -513       62.2 / -41.8  809 / -541    2 / 2, 0      64.0 / 64.0 of 64
+2 pi/512  270              -62.0 / 41.5     -812 / 513       62.5 / -41.5  804 / -480    3 / 3, 0      64.0 / 64.0 of 64
+========  ===============  ===============  ===============  ============  ============  ============  =================
 
 The loop locks to the nearest quarter turn, so after a quarter-turn start
-the decisions take I for Q. Both ``SKEW`` and ``GAIN`` then change sign, with
-their size intact, on a static carrier and at 2 pi / 512 alike. A half turn
-leaves them as they are. The specification has no quadrant resolution, so
-firmware must resolve the quadrant (for example from a known gain sign or a
-pilot) before it uses the signs.
+the decisions take I for Q. Without pilots both ``SKEW`` and ``GAIN`` then
+change sign, with their size intact, on a static carrier and at
+2 pi / 512 alike, and a half turn leaves them as they are. With pilots the
+reference finds the turn of every start (k = 1, 2 and 3 for 90, 180 and
+270 degrees, no exchange), every pilot decision matches (64 of 64), and the
+turned snapshot gives ``SKEW`` and ``GAIN`` with the transmitter's signs
+and sizes at every start. The study does not run an exchange of the
+polarizations or a run that loses its lock.
 
 Receiver skew and the receiver-side stage (receiver)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -691,8 +701,11 @@ true skew. ``GAIN`` comes from bin 0 and does not depend on the roll-off.
 What does not work
 ------------------
 
-* A quarter-turn lock flips the sign of ``SKEW`` and ``GAIN``. Nothing in the
-  partition or the engine resolves the quadrant.
+* Without pilots (``PILOT_CFG`` count 0) a quarter-turn lock still flips
+  the sign of ``SKEW`` and ``GAIN``. With pilots the reference resolves it,
+  but counts of ``REF_MATCH`` equal to ``U`` do not show that the loop held
+  its lock, because a pilot on a corner point keeps its signs under a phase
+  error of up to 45 degrees.
 * One run keeps receiver skew out of ``SKEW`` only at carrier offsets from
   2 pi / 1024 to 2 pi / 512 rad a symbol, with ``RX_PASSES`` 2 and
   ``RX_STEP`` 128. Up to 2 pi / 4096 one run reports up to all of the

@@ -18,9 +18,9 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from anadyr.arith import rnd  # noqa: E402
-from anadyr.channel import Impairments, burst, inverse_rotation_taps  # noqa: E402
+from anadyr.channel import Impairments, burst, corner_pilots, inverse_rotation_taps  # noqa: E402
 from anadyr.engine import BINS, SKEW_WEIGHT, SLOPE_BINS, transform  # noqa: E402
-from anadyr.partition import Partition, Config  # noqa: E402
+from anadyr.partition import Partition, Config, pilot_words_from_bits  # noqa: E402
 
 SYMBOL_PS = 1000.0 / 32
 SKEW_LSB_PS = SYMBOL_PS / 1024
@@ -62,6 +62,9 @@ FIT_PHASES = (("all seven", PHASE_DEGREES), ("0, 10, 20, 30", (0, 10, 20, 30)),
 # runs count as locked by their wrong decisions in the last pass instead
 LOCKED_WRONG = 50
 OUTPUT_DELAY = 4
+PILOT_FIRST = 16
+PILOT_SPACING = 15
+PILOT_COUNT = 32
 TRUE_TX = "true 61 / -41, 819 / -492"
 
 
@@ -116,24 +119,35 @@ def run(job):
     channel.update(job.get("channel", {}))
     fmt = job.get("fmt", 2)
     impairments = Impairments(seed=job["seed"], **channel)
-    samples, sent = burst(fmt, impairments)
+
+    # Place corner-point pilots with the seed's signs and load them as PILOT_CFG would
+    pilots = {}
+    placed = None
+    if job.get("pilots"):
+        symbols = [PILOT_FIRST + PILOT_SPACING * index for index in range(PILOT_COUNT)]
+        placed, bits = corner_pilots(fmt, symbols, seed=job["seed"])
+        pilots = dict(pilot_first=PILOT_FIRST, pilot_spacing=PILOT_SPACING,
+                      pilot_count=PILOT_COUNT, pilot_words=pilot_words_from_bits(bits))
+    samples, sent = burst(fmt, impairments, placed=placed)
+
     freq_init = phase_step(impairments.freq + job.get("freq_error", 0.0))
     config = Config(fmt=fmt, passes=job.get("passes", 8), rx_passes=job.get("rx_passes", 0),
                     mu_step=job.get("mu_step", 32), rx_step=job.get("rx_step", 0),
-                    kp=job.get("kp", 2), kf=job.get("kf", 8), freq_init=freq_init)
+                    kp=job.get("kp", 2), kf=job.get("kf", 8), freq_init=freq_init, **pilots)
     taps = job.get("taps")
     if taps is None:
         taps = inverse_rotation_taps(0.0, impairments.amplitude)
     partition = Partition(taps)
     result = partition.run(samples, config, rotate_snapshots=job.get("rotate", True),
                            rewind_phase=job.get("rewind", True), trace=True)
-    engine = transform(result.history[result.last_slot])
+    engine = transform(result.snapshot(result.last_slot))
     errors = symbol_errors(result.trace, sent, fmt) if job.get("count_errors") else None
     pass_error = result.trace["error"].reshape(-1, 512, 4)[:, 10:]
     pass_rms = np.sqrt(np.mean(pass_error.astype(float) ** 2, axis=(1, 2)))
     return dict(skew=engine.skew, gain=engine.gain, rslope=real_slope(engine), errors=errors,
                 pass_rms=pass_rms,
                 rx_skew=rx_stage_skew(result.rx_taps),
+                reference=result.references[result.last_slot], match=result.match,
                 error_rms=float(np.sqrt(np.mean(result.trace["error"][-500:] ** 2))))
 
 
@@ -259,20 +273,40 @@ def acquisition(pool, seeds):
     print(flush=True)
 
 
+def reference_text(results):
+    """Turns k_0 / k_1 and the exchange that most seeds found, and how many found them."""
+    found = [(r["reference"].k, r["reference"].x) for r in results]
+    common = max(found, key=found.count)
+    (turn_x, turn_y), exchange = common
+    text = f"{turn_x} / {turn_y}, {exchange}"
+    if found.count(common) < len(found):
+        text += f" ({found.count(common)} of {len(found)})"
+    return text
+
+
 def quarter_turn(pool, seeds):
-    print("(b) Initial carrier phase, transmitter only", flush=True)
+    print("(b) Initial carrier phase, transmitter only, without and with pilots", flush=True)
     jobs = []
     labels = []
     for carrier, freq in (OFFSETS[0], OFFSETS[3]):
         for degrees in (0, 90, 180, 270):
-            jobs.append(dict(channel=dict(TX, freq=freq, phase=math.radians(degrees))))
+            channel = dict(TX, freq=freq, phase=math.radians(degrees))
+            jobs += [dict(channel=channel), dict(channel=channel, pilots=True)]
             labels.append((carrier, degrees))
+    groups = run_group(pool, jobs, seeds)
     rows = []
-    for (carrier, degrees), results in zip(labels, run_group(pool, jobs, seeds)):
-        skew, gain, _, _ = summarize(results, TX)
-        rows.append([carrier, degrees, pair(skew, 1), pair(gain, 0)])
-    print(table(["carrier", "phase (degrees)", "SKEW", "GAIN"], rows))
-    print(f"({TRUE_TX})", flush=True)
+    for index, (carrier, degrees) in enumerate(labels):
+        without, loaded = groups[2 * index], groups[2 * index + 1]
+        skew, gain, _, _ = summarize(without, TX)
+        skew_loaded, gain_loaded, _, _ = summarize(loaded, TX)
+        counts = np.array([r["match"] for r in loaded], dtype=float).mean(0)
+        rows.append([carrier, degrees, pair(skew, 1), pair(gain, 0), pair(skew_loaded, 1),
+                     pair(gain_loaded, 0), reference_text(loaded),
+                     f"{pair(counts[:2], 1)} of {counts[2]:.0f}"])
+    print(table(["carrier", "phase (degrees)", "SKEW, no pilots", "GAIN, no pilots",
+                 "SKEW, pilots", "GAIN, pilots", "k_0 / k_1, x", "S_0 / S_1 of U"], rows))
+    print(f"({TRUE_TX}; {PILOT_COUNT} pilots from symbol {PILOT_FIRST}, every {PILOT_SPACING})",
+          flush=True)
     print(flush=True)
 
 
