@@ -36,12 +36,16 @@ Running the model
 -----------------
 
 You configure a run with the register values, exactly as firmware writes
-them. ``Config.from_registers(CONFIG, STEP, FREQ_INIT)`` decodes them, and
-``Partition(taps, rx_taps).run(samples, config)`` runs the passes. The
+them. ``Config.from_registers(CONFIG, STEP, FREQ_INIT, PILOT_CFG, PILOT_0,
+..., PILOT_3)`` decodes them (the pilot registers may be left out, and then
+read 0), and ``Partition(taps, rx_taps).run(samples, config)`` runs the
+passes. The
 partition object keeps its taps, receiver-side taps and history between
 runs, as the hardware does. Every run starts its carrier loop afresh from
-``theta = 0``, ``phi = 0`` and ``f = FREQ_INIT``. ``engine.transform(slot)``
-gives the engine's results for one history slot. With ``trace=True`` the run
+``theta = 0``, ``phi = 0`` and ``f = FREQ_INIT``. The run's ``history`` holds the
+words as stored, and ``snapshot(slot)`` gives them as the snapshot port
+returns them, turned by the slot's reference result;
+``engine.transform(result.snapshot(slot))`` gives the engine's results. With ``trace=True`` the run
 also returns ``phi``, ``theta``, ``f``, the errors and the rotated outputs of
 every symbol.
 
@@ -65,17 +69,20 @@ Results of a run
 =======================  =====================================================
 result                   definition
 =======================  =====================================================
-history words            word ``16 slot + k`` of every slot that the run wrote;
-                         pass ``p`` writes slot ``p mod 4``, and slots the run
-                         did not reach keep their old contents
+history words            word ``16 slot + k`` of every slot that the run wrote,
+                         as the snapshot port returns it; pass ``p`` writes
+                         slot ``p mod 4``, and slots the run did not reach
+                         keep their old contents
 main taps                the taps that the last symbol of the last pass used
                          (``W_511``), which ``TAP_ADDR`` reads after the run
 receiver-side taps       the 40 ``RX_TAP`` values after the run
 ``PHASE``, ``FREQ``      the residual phase ``phi`` and the frequency ``f``
                          after the last symbol of the last pass
+reference registers      ``REF_RESULT``, the reference result of every slot,
+                         and ``REF_MATCH``, the last pass's counts
 engine results           ``SKEW_X``, ``GAIN_X``, ``SKEW_Y``, ``GAIN_Y``,
                          ``RESP_X`` and ``RESP_Y`` from the last slot written,
-                         slot ``(P - 1) mod 4``
+                         slot ``(P - 1) mod 4``, as the port returns it
 =======================  =====================================================
 
 The update that the error of symbol 511 would make is never applied. Between
