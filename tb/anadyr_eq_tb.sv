@@ -122,14 +122,16 @@ module anadyr_eq_tb;
         held = smp_valid[k] && smp_ready[k] !== 1'b1;
       end
 
-      if (!held) begin
+      if (!held && beat_index[k] < burst_length[k]) begin
         stream_random = xorshift(stream_random);
-        if (beat_index[k] < burst_length[k] && int'(stream_random % 100) >= gap_percent[k]) begin
+        if (int'(stream_random % 100) >= gap_percent[k]) begin
           smp_valid[k] <= 1'b1;
           smp_data[k] <= burst[k][beat_index[k]];
-        end else begin
+        end else if (smp_valid[k]) begin
           smp_valid[k] <= 1'b0;
         end
+      end else if (!held && smp_valid[k]) begin
+        smp_valid[k] <= 1'b0;
       end
     end
   end
@@ -397,9 +399,23 @@ module anadyr_eq_tb;
     end
   endtask
 
-  // Skip TAP_LO and TAP_HI writes that would not change them, since most starting words repeat.
+  // Write the words in the order of their values and skip TAP_LO and TAP_HI writes that would not change them, so
+  // that a value that stands in several words is written once.
   task automatic load_taps(input int channel);
-    for (int i = 0; i < TAP_WORDS; i++) begin
+    int order [TAP_WORDS];
+
+    for (int n = 0; n < TAP_WORDS; n++) begin
+      int place;
+      place = n;
+      while (place > 0 && start_taps[channel][order[place - 1]] > start_taps[channel][n]) begin
+        order[place] = order[place - 1];
+        place--;
+      end
+      order[place] = n;
+    end
+    foreach (order[n]) begin
+      int i;
+      i = order[n];
       if (!tap_shadow_known[channel] || tap_lo_shadow[channel] !== start_taps[channel][i][31:0]) begin
         part_write(channel, P_TAP_LO, start_taps[channel][i][31:0]);
         tap_lo_shadow[channel] = start_taps[channel][i][31:0];
@@ -496,10 +512,11 @@ module anadyr_eq_tb;
           complete = 1'b0;
       if (complete)
         break;
-      clk_wait(1);
+      @(posedge clk);
       if (clk_cycles - start > limit)
         fail($sformatf("bursts not captured within %0d cycles (mask 0x%02h)", limit, mask));
     end
+    clk_wait(1);
   endtask
 
   task automatic wait_state(input int channel, input logic [1:0] state, input int tries);
@@ -523,14 +540,16 @@ module anadyr_eq_tb;
     progress($sformatf("START, mask 0x%02h", mask));
   endtask
 
+  // Wait on the level itself rather than checking it every cycle, which would cost a time step a cycle
   task automatic wait_done_irq(input longint limit);
-    longint start;
-    start = clk_cycles;
-    while (done_irq !== 1'b1) begin
-      clk_wait(1);
-      if (clk_cycles - start > limit)
-        fail($sformatf("no done_irq within %0d cycles", limit));
-    end
+    fork
+      wait (done_irq === 1'b1);
+      #(real'(limit) * clk_period_ns);
+    join_any
+    disable fork;
+    clk_wait(1);
+    if (done_irq !== 1'b1)
+      fail($sformatf("no done_irq within %0d cycles", limit));
   endtask
 
   task automatic end_sequence(input logic [7:0] mask, input bit clear_irq);
@@ -682,24 +701,57 @@ module anadyr_eq_tb;
     compare_response(channel);
   endtask
 
-  task automatic compare_channel(input int channel, input bit with_taps, input bit with_history);
+  // The partition's own registers after a case's run, which can be read while other channels run
+  task automatic compare_partition(input int channel, input bit with_taps);
     compare_partition_status(channel);
     compare_carrier(channel);
-    compare_results(channel);
     compare_rx_taps(channel);
-    if (with_taps)
+    if (with_taps) begin
       compare_taps(channel);
-    if (with_history)
-      compare_history(channel);
-    settle($sformatf("channel %0d against %s", channel, case_name[channel]));
+      settle($sformatf("channel %0d taps and status against %s", channel, case_name[channel]));
+    end else begin
+      settle($sformatf("channel %0d status against %s", channel, case_name[channel]));
+    end
   endtask
 
-  // Compare every channel, and the main taps and history of the masked ones
-  task automatic compare_channels(input logic [7:0] taps_mask, input logic [7:0] history_mask, input int resp_channel);
+  // Results, response and history, which the engine and the snapshot port give once no sequence is busy. A negative
+  // response channel compares no response.
+  task automatic compare_outcome(input logic [7:0] mask, input logic [7:0] history_mask, input int resp_channel);
     for (int k = 0; k < CHANNELS; k++)
-      compare_channel(k, taps_mask[k], history_mask[k]);
-    compare_response(resp_channel);
-    settle($sformatf("response of channel %0d", resp_channel));
+      if (mask[k])
+        compare_results(k);
+    if (resp_channel >= 0)
+      compare_response(resp_channel);
+    for (int k = 0; k < CHANNELS; k++)
+      if (history_mask[k])
+        compare_history(k);
+    settle($sformatf("results of mask 0x%02h, response of channel %0d, history of mask 0x%02h", mask, resp_channel,
+                     history_mask));
+  endtask
+
+  // Poll the done levels in STATUS until the channel's run has written its last snapshot
+  task automatic wait_channel_done(input int channel);
+    logic [31:0] value;
+    longint start;
+
+    start = clk_cycles;
+    forever begin
+      csr_read(STATUS, value);
+      if (value[channel] === 1'b1)
+        return;
+      if (clk_cycles - start > 5 * SYMBOLS * 46 * 8)
+        fail($sformatf("channel %0d does not finish its run (STATUS 0x%08h)", channel, value));
+      clk_wait(200);
+    end
+  endtask
+
+  // Compare the partitions of the masked channels as their runs end, while the engine works through them
+  task automatic compare_partitions_when_done(input logic [7:0] mask, input logic [7:0] taps_mask);
+    for (int k = 0; k < CHANNELS; k++)
+      if (mask[k]) begin
+        wait_channel_done(k);
+        compare_partition(k, taps_mask[k]);
+      end
   endtask
 
   // Resets
@@ -953,22 +1005,25 @@ module anadyr_eq_tb;
   endtask
 
   task automatic timed_finish(input logic [7:0] mask, input int passes, output longint cycles);
-    while (done_armed) begin
-      clk_wait(1);
-      if (clk_cycles - start_cycle > 4 * (passes + 1) * SYMBOLS * 46 * 8)
-        fail("no done_irq after a timed run");
-    end
+    fork
+      wait (!done_armed);
+      #(real'(4 * (passes + 1) * SYMBOLS * 46 * 8) * clk_period_ns);
+    join_any
+    disable fork;
+    clk_wait(1);
+    if (done_armed)
+      fail("no done_irq after a timed run");
     cycles = done_cycle - start_cycle;
     progress($sformatf("done_irq %0d cycles after START", cycles));
     end_sequence(mask, 1'b1);
   endtask
 
-  task automatic compare_partition(input int channel);
-    compare_partition_status(channel);
-    compare_carrier(channel);
-    compare_rx_taps(channel);
-    compare_taps(channel);
-    settle($sformatf("channel %0d taps and status against %s", channel, case_name[channel]));
+  // Compare waiting partitions while a timed run goes on, each only if it ends well before the run's last pass
+  int pending_partitions [$];
+
+  task automatic compare_pending_before(input longint deadline);
+    while (pending_partitions.size() != 0 && clk_cycles + 10_000 < deadline)
+      compare_partition(pending_partitions.pop_front(), 1'b1);
   endtask
 
   task automatic read_results(input int channel, output logic [31:0] values [4]);
@@ -987,46 +1042,51 @@ module anadyr_eq_tb;
     logic [31:0] value;
 
     power_up();
+    check_reset_values(8'h01, 8'h01, 1'b0);
+    load_cases("tx_static,rx_adapt,tx_offset,saturate,combined,qpsk,qam16,pol_rotate");
+
+    // Run eight cases from one START, which waits for each channel's burst, offered once the channel is loaded
+    enable_irq(1'b1);
+    csr_write(RESP_CHAN, 32'd3);
+    for (int k = 0; k < CHANNELS; k++)
+      arm(k);
+    run_start_ns = $realtime;
+    start_sequence(8'hFF);
+    for (int k = 0; k < CHANNELS; k++) begin
+      setup_channel(k);
+      start_burst(k, 25);
+    end
+    progress("configuration, starting taps and receiver-side taps loaded, each followed by its burst");
+
+    // Check the identity and the unused addresses while the first runs go on
     expect_read(ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
     expect_read(16'h000A, 32'hFFFF_FFFF, 32'h0, "unused address 0x000A");
     csr_write(16'h000A, 32'hFFFF_FFFF);
     expect_read(16'h000A, 32'hFFFF_FFFF, 32'h0, "unused address 0x000A after a write");
     expect_read(partition_address(0, P_UNUSED), 32'hFFFF_FFFF, 32'h0, $sformatf("unused partition address 0x%02h", P_UNUSED));
-    check_reset_values(8'h01, 8'h01, 1'b0);
     settle("identity and reset values");
     check_capabilities();
 
-    // Run eight cases from one START
-    load_cases("tx_static,rx_adapt,tx_offset,saturate,combined,qpsk,qam16,pol_rotate");
-    setup_channels(8'hFF);
-    enable_irq(1'b1);
-    csr_write(RESP_CHAN, 32'd3);
-    for (int k = 0; k < CHANNELS; k++) begin
-      arm(k);
-      start_burst(k, 25);
-    end
-    run_start_ns = $realtime;
-    run_sequence(8'hFF, 20 * SYMBOLS * 46 * 8, 1'b1, cycles);
+    // Compare the first channels to finish while the others run, and the rest during the timed runs
+    compare_partitions_when_done(8'h07, 8'h07);
+    for (int k = 3; k < CHANNELS; k++)
+      pending_partitions.push_back(k);
+    wait_done_irq(20 * SYMBOLS * 46 * 8);
+    cycles = clk_cycles - start_cycle;
     run_end_ns = $realtime;
-    for (int k = 0; k < CHANNELS; k++)
-      compare_results(k);
-    compare_response(3);
-    settle("results and response of channel 3 from the sequence");
-    compare_history(2);
-    compare_history(3);
-    settle("history of channels 2 and 3");
+    progress($sformatf("done_irq %0d cycles after START", cycles));
+    end_sequence(8'hFF, 1'b1);
+    compare_outcome(8'hFF, 8'h0C, 3);
     for (int k = 0; k < CHANNELS; k++)
       if (k != 3) begin
         engine_response(k);
         settle($sformatf("engine command and response of channel %0d", k));
       end
-    compare_partition(0);
 
-    // Time two runs of different length on channel 0, and check the other channels meanwhile. The checks must end
-    // before the last pass does, because partition accesses during the engine's snapshot reads delay done_irq.
+    // Time two runs of different length on channel 0, and compare the other channels meanwhile. The accesses must
+    // end before the last pass does, because partition accesses during the engine's snapshot reads delay done_irq.
     timed_start(8'h01, 1);
-    for (int k = 1; k <= 2; k++)
-      compare_partition(k);
+    compare_pending_before(start_cycle + SYMBOLS * slot_cycles);
     timed_finish(8'h01, 1, one_pass);
     read_results(0, blank_results);
 
@@ -1038,10 +1098,10 @@ module anadyr_eq_tb;
     part_write(1, P_CONTROL, RUN);
     progress("tx_phase loaded on channel 1, RUN pending");
     timed_start(8'h01, 2);
-    for (int k = 3; k < CHANNELS - 1; k++)
-      compare_partition(k);
+    compare_pending_before(start_cycle + 2 * SYMBOLS * slot_cycles);
     timed_finish(8'h01, 2, two_passes);
-    compare_partition(7);
+    while (pending_partitions.size() != 0)
+      compare_partition(pending_partitions.pop_front(), 1'b1);
 
     // The one-pass run leaves an older snapshot in slot 1 of channel 0, and the other channels end in slot 1, so
     // the engine must take slot 0 for it to match the two-pass run.
@@ -1063,17 +1123,12 @@ module anadyr_eq_tb;
     settle("throughput");
 
     // Compare tx_phase on channel 1, with its results from an engine command
-    for (int i = 0; i <= 100; i++) begin
-      part_read(1, P_STATUS, value);
-      if (value[2] == 1'b1)
-        break;
-      if (i == 100)
-        fail($sformatf("channel 1 does not finish tx_phase (STATUS 0x%08h)", value));
-      clk_wait(500);
-    end
+    wait_channel_done(1);
+    part_read(1, P_STATUS, value);
     csr_write(ENGINE_CMD, engine_command(1, int'(value[9:8])));
     wait_engine_idle();
-    compare_channel(1, 1'b0, 1'b1);
+    compare_partition(1, 1'b0);
+    compare_outcome(8'h02, 8'h02, -1);
   endtask
 
   task automatic test_stream();
@@ -1084,14 +1139,13 @@ module anadyr_eq_tb;
     power_up();
     load_cases("rx_static,hold,rx_static,hold,rx_static,hold,rx_static,hold");
     linear_passes = 2;
-    setup_channels(8'hFF);
     enable_irq(1'b1);
     csr_write(RESP_CHAN, 32'd6);
 
-    // Hold beats on idle channels
+    // Hold beats on idle channels while every channel is loaded
     for (int k = 0; k < CHANNELS - 1; k++)
       start_burst(k, 0);
-    clk_wait(300);
+    setup_channels(8'hFF);
     for (int k = 0; k < CHANNELS - 1; k++)
       if (beat_index[k] != 0 || smp_valid[k] !== 1'b1)
         mismatch($sformatf("channel %0d: %0d beats moved while idle", k, beat_index[k]));
@@ -1099,7 +1153,8 @@ module anadyr_eq_tb;
 
     // Arm a channel with valid low
     arm(7);
-    clk_wait(200);
+    for (int i = 0; i < 200 && smp_ready[7] !== 1'b1; i++)
+      clk_wait(1);
     if (smp_ready[7] !== 1'b1 || smp_valid[7] !== 1'b0)
       mismatch("smp7_ready is not high on the armed channel with valid low");
     settle("ready does not wait for valid");
@@ -1127,7 +1182,7 @@ module anadyr_eq_tb;
 
     // Offer the next bursts at once
     for (int done_count = 0; done_count < CHANNELS;) begin
-      clk_wait(1);
+      @(posedge clk);
       done_count = 0;
       for (int k = 0; k < CHANNELS; k++)
         if (captured[k] == BURST_BEATS && beat_index[k] >= BURST_BEATS)
@@ -1137,11 +1192,12 @@ module anadyr_eq_tb;
     end
     progress("every burst captured, the next burst waits");
 
+    compare_partitions_when_done(8'hFF, 8'h40);
     wait_done_irq(20 * SYMBOLS * 46 * 8);
     cycles = clk_cycles - start_cycle;
     progress($sformatf("done_irq %0d cycles after START", cycles));
     end_sequence(8'hFF, 1'b1);
-    compare_channels(8'b0100_0000, 8'b0100_0000, 6);
+    compare_outcome(8'hFF, 8'h40, 6);
     for (int k = 0; k < CHANNELS; k++)
       if (beat_index[k] != 0 || smp_valid[k] !== 1'b1)
         mismatch($sformatf("channel %0d: the waiting beat moved or was dropped", k));
@@ -1182,26 +1238,58 @@ module anadyr_eq_tb;
 
   logic [31:0] next_config [CHANNELS][3];
 
+  // Write the next run's configuration while the channel runs, which must not change the run
+  task automatic write_next_config(input int channel);
+    wait_state(channel, RUNNING, 20);
+    next_config[channel][0] = with_passes(case_config[channel][0] ^ 32'h0000_0001, 1);
+    next_config[channel][1] = case_config[channel][1] ^ 32'h0000_1111;
+    next_config[channel][2] = case_config[channel][2] ^ 32'h0012_3456;
+    part_write(channel, P_CONFIG, next_config[channel][0]);
+    part_write(channel, P_STEP, next_config[channel][1]);
+    part_write(channel, P_FREQ_INIT, next_config[channel][2]);
+    expect_read(partition_address(channel, P_CONFIG), 32'hFFFF_FFFF, next_config[channel][0],
+                $sformatf("channel %0d CONFIG", channel));
+  endtask
+
+  // Tap registers are ignored while the channel runs, and read 0
+  task automatic try_tap_registers(input int channel);
+    part_write(channel, P_TAP_LO, 32'hDEAD_BEEF);
+    part_write(channel, P_TAP_HI, 32'hCAFE_F00D);
+    expect_read(partition_address(channel, P_TAP_LO), 32'hFFFF_FFFF, 32'h0,
+                $sformatf("channel %0d TAP_LO while running", channel));
+    expect_read(partition_address(channel, P_TAP_HI), 32'hFFFF_FFFF, 32'h0,
+                $sformatf("channel %0d TAP_HI while running", channel));
+    part_write(channel, P_TAP_ADDR, 32'h105);
+    part_write(channel, P_TAP_ADDR, 32'h005);
+    expect_read(partition_address(channel, P_TAP_LO), 32'hFFFF_FFFF, 32'h0,
+                $sformatf("channel %0d TAP_LO after a TAP_ADDR read while running", channel));
+    part_write(channel, P_RX_TAP + 8'd2, 32'h0000_1234);
+    part_write(channel, P_RX_TAP + 8'd3, 32'h0000_5678);
+    expect_read(partition_address(channel, P_RX_TAP + 8'd2), 32'hFFFF_FFFF, 32'h0,
+                $sformatf("channel %0d RX_TAP 2", channel));
+    expect_read(partition_address(channel, P_RX_TAP + 8'd3), 32'hFFFF_FFFF, 32'h0,
+                $sformatf("channel %0d RX_TAP 3", channel));
+    expect_read(partition_address(channel, P_STATUS), 32'h0000_0003, {30'b0, RUNNING},
+                $sformatf("channel %0d still running after the checks", channel));
+    settle($sformatf("register writes during the run of channel %0d", channel));
+  endtask
+
+  // Channels 0 to 6 run in a first sequence, which START opens before they are loaded, so that each run starts as
+  // soon as its channel is loaded. Channel 7 is loaded meanwhile and runs in a second sequence, which
+  // test_register_reset starts.
+  logic [31:0] loaded_lo;
+  logic [31:0] loaded_hi;
+
   task automatic run_with_requests();
     logic [31:0] value;
     logic [31:0] baseline [CHANNELS][4];
     logic [255:0] snap_before;
     logic [255:0] snap_after;
-    logic [31:0] loaded_lo;
-    logic [31:0] loaded_hi;
     longint cycles;
 
     power_up();
     load_cases("hold,rx_static,hold,rx_static,hold,rx_static,hold,rx_static");
     linear_passes = 4;
-    setup_channels(8'hFF);
-    loaded_lo = tap_lo_shadow[0];
-    loaded_hi = tap_hi_shadow[0];
-    for (int k = 0; k < CHANNELS; k++) begin
-      arm(k);
-      start_burst(k, 10);
-    end
-    wait_captured(8'hFF, 20_000);
 
     // Record results before the run
     for (int k = 0; k < CHANNELS; k++)
@@ -1211,8 +1299,9 @@ module anadyr_eq_tb;
 
     enable_irq(1'b1);
     csr_write(RESP_CHAN, 32'd1);
-    start_sequence(8'hFF);
-    wait_state(7, RUNNING, 20);
+    for (int k = 0; k < CHANNELS - 1; k++)
+      arm(k);
+    start_sequence(8'h7F);
 
     // Send requests that must be ignored
     expect_read(STATUS, 32'h0003_FF00, 32'h0002_0000, "STATUS while the sequence runs");
@@ -1233,49 +1322,38 @@ module anadyr_eq_tb;
                     $sformatf("result register %0d of channel %0d during the run", i, k));
     settle("START, ENGINE_CMD and SNAP_ADDR ignored during a sequence");
 
-    // Write the next run's configuration
-    for (int k = 0; k < CHANNELS; k++) begin
-      next_config[k][0] = with_passes(case_config[k][0] ^ 32'h0000_0001, 1);
-      next_config[k][1] = case_config[k][1] ^ 32'h0000_1111;
-      next_config[k][2] = case_config[k][2] ^ 32'h0012_3456;
-      part_write(k, P_CONFIG, next_config[k][0]);
-      part_write(k, P_STEP, next_config[k][1]);
-      part_write(k, P_FREQ_INIT, next_config[k][2]);
-      expect_read(partition_address(k, P_CONFIG), 32'hFFFF_FFFF, next_config[k][0], $sformatf("channel %0d CONFIG", k));
+    // Load each channel and give it its burst, then write the next run's configuration into the channel before
+    for (int k = 0; k < CHANNELS - 1; k++) begin
+      setup_channel(k);
+      start_burst(k, 10);
+      if (k == 0) begin
+        loaded_lo = tap_lo_shadow[0];
+        loaded_hi = tap_hi_shadow[0];
+      end else begin
+        write_next_config(k - 1);
+      end
+      if (k == 1)
+        try_tap_registers(0);
     end
+    write_next_config(CHANNELS - 2);
+    setup_channel(7);
+    arm(7);
+    start_burst(7, 10);
+    progress("channels 0 to 6 loaded and running, channel 7 loaded and capturing");
 
-    // Try the tap registers while running
-    for (int k = 0; k < CHANNELS; k += 7) begin
-      part_write(k, P_TAP_LO, 32'hDEAD_BEEF);
-      part_write(k, P_TAP_HI, 32'hCAFE_F00D);
-      expect_read(partition_address(k, P_TAP_LO), 32'hFFFF_FFFF, 32'h0, $sformatf("channel %0d TAP_LO while running", k));
-      expect_read(partition_address(k, P_TAP_HI), 32'hFFFF_FFFF, 32'h0, $sformatf("channel %0d TAP_HI while running", k));
-      part_write(k, P_TAP_ADDR, 32'h105);
-      part_write(k, P_TAP_ADDR, 32'h005);
-      expect_read(partition_address(k, P_TAP_LO), 32'hFFFF_FFFF, 32'h0,
-                  $sformatf("channel %0d TAP_LO after a TAP_ADDR read while running", k));
-      part_write(k, P_RX_TAP + 8'd2, 32'h0000_1234);
-      part_write(k, P_RX_TAP + 8'd3, 32'h0000_5678);
-      expect_read(partition_address(k, P_RX_TAP + 8'd2), 32'hFFFF_FFFF, 32'h0, $sformatf("channel %0d RX_TAP 2", k));
-      expect_read(partition_address(k, P_RX_TAP + 8'd3), 32'hFFFF_FFFF, 32'h0, $sformatf("channel %0d RX_TAP 3", k));
-    end
-    for (int k = 0; k < CHANNELS; k += 7)
-      expect_read(partition_address(k, P_STATUS), 32'h0000_0003, {30'b0, RUNNING},
-                  $sformatf("channel %0d still running after the checks", k));
-    settle("register writes during the run");
-
+    // Compare the partitions as their runs end, channel 0's TAP_LO and TAP_HI first, before its tap reads load them
+    wait_channel_done(0);
+    expect_read(partition_address(0, P_TAP_LO), 32'hFFFF_FFFF, loaded_lo, "channel 0 TAP_LO after the run");
+    expect_read(partition_address(0, P_TAP_HI), 32'hFFFF_FFFF, loaded_hi, "channel 0 TAP_HI after the run");
+    compare_partitions_when_done(8'h7F, 8'h01);
     wait_done_irq(20 * SYMBOLS * 46 * 8);
     cycles = clk_cycles - start_cycle;
     progress($sformatf("done_irq %0d cycles after START", cycles));
-    end_sequence(8'hFF, 1'b0);
+    end_sequence(8'h7F, 1'b0);
 
     // Check the run kept the old settings
-    expect_read(partition_address(0, P_TAP_LO), 32'hFFFF_FFFF, loaded_lo, "channel 0 TAP_LO after the run");
-    expect_read(partition_address(0, P_TAP_HI), 32'hFFFF_FFFF, loaded_hi, "channel 0 TAP_HI after the run");
-    compare_channels(8'b0000_0001, 8'b0000_0100, 1);
-    compare_tap_word(7, 5);
-    settle("channel 7 tap word 5 kept through the run");
-    for (int k = 0; k < CHANNELS; k++) begin
+    compare_outcome(8'h7F, 8'h04, 1);
+    for (int k = 0; k < CHANNELS - 1; k++) begin
       expect_read(partition_address(k, P_STEP), 32'hFFFF_FFFF, next_config[k][1], $sformatf("channel %0d STEP", k));
       expect_read(partition_address(k, P_FREQ_INIT), 32'hFFFF_FFFF, next_config[k][2],
                   $sformatf("channel %0d FREQ_INIT", k));
@@ -1351,13 +1429,18 @@ module anadyr_eq_tb;
         mismatch($sformatf("channel %0d: the beat offered after rst_n moved before ARM", k));
     settle("rst_n in mid-traffic");
 
-    // Run every case from the waiting beats
+    // Run every case from the waiting beats, and compare the partitions while the engine works through them
     setup_channels(8'hFF);
     csr_write(RESP_CHAN, 32'd7);
     for (int k = 0; k < CHANNELS; k++)
       arm(k);
-    run_sequence(8'hFF, 20 * SYMBOLS * 46 * 8, 1'b0, cycles);
-    compare_channels(8'b1000_0000, 8'b0000_0000, 7);
+    start_sequence(8'hFF);
+    compare_partitions_when_done(8'hFF, 8'h80);
+    wait_done_irq(20 * SYMBOLS * 46 * 8);
+    cycles = clk_cycles - start_cycle;
+    progress($sformatf("done_irq %0d cycles after START", cycles));
+    end_sequence(8'hFF, 1'b0);
+    compare_outcome(8'hFF, 8'h00, 7);
 
     // Reset the core alone
     irq_held_high = 1'b1;
@@ -1375,18 +1458,15 @@ module anadyr_eq_tb;
   task automatic test_register_reset();
     logic [31:0] value;
     int latency;
-    longint cycles;
 
     run_with_requests();
     if (done_irq !== 1'b1)
       mismatch("done_irq is not high before the register reset");
 
-    // Start a single-pass sequence on channel 7
-    arm(7);
-    start_burst(7, 0);
-    wait_captured(8'h80, 20_000);
+    // Start the sequence of channel 7, whose burst is captured, and try its registers while it runs
     start_sequence(8'h80);
-    wait_state(7, RUNNING, 20);
+    write_next_config(7);
+    try_tap_registers(7);
 
     part_write(6, P_FREQ_INIT, 32'h0);
     latency = csr.ack_cycles;
@@ -1446,6 +1526,11 @@ module anadyr_eq_tb;
     csr_write(IRQ_STATUS, 32'h1);
     sequence_open = 1'b0;
     settle("core ran through reg_rst_n");
+
+    // Compare channel 7, whose run the register resets and the writes into it must not have changed
+    compare_partition(7, 1'b0);
+    compare_tap_word(7, 5);
+    compare_outcome(8'h80, 8'h00, -1);
 
     // Assert both resets during a read
     both_resets_during_read(partition_address(1, P_CONFIG), 6);
@@ -1571,16 +1656,13 @@ module anadyr_eq_tb;
     settle("ABORT while the engine processes a channel");
 
     // Compare the channels, channel 2 without its results
-    compare_channel(0, 1'b0, 1'b0);
-    compare_response(0);
-    settle("response of channel 0");
-    compare_channel(1, 1'b0, 1'b0);
-    compare_partition_status(2);
-    compare_carrier(2);
-    compare_rx_taps(2);
+    compare_partition(0, 1'b0);
+    compare_partition(1, 1'b0);
+    compare_partition(2, 1'b0);
+    compare_outcome(8'h03, 8'h00, 0);
     for (int i = 0; i < TAP_WORDS; i += 8)
       compare_tap_word(0, i);
-    settle("channel 2 and main taps of channel 0");
+    settle("main taps of channel 0");
   endtask
 
   // Main

@@ -263,13 +263,20 @@ interface anadyr_csr_port (input logic reg_clk);
     release_bundle();
   endtask
 
-  // Check ack once a cycle until it reaches the level, for at most limit cycles
+  // Wait for ack to reach the level, for at most limit cycles, and return a quarter period after the edge that
+  // changed it. Waking on the level and the clock edges, not a quarter period after every edge, saves the
+  // simulator a time step a cycle.
   task automatic wait_ack(input logic level, input int limit, output int waited);
-    waited = 0;
-    do begin
-      wait_cycles(1);
-      waited++;
-    end while (ack !== level && waited < limit);
+    real start;
+
+    start = $realtime;
+    while (ack !== level && $realtime - start < real'(limit) * REG_PERIOD_NS)
+      @(ack or posedge reg_clk);
+    if ($realtime - last_edge < REG_PERIOD_NS * 0.01)
+      #(REG_PERIOD_NS * 0.25);
+    else
+      align();
+    waited = int'(($realtime - start) / REG_PERIOD_NS);
   endtask
 
   // One four-phase access. The outcome is 0 when it completed, 1 when ack never rose and 2 when it never fell.
