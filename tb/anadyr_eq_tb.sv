@@ -1018,12 +1018,40 @@ module anadyr_eq_tb;
     end_sequence(mask, 1'b1);
   endtask
 
+  // Load a case on a channel outside any sequence and start its run with the partition's own RUN
+  task automatic start_direct_case(input int channel, input string name);
+    load_case(channel, name);
+    setup_channel(channel);
+    arm(channel);
+    start_burst(channel, 25);
+    part_write(channel, P_CONTROL, RUN);
+    progress($sformatf("%s loaded on channel %0d, RUN pending", name, channel));
+  endtask
+
+  // Results, response and history of such a case, once its run is over, through ENGINE_CMD and SNAP_ADDR
+  task automatic compare_direct_outcome(input int channel);
+    wait_channel_done(channel);
+    engine_response(channel);
+    compare_history(channel);
+    settle($sformatf("channel %0d results, response and history against %s", channel, case_name[channel]));
+  endtask
+
   // Compare waiting partitions while a timed run goes on, each only if it ends well before the run's last pass
   int pending_partitions [$];
 
   task automatic compare_pending_before(input longint deadline);
     while (pending_partitions.size() != 0 && clk_cycles + 10_000 < deadline)
       compare_partition(pending_partitions.pop_front(), 1'b1);
+  endtask
+
+  // Compare a waiting partition now, before its channel is loaded again
+  task automatic compare_pending_channel(input int channel);
+    foreach (pending_partitions[n])
+      if (pending_partitions[n] == channel) begin
+        pending_partitions.delete(n);
+        compare_partition(channel, 1'b1);
+        return;
+      end
   endtask
 
   task automatic read_results(input int channel, output logic [31:0] values [4]);
@@ -1039,7 +1067,6 @@ module anadyr_eq_tb;
     real run_start_ns;
     real run_end_ns;
     logic [31:0] blank_results [4];
-    logic [31:0] value;
 
     power_up();
     check_reset_values(8'h01, 8'h01, 1'b0);
@@ -1076,9 +1103,20 @@ module anadyr_eq_tb;
     run_end_ns = $realtime;
     progress($sformatf("done_irq %0d cycles after START", cycles));
     end_sequence(8'hFF, 1'b1);
-    compare_outcome(8'hFF, 8'h0C, 3);
+    compare_outcome(8'hFF, 8'h00, 3);
+
+    // Channels 1 and 2 run quarter and exchange as soon as their own checks are over, while the others are checked
+    engine_response(1);
+    settle("engine command and response of channel 1");
+    start_direct_case(1, "quarter");
+    compare_history(2);
+    engine_response(2);
+    settle("history, engine command and response of channel 2");
+    start_direct_case(2, "exchange");
+    compare_history(3);
+    settle("history of channel 3");
     for (int k = 0; k < CHANNELS; k++)
-      if (k != 3) begin
+      if (k != 1 && k != 2 && k != 3) begin
         engine_response(k);
         settle($sformatf("engine command and response of channel %0d", k));
       end
@@ -1090,13 +1128,14 @@ module anadyr_eq_tb;
     timed_finish(8'h01, 1, one_pass);
     read_results(0, blank_results);
 
-    // Start tx_phase on channel 1, to run beside the two-pass timed run. Its checks come after the timed runs.
-    load_case(1, "tx_phase");
-    setup_channel(1);
-    arm(1);
-    start_burst(1, 25);
-    part_write(1, P_CONTROL, RUN);
-    progress("tx_phase loaded on channel 1, RUN pending");
+    // Check quarter and exchange through the engine and the snapshot port, and start tx_phase on channel 4 to run
+    // beside the two-pass timed run, which also covers the partition checks of channels 1 and 2
+    compare_direct_outcome(1);
+    compare_direct_outcome(2);
+    pending_partitions.push_back(1);
+    pending_partitions.push_back(2);
+    compare_pending_channel(4);
+    start_direct_case(4, "tx_phase");
     timed_start(8'h01, 2);
     compare_pending_before(start_cycle + 2 * SYMBOLS * slot_cycles);
     timed_finish(8'h01, 2, two_passes);
@@ -1122,13 +1161,9 @@ module anadyr_eq_tb;
       mismatch($sformatf("%.3f cycles a symbol measured, CAPS gives %0d", per_symbol, slot_cycles));
     settle("throughput");
 
-    // Compare tx_phase on channel 1, with its results from an engine command
-    wait_channel_done(1);
-    part_read(1, P_STATUS, value);
-    csr_write(ENGINE_CMD, engine_command(1, int'(value[9:8])));
-    wait_engine_idle();
-    compare_partition(1, 1'b0);
-    compare_outcome(8'h02, 8'h02, -1);
+    // Compare tx_phase on channel 4, without its main taps
+    compare_partition(4, 1'b0);
+    compare_direct_outcome(4);
   endtask
 
   task automatic test_stream();
@@ -1236,17 +1271,21 @@ module anadyr_eq_tb;
     settle("global ABORT ends the sequence and the capture");
   endtask
 
-  logic [31:0] next_config [CHANNELS][3];
+  logic [31:0] next_config [CHANNELS][4];
 
-  // Write the next run's configuration while the channel runs, which must not change the run
+  // Write the next run's configuration while the channel runs, which must not change the run. The pilot
+  // configuration asks for one pilot at symbol 16, so a run that took it at once would count matches.
   task automatic write_next_config(input int channel);
     wait_state(channel, RUNNING, 20);
     next_config[channel][0] = with_passes(case_config[channel][0] ^ 32'h0000_0001, 1);
     next_config[channel][1] = case_config[channel][1] ^ 32'h0000_1111;
     next_config[channel][2] = case_config[channel][2] ^ 32'h0012_3456;
+    next_config[channel][3] = 32'h0004_0210;
     part_write(channel, P_CONFIG, next_config[channel][0]);
     part_write(channel, P_STEP, next_config[channel][1]);
     part_write(channel, P_FREQ_INIT, next_config[channel][2]);
+    part_write(channel, P_PILOT_CFG, next_config[channel][3]);
+    pilot_shadow[channel][0] = next_config[channel][3];
     expect_read(partition_address(channel, P_CONFIG), 32'hFFFF_FFFF, next_config[channel][0],
                 $sformatf("channel %0d CONFIG", channel));
   endtask
@@ -1351,15 +1390,6 @@ module anadyr_eq_tb;
     progress($sformatf("done_irq %0d cycles after START", cycles));
     end_sequence(8'h7F, 1'b0);
 
-    // Check the run kept the old settings
-    compare_outcome(8'h7F, 8'h04, 1);
-    for (int k = 0; k < CHANNELS - 1; k++) begin
-      expect_read(partition_address(k, P_STEP), 32'hFFFF_FFFF, next_config[k][1], $sformatf("channel %0d STEP", k));
-      expect_read(partition_address(k, P_FREQ_INIT), 32'hFFFF_FFFF, next_config[k][2],
-                  $sformatf("channel %0d FREQ_INIT", k));
-    end
-    settle("configuration kept for the next run");
-
     // Check that no second sequence follows
     clk_wait(300);
     expect_read(STATUS, 32'h0003_0000, 32'h0, "STATUS well after the sequence");
@@ -1369,10 +1399,6 @@ module anadyr_eq_tb;
         mismatch($sformatf("channel %0d runs again after the sequence", k));
     end
     settle("ignored START left no sequence behind");
-
-    // Run an engine command while idle
-    engine_response(4);
-    settle("engine command and response of channel 4");
   endtask
 
   task automatic test_core_reset();
@@ -1463,10 +1489,21 @@ module anadyr_eq_tb;
     if (done_irq !== 1'b1)
       mismatch("done_irq is not high before the register reset");
 
-    // Start the sequence of channel 7, whose burst is captured, and try its registers while it runs
+    // Start the sequence of channel 7, whose burst is captured, and try its registers while it runs. The results
+    // and configuration of the first sequence are compared meanwhile, because the engine writes only channel 7's
+    // results, at the end, and the register resets below write FREQ_INIT.
     start_sequence(8'h80);
     write_next_config(7);
     try_tap_registers(7);
+    compare_outcome(8'h7F, 8'h00, 1);
+    for (int k = 0; k < CHANNELS - 1; k++) begin
+      expect_read(partition_address(k, P_STEP), 32'hFFFF_FFFF, next_config[k][1], $sformatf("channel %0d STEP", k));
+      expect_read(partition_address(k, P_FREQ_INIT), 32'hFFFF_FFFF, next_config[k][2],
+                  $sformatf("channel %0d FREQ_INIT", k));
+      expect_read(partition_address(k, P_PILOT_CFG), 32'hFFFF_FFFF, next_config[k][3],
+                  $sformatf("channel %0d PILOT_CFG", k));
+    end
+    settle("configuration kept for the next run");
 
     part_write(6, P_FREQ_INIT, 32'h0);
     latency = csr.ack_cycles;
@@ -1527,10 +1564,15 @@ module anadyr_eq_tb;
     sequence_open = 1'b0;
     settle("core ran through reg_rst_n");
 
-    // Compare channel 7, whose run the register resets and the writes into it must not have changed
+    // Compare channel 7, whose run the register resets and the writes into it must not have changed, and the
+    // history of channel 2, which the snapshot port gives only while no sequence is busy
     compare_partition(7, 1'b0);
     compare_tap_word(7, 5);
-    compare_outcome(8'h80, 8'h00, -1);
+    compare_outcome(8'h80, 8'h04, -1);
+
+    // Run an engine command while idle
+    engine_response(4);
+    settle("engine command and response of channel 4");
 
     // Assert both resets during a read
     both_resets_during_read(partition_address(1, P_CONFIG), 6);
