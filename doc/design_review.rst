@@ -70,8 +70,8 @@ drop.
    * - R10
      - The square slicer locks at any quarter turn. At 90 degrees the reported skew has the wrong sign and the gain ratio is inverted.
      - high
-     - Not fixed yet. The specification has no quadrant reference.
-     - open; model study case (b) shows the sign change
+     - Firmware loads known symbols (pilots or the frame word) and their spacing. In each pass the partition counts how often each output's decision signs match each polarization's pilots under each quarter turn, takes the best turn and whether the outputs are exchanged, and its snapshot port turns the slot's words back before the engine or firmware reads them (specification, "Quadrant and polarization reference"). It cost 1,415 synthesized cells (4.0%) and 462 registers, 304 of them the pilot registers and their run-time copies.
+     - model tests of starts at 0, 90, 180 and 270 degrees, static and at 2 pi/512 rad a symbol; cases ``quarter`` and ``exchange`` in the testbench's ``workload`` run, with ``REF_RESULT``, ``REF_MATCH``, history and results compared bit for bit
    * - R11
      - The crossing levels have no reset, so at power-up request and acknowledge can both be high (deadlock) or a random access can be performed.
      - high
