@@ -969,6 +969,9 @@ module anadyr_eq_tb;
   localparam int SLOW_CHANNELS [5] = '{0, 4, 5, 6, 7};
   localparam logic [7:0] SWEEP_MASKS [3] = '{8'hFF, 8'h80, 8'h01};
 
+  // One pilot at symbol 16, written into PILOT_CFG during runs, which must not take it
+  localparam logic [31:0] LATE_PILOT = 32'h0004_0210;
+
   // Record the clk cycle of done_irq, so the register port stays free for checks while a timed run goes on.
   bit done_armed = 1'b0;
   longint done_cycle = 0;
@@ -1137,6 +1140,8 @@ module anadyr_eq_tb;
     compare_pending_channel(4);
     start_direct_case(4, "tx_phase");
     timed_start(8'h01, 2);
+    part_write(0, P_PILOT_CFG, LATE_PILOT);
+    pilot_shadow[0][0] = LATE_PILOT;
     compare_pending_before(start_cycle + 2 * SYMBOLS * slot_cycles);
     timed_finish(8'h01, 2, two_passes);
     while (pending_partitions.size() != 0)
@@ -1149,7 +1154,8 @@ module anadyr_eq_tb;
                   $sformatf("result register %0d of channel 0 after one blank pass against two", i));
     expect_read(partition_address(0, P_REF_RESULT), 32'hFFFF_FFFF, reference_model[0],
                 "channel 0 REF_RESULT after the timed runs without pilots");
-    expect_read(partition_address(0, P_REF_MATCH), 32'hFFFF_FFFF, 32'h0, "channel 0 REF_MATCH after the timed runs");
+    expect_read(partition_address(0, P_REF_MATCH), 32'hFFFF_FFFF, 32'h0,
+                "channel 0 REF_MATCH after the timed runs, with PILOT_CFG written during the first pass");
     settle("results of the timed runs");
     per_symbol = real'(two_passes - one_pass) / real'(SYMBOLS);
     progress($sformatf("START to done_irq: %0d cycles for one pass, %0d for two", one_pass, two_passes));
@@ -1280,7 +1286,7 @@ module anadyr_eq_tb;
     next_config[channel][0] = with_passes(case_config[channel][0] ^ 32'h0000_0001, 1);
     next_config[channel][1] = case_config[channel][1] ^ 32'h0000_1111;
     next_config[channel][2] = case_config[channel][2] ^ 32'h0012_3456;
-    next_config[channel][3] = 32'h0004_0210;
+    next_config[channel][3] = LATE_PILOT;
     part_write(channel, P_CONFIG, next_config[channel][0]);
     part_write(channel, P_STEP, next_config[channel][1]);
     part_write(channel, P_FREQ_INIT, next_config[channel][2]);
