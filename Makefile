@@ -157,6 +157,24 @@ $(CHAN_VIEWS)/anadyr_chan.lef: $(chan_KEYS)/views.key $(chan_RESULTS)/6_final.gd
 .PHONY: chan-views
 chan-views: $(CHAN_VIEWS)/anadyr_chan.lef
 
+# Pins of revision B against revision A: west and south pins keep their
+# place, north pins move with the north edge
+COMPARE_PINS_DIR ?= $(BUILD_DIR)/checks/compare_pins
+
+.PHONY: chan-compare-pins eq-compare-pins test-compare-pins
+chan-compare-pins:
+	$(PYTHON) scripts/compare_pins.py $(chan_DIR)/rev_a/results/6_final.def $(chan_DIR)/rev_b/results/6_final.def
+
+eq-compare-pins:
+	$(PYTHON) scripts/compare_pins.py $(eq_DIR)/rev_a/results/6_final.def $(eq_DIR)/rev_b/results/6_final.def
+
+# Each level's revision A layout and damaged copies of it
+test-compare-pins:
+	@status=0; \
+	$(PYTHON) scripts/test_compare_pins.py --def $(chan_DIR)/rev_a/results/6_final.def --out $(COMPARE_PINS_DIR)/$(chan_NAME) || status=1; \
+	$(PYTHON) scripts/test_compare_pins.py --def $(eq_DIR)/rev_a/results/6_final.def --out $(COMPARE_PINS_DIR)/$(eq_NAME) || status=1; \
+	exit $$status
+
 # Continuous integration: the partition through global placement with its
 # checks, the floorplan check and its own test, and the equivalence of the
 # placed netlist with the RTL
@@ -192,7 +210,7 @@ help:
 	@echo "         chan-views chan-check-floorplan chan-check-final"
 	@echo "         eq-synth eq-floorplan eq-global-place eq-place eq-cts eq-grt eq-route eq-final eq-check-floorplan eq-check-final"
 	@echo "         chan-scan-shift eq-scan-shift test-scan-shift xreset xreset-netlist test-xreset"
-	@echo "         flat-timing test-flat-timing"
+	@echo "         flat-timing test-flat-timing chan-compare-pins eq-compare-pins test-compare-pins"
 	@echo "         ci ci-flow ci-equivalence pictures tools-versions"
 	@echo "variables: REVISION=$(REVISION) (a or b)"
 
