@@ -157,6 +157,36 @@ $(CHAN_VIEWS)/anadyr_chan.lef: $(chan_KEYS)/views.key $(chan_RESULTS)/6_final.gd
 .PHONY: chan-views
 chan-views: $(CHAN_VIEWS)/anadyr_chan.lef
 
+# Views of the top for the hand-off, written as the partition's are. The
+# top's flow settings name no typical libraries, so this session is given
+# them. It also takes its own thread count, because NUM_CORES is part of
+# every stage key and a change of it would rebuild both levels.
+EQ_VIEWS         = $(eq_RUN)/views
+EQ_VIEW_SDC      = constraints/anadyr_eq/func.sdc
+EQ_VIEW_THREADS ?= 3
+EQ_TYP_LIB_FILES = $$(TC_NLDM_LIB_FILES) $(CHAN_VIEWS)/anadyr_chan_typ.lib
+$(eval $(call stage_key,$(eq_KEYS)/views.key,flow/common/write_views.tcl,$(eq_KEYS)/final.key,$(EQ_VIEW_SDC)))
+
+$(EQ_VIEWS)/anadyr_eq.lef: $(eq_KEYS)/views.key $(eq_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	$(foreach corner,fast typ slow,VIEW_CORNER=$(corner) VIEW_DIR=$(EQ_VIEWS) VIEW_SDC=$(abspath $(EQ_VIEW_SDC)) \
+	  $(call flow_script,$(eq_FLOW) NUM_CORES=$(EQ_VIEW_THREADS) TYP_LIB_FILES='$(EQ_TYP_LIB_FILES)',$(PROJECT_ROOT)/flow/common/write_views.tcl,views_$(corner)) && ) true
+
+.PHONY: eq-views
+eq-views: $(EQ_VIEWS)/anadyr_eq.lef
+
+# Hand-off folder of both levels from the final layouts, their views, the
+# sign-off command's parasitics and the constraints. It starts no stage of
+# the flow and fails on any input that is missing. HANDOFF_SPEF=flow takes
+# the flow's single SPEF in place of the parasitics at each corner.
+HANDOFF_DIR  ?= $(BUILD_DIR)/handoff/rev_$(REVISION)
+HANDOFF_SPEF ?= signoff
+
+.PHONY: handoff
+handoff:
+	$(PYTHON) scripts/handoff.py --revision $(REVISION) --out $(HANDOFF_DIR) --spef $(HANDOFF_SPEF) --signoff $(SIGNOFF_OUT) \
+	  --level chan:$(chan_NAME):$(chan_RUN) --level eq:$(eq_NAME):$(eq_RUN)
+
 # Pins of revision B against revision A: west and south pins keep their
 # place, north pins move with the north edge
 COMPARE_PINS_DIR ?= $(BUILD_DIR)/checks/compare_pins
@@ -209,10 +239,11 @@ help:
 	@echo "targets: chan-synth chan-floorplan chan-global-place chan-place chan-cts chan-grt chan-route chan-final"
 	@echo "         chan-views chan-check-floorplan chan-check-final"
 	@echo "         eq-synth eq-floorplan eq-global-place eq-place eq-cts eq-grt eq-route eq-final eq-check-floorplan eq-check-final"
+	@echo "         eq-views handoff"
 	@echo "         chan-scan-shift eq-scan-shift test-scan-shift xreset xreset-netlist test-xreset"
 	@echo "         flat-timing test-flat-timing chan-compare-pins eq-compare-pins test-compare-pins"
 	@echo "         ci ci-flow ci-equivalence pictures tools-versions"
-	@echo "variables: REVISION=$(REVISION) (a or b)"
+	@echo "variables: REVISION=$(REVISION) (a or b), HANDOFF_SPEF=$(HANDOFF_SPEF) (signoff or flow)"
 
 # Every check that CI runs, with a summary line
 .PHONY: ci
