@@ -283,7 +283,7 @@ class Comparison:
 
         new_side = edge(new, self.after["die"])
         if new_side != side:
-            self.fault(name, "on the %s edge, revision A has it on the %s edge" % (new_side, side))
+            self.fault(name, "%s, revision A has it %s" % (self.place(new_side), self.place(side)))
             return
         if old_layers != new_layers:
             return
@@ -337,6 +337,10 @@ class Comparison:
         (ax0, ay0), (ax1, ay1) = old[2]
         (bx0, by0), (bx1, by1) = new[2]
         return (ax0, ay0, ax1) == (bx0, by0, bx1) and by1 == ay1 + self.rise
+
+    @staticmethod
+    def place(side):
+        return {"inside": "off every edge", "corner": "at a corner of the die"}.get(side, "on the %s edge" % side)
 
     def from_top(self, distance):
         return "%s um %s the north edge" % (self.um(abs(distance)), "beyond" if distance < 0 else "below")
