@@ -405,14 +405,11 @@ module chan_control #(
   logic [3:0] pilot_bits;
   logic       pilot_hit;
   logic       pass_end;
-  logic       pass_done;
   logic       count_clear;
 
   assign pilot_bits = pilot_signs[4 * pilot_index[4:0] +: 4];
   assign pilot_hit = decision_valid && pilot_index != pilot_limit && pilot_symbol == {1'b0, symbol};
-  // Clear the counts one cycle after the choice takes them, so that no count
-  // changes on the edge of the choice's gated clock.
-  assign count_clear = reset || !run_active || pass_done;
+  assign count_clear = reset || !run_active || pass_end;
 
   always_ff @(posedge clk) begin
     if (count_clear) begin
@@ -428,10 +425,8 @@ module chan_control #(
   always_ff @(posedge clk) begin
     if (reset) begin
       pass_end <= 1'b0;
-      pass_done <= 1'b0;
     end else begin
       pass_end <= decision_valid && symbol == 9'd511;
-      pass_done <= pass_end;
     end
   end
 
