@@ -514,6 +514,12 @@ module chan_control #(
   assign crossed_sum = {1'b0, best[0][1]} + {1'b0, best[1][0]};
   assign exchange = crossed_sum > straight_sum;
 
+  // Write each slot's field by a constant part-select. The RTL reader of the
+  // mutant check gives the mask of an indexed part-select write the field's
+  // width, so a write at 5 * slot dropped every slot but slot 0.
+  logic [4:0] slot_result;
+  assign slot_result = {exchange, turn[1][!exchange], turn[0][exchange]};
+
   always_ff @(posedge clk) begin
     if (reset) begin
       reference_result <= 20'd0;
@@ -521,7 +527,12 @@ module chan_control #(
       match_y <= 7'd0;
       match_used <= 6'd0;
     end else if (running && snapshot_done) begin
-      reference_result[5 * passes_done[1:0] +: 5] <= {exchange, turn[1][!exchange], turn[0][exchange]};
+      case (passes_done[1:0])
+        2'd0: reference_result[4:0] <= slot_result;
+        2'd1: reference_result[9:5] <= slot_result;
+        2'd2: reference_result[14:10] <= slot_result;
+        default: reference_result[19:15] <= slot_result;
+      endcase
       match_x <= best[0][exchange];
       match_y <= best[1][!exchange];
       match_used <= choice_used;
