@@ -60,14 +60,22 @@ clocked together.
 After the tree the constraints are read again with the tree marked as built,
 so that the port budgets count from the mean clock arrival at the registers
 (see the constraints description), and timing is repaired with the
-propagated clocks. The partition keeps a hold margin of 15 ps and the top
-10 ps. Timing across both levels reads hold inside the partition a few ps
-worse than the partition alone, which is what the partition's larger margin
-is for.
+propagated clocks. The partition keeps a hold margin of 9 ps and the top
+10 ps. On the routed partition the flow's estimates read hold up to 8.6 ps
+better than the sign-off command's extraction at the inputs near their
+limit, and at the top up to 26 ps at a few pins, so the margins cover what
+the estimates miss (runs record "Hold buffers on the scan shift paths").
 
-Most hold buffers sit on the scan shift paths, where the chain input of a
+Most hold cells sit on the scan shift paths, where the chain input of a
 flop is driven straight from its neighbour's output. These paths are timed
-in the flow because its constraints leave ``scan_en`` free.
+in the flow because its constraints leave ``scan_en`` free. A hop on one
+leaf of the tree meets hold with about 14 ps to spare at the fast corner,
+so only the hops across leaves and near the ports need delay. The repair
+uses the kit's delay cells HB1xp67 to HB4xp67, which the platform's list of
+weak cells bars and ``flow/dont_use.mk`` frees, so that one cell sized to
+the need replaces a chain of small buffers. The tree stage reports the hold
+slack of every scan and data input before and after repair
+(``reports/4_cts_hold_classes_before.rpt`` and ``4_cts_hold_classes.rpt``).
 
 Routing
 -------
@@ -121,8 +129,8 @@ Each has a test target (``test-scan-shift``, ``test-xreset``,
 ``test-flat-timing`` and the floorplan check's own test) that runs it on
 damaged inputs and passes only when every one of them fails.
 
-The floorplan check reads the final DEF with
-``--stage final`` (the top also needs ``--lef`` with the partition's
-abstract). Flat timing takes the sign-off command's netlists and
+The floorplan check reads the final DEF with ``--stage final`` through
+``make chan-check-final`` and ``make eq-check-final``. Flat timing takes the sign-off command's netlists and
 parasitics when a sign-off run has written them, and the flow's final
-netlists and SPEF otherwise.
+netlists and SPEF otherwise. Setup is read at the slow corner and hold at
+the fast one, each with that corner's parasitics.
