@@ -21,7 +21,7 @@ import scan_shift  # noqa: E402
 # Corners: the sign-off command's name and the flow's name of the views
 CORNERS = [("SS", "slow"), ("TT", "typ"), ("FF", "fast")]
 MODES = ["func", "shift"]
-MANIFEST_COLUMNS = ["file", "bytes", "sha256", "generator", "source", "commit", "commit_from", "date"]
+MANIFEST_COLUMNS = ["file", "bytes", "sha256", "generator", "source", "commit", "commit_from", "date", "judged_by"]
 SCAN_COLUMNS = ["chain", "clock", "length", "level_flops", "partition_flops", "partitions", "scan_in", "scan_out",
                 "shift_enable", "shift_enable_active", "clock_gate_test_enable", "shift_clock", "shift_period_ns"]
 
@@ -89,6 +89,7 @@ class Level:
         self.external = []
         self.mode_files = {}
         self.problems = []
+        self.judged = {}
 
     def need(self, path, what, hint):
         if not os.path.isfile(path):
@@ -140,6 +141,8 @@ class Level:
         except (OSError, ValueError) as error:
             self.problems.append("sign-off report %s cannot be read: %s" % (relative(report_path), error))
             return
+        for path, digest in report.get("inputs", {}).items():
+            self.judged[os.path.normpath(path)] = (digest, relative(report_path))
         layout_def = os.path.join(self.results, "6_final.def")
         suffix = "%s/rev_%s/results/6_final.def" % (self.name, self.revision)
         judged = [digest for path, digest in report.get("inputs", {}).items() if path.endswith(suffix)]
@@ -332,6 +335,17 @@ def main():
         scan[level.name] = scan_rows(level, partition, level.shift_settings())
         print("handoff: %s: %d files found, %d problems" % (level.name, len(level.files), len(level.problems)))
 
+    # Check that every file a sign-off run read is handed off as it was judged
+    judged = {path: entry for level in levels for path, entry in level.judged.items()}
+    for level in levels:
+        for entry in level.files:
+            source = relative(entry["path"])
+            if source in judged:
+                digest, report = judged[source]
+                entry["judged_by"] = report
+                if sha256(entry["path"]) != digest:
+                    level.problems.append("%s differs from the file that the sign-off run judged (%s)" % (source, report))
+
     problems = [(level.name, text) for level in levels for text in level.problems]
     if problems:
         for name, text in problems:
@@ -351,7 +365,7 @@ def main():
             source_commit, source_from = entry["commit"] or (commit, commit_from)
             rows.append({"file": entry["target"], "bytes": size, "sha256": digest, "generator": entry["generator"],
                          "source": relative(entry["path"]), "commit": source_commit, "commit_from": source_from,
-                         "date": file_date(entry["path"])})
+                         "date": file_date(entry["path"]), "judged_by": entry.get("judged_by", "")})
             print("handoff: %s/%s (%.1f MB)" % (level.name, entry["target"], size / 1e6))
 
         # Write the scan chain description
