@@ -241,14 +241,26 @@ feeds nothing else.
 Revision B
 ----------
 
-Revision B keeps the netlist and gives the northern neighbour 7% of the
-partition's free area. In revision A that is 900 um2, or 46 rows, so each
-partition and the die are 12.42 um shorter. The first estimate of 7.6 um was
-7% of a smaller partition. ``flow/revision_b.mk`` holds that outline, and
-``REVISION=b`` builds it. West and south pins are placed from the south and
-west edges and keep their coordinates. The stream pins are placed above their
-partition pins and move down with the north edge at the same x positions.
-Revision B has not been run yet.
+Revision B keeps the netlist and shortens each partition until its
+standard cells fill 56% of the core area outside the memories on the final
+layout. The height follows from the routed area of revision A with the
+formula of the Outline section, the target 0.56 in place of 0.52:
+
+==========================================  ==============
+figure                                      value
+==========================================  ==============
+routed standard-cell area, revision A       6,868 um2
+                                            (run ``chan-r10-outline``)
+rows at 56%                                 788
+die, revision B                             76.0 x 214.92 um
+top die, revision B                         686.0 x 242.70 um
+==========================================  ==============
+
+Each partition and the die lose 12.42 um (46 rows) at the north edge. The
+spine, the west pins and the south pins keep their coordinates. The stream
+pins are placed above their partition pins and move down with the north
+edge at the same x positions. ``flow/revision_b.mk`` holds that outline, and
+``REVISION=b`` builds it. Revision B has not been run yet.
 
 Running the flow
 ----------------
