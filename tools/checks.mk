@@ -1,6 +1,6 @@
 # Flat timing of the top with its partitions, run by the place and route tool
 
-CHECKS_DIR       ?= $(BUILD_DIR)/checks
+CHECKS_DIR       ?= $(BUILD_DIR)/checks/rev_$(REVISION)
 FLAT_STAGE       ?= final
 FLAT_DIR          = $(CHECKS_DIR)/flat_timing/$(FLAT_STAGE)
 FLAT_THREADS     ?= 3
@@ -33,9 +33,9 @@ ifeq ($(FLAT_STAGE),place)
 $(1)_FLAT_NETLIST = $(FLAT_DIR)/inputs/$(2).v
 $(1)_FLAT_DEF     = $(FLAT_DIR)/inputs/$(2).def
 $(1)_flat_spef    = $(FLAT_DIR)/inputs/$(2).spef
-else ifneq ($(wildcard $(SIGNOFF_OUT)/$(2)/layout/final.v),)
-$(1)_FLAT_NETLIST = $(SIGNOFF_OUT)/$(2)/layout/final.v
-$(1)_flat_spef    = $(SIGNOFF_OUT)/$(2)/parasitics/$$(call signoff_corner,$$(1)).spef
+else ifneq ($(wildcard $(SIGNOFF_OUT)/$(2)-rev_$(REVISION)/layout/final.v),)
+$(1)_FLAT_NETLIST = $(SIGNOFF_OUT)/$(2)-rev_$(REVISION)/layout/final.v
+$(1)_flat_spef    = $(SIGNOFF_OUT)/$(2)-rev_$(REVISION)/parasitics/$$(call signoff_corner,$$(1)).spef
 else
 $(1)_FLAT_NETLIST = $$($(1)_RESULTS)/6_final.v
 $(1)_flat_spef    = $$($(1)_RESULTS)/6_final.spef

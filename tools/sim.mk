@@ -16,7 +16,7 @@ CHAN_SCAN_NETLIST ?= $(chan_RESULTS)/3_place.v
 CHAN_SCAN_REPORT  ?= $(dir $(chan_RESULTS))reports/scan_chains.rpt
 EQ_SCAN_NETLIST   ?= $(eq_RESULTS)/3_place.v
 EQ_SCAN_REPORT    ?= $(dir $(eq_RESULTS))reports/scan_chains.rpt
-SCAN_DIR           = $(SIM_BUILD)/scan
+SCAN_DIR           = $(SIM_BUILD)/scan/rev_$(REVISION)
 SCAN_BENCH        := $(TB_PACKAGE) $(PROJECT_ROOT)/tb/scan/scan_shift_check.sv
 
 $(SCAN_DIR)/cells.f: scripts/scan_shift.py sim/ICGx1_ASAP7_75t_L.sv
