@@ -22,20 +22,33 @@ eq_NAME   := anadyr_eq
 chan_RTL  := $(sort $(wildcard rtl/common/*.sv rtl/chan/*.sv))
 eq_RTL    := $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv rtl/chan/*.sv))
 
+# A revision that names a START_REVISION starts each level from that
+# revision's final layout: its netlist, its pins and its scan chains
+REVISION_FILE   = flow/revision_$(REVISION).mk
+START_REVISION := $(strip $(shell sed -n 's/^START_REVISION *= *//p' $(REVISION_FILE)))
+
 define level_paths
 $(1)_DIR     ?= $(BUILD_DIR)/$($(1)_NAME)
-$(1)_NETLIST ?= $$($(1)_DIR)/synth/$($(1)_NAME).v
-$(1)_SDC     ?= $$(firstword $$(wildcard constraints/$($(1)_NAME)/flow.sdc) constraints/$($(1)_NAME)/func.sdc)
 $(1)_RUN     ?= $$($(1)_DIR)/rev_$(REVISION)
 $(1)_RESULTS  = $$($(1)_RUN)/results
 $(1)_KEYS     = $$($(1)_RUN)/keys
+ifeq ($(START_REVISION),)
+$(1)_NETLIST ?= $$($(1)_DIR)/synth/$($(1)_NAME).v
+$(1)_START    =
+else
+$(1)_START    = $$($(1)_DIR)/rev_$(START_REVISION)
+$(1)_NETLIST ?= $$($(1)_START)/results/6_final.v
+endif
+$(1)_SDC     ?= $$(firstword $$(wildcard constraints/$($(1)_NAME)/flow.sdc) constraints/$($(1)_NAME)/func.sdc)
 $(1)_FLOW     = DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$($(1)_NAME)/config.mk \
                 PROJECT_ROOT=$(PROJECT_ROOT) BUILD_DIR=$(BUILD_DIR) REVISION=$(REVISION) \
                 NUM_CORES=$(NUM_CORES) SDC_FILE=$$(abspath $$($(1)_SDC)) FLOW_SDC=$$(abspath $$($(1)_SDC)) \
                 FLOW_VARIANT=rev_$(REVISION) WORK_HOME=$$($(1)_RUN) \
                 RESULTS_DIR=$$($(1)_RUN)/results LOG_DIR=$$($(1)_RUN)/logs \
                 REPORTS_DIR=$$($(1)_RUN)/reports OBJECTS_DIR=$$($(1)_RUN)/objects \
-                CHAN_VIEWS=$$(CHAN_VIEWS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
+                CHAN_VIEWS=$$(CHAN_VIEWS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+                $$(if $$($(1)_START),START_LAYOUT=$$($(1)_START) PIN_REFERENCE_DEF=$$($(1)_START)/results/6_final.def \
+                  SCAN_CHAIN_REFERENCE=$$($(1)_START)/reports/scan_chains.rpt)
 endef
 $(foreach level,chan eq,$(eval $(call level_paths,$(level))))
 CHAN_VIEWS = $(chan_RUN)/views
@@ -52,20 +65,22 @@ $(1): $(3) FORCE
 endef
 
 # The revision's outline reaches each level through its own lines only
-REVISION_FILE = flow/revision_$(REVISION).mk
 chan_OUTLINE := $(shell grep '^export CHAN_' $(REVISION_FILE))
 eq_OUTLINE   := $(shell grep '^export EQ_' $(REVISION_FILE))
 
 FLOORPLAN_SCRIPTS = tools/flow.mk flow/dont_use.mk \
-                    $(addprefix flow/common/,set_rc.tcl check_sdc.tcl checks.tcl scan_swap.tcl tapcell.tcl post_floorplan.tcl post_pdn.tcl)
+                    $(addprefix flow/common/,set_rc.tcl check_sdc.tcl checks.tcl scan_swap.tcl tapcell.tcl post_floorplan.tcl post_pdn.tcl pins_reference.tcl)
 GLOBAL_PLACE_SCRIPTS = $(addprefix flow/common/,checks.tcl scan_stitch.tcl post_global_place.tcl)
+
+# The start layout's pins and chain report, hashed into the floorplan key
+start_files = $(if $($(1)_START),$($(1)_START)/results/6_final.def $($(1)_START)/reports/scan_chains.rpt)
 DETAIL_PLACE_SCRIPTS = $(addprefix flow/common/,checks.tcl post_detail_place.tcl)
 CTS_SCRIPTS = $(addprefix flow/common/,checks.tcl hold_classes.tcl pre_cts.tcl post_cts.tcl)
 ROUTE_SCRIPTS = $(addprefix flow/common/,checks.tcl post_route.tcl)
 FINAL_SCRIPTS = $(addprefix flow/common/,checks.tcl post_final.tcl)
 
 $(eval $(call stage_key,$(chan_DIR)/synth.key,$(chan_RTL) $(wildcard tools/synth.tcl) tools/flow.mk $(wildcard constraints/anadyr_chan/*.sdc)))
-$(eval $(call stage_key,$(chan_KEYS)/floorplan.key,$(FLOORPLAN_SCRIPTS) $(wildcard flow/anadyr_chan/*) $(wildcard constraints/anadyr_chan/*.sdc),$(chan_NETLIST),$(chan_OUTLINE)))
+$(eval $(call stage_key,$(chan_KEYS)/floorplan.key,$(FLOORPLAN_SCRIPTS) $(wildcard flow/anadyr_chan/*) $(wildcard constraints/anadyr_chan/*.sdc) $(call start_files,chan),$(chan_NETLIST),$(chan_OUTLINE)))
 $(eval $(call stage_key,$(chan_KEYS)/global_place.key,$(GLOBAL_PLACE_SCRIPTS),$(chan_KEYS)/floorplan.key))
 $(eval $(call stage_key,$(chan_KEYS)/place.key,$(DETAIL_PLACE_SCRIPTS),$(chan_KEYS)/global_place.key))
 $(eval $(call stage_key,$(chan_KEYS)/cts.key,$(CTS_SCRIPTS),$(chan_KEYS)/place.key))
@@ -77,7 +92,7 @@ $(eval $(call stage_key,$(chan_KEYS)/views.key,flow/common/write_views.tcl,$(cha
 # The top's synthesis reads the partition's slow view, so the views are
 # written before it, not only keyed
 $(eval $(call stage_key,$(eq_DIR)/synth.key,$(eq_RTL) $(wildcard tools/synth.tcl) tools/flow.mk $(wildcard constraints/anadyr_eq/*.sdc),$(chan_KEYS)/views.key $(CHAN_VIEWS)/anadyr_chan.lef))
-$(eval $(call stage_key,$(eq_KEYS)/floorplan.key,$(FLOORPLAN_SCRIPTS) $(wildcard flow/anadyr_eq/*) $(wildcard constraints/anadyr_eq/*.sdc),$(eq_NETLIST) $(chan_KEYS)/views.key,$(eq_OUTLINE)))
+$(eval $(call stage_key,$(eq_KEYS)/floorplan.key,$(FLOORPLAN_SCRIPTS) $(wildcard flow/anadyr_eq/*) $(wildcard constraints/anadyr_eq/*.sdc) $(call start_files,eq),$(eq_NETLIST) $(chan_KEYS)/views.key,$(eq_OUTLINE)))
 $(eval $(call stage_key,$(eq_KEYS)/global_place.key,$(GLOBAL_PLACE_SCRIPTS),$(eq_KEYS)/floorplan.key))
 $(eval $(call stage_key,$(eq_KEYS)/place.key,$(DETAIL_PLACE_SCRIPTS),$(eq_KEYS)/global_place.key))
 $(eval $(call stage_key,$(eq_KEYS)/cts.key,$(CTS_SCRIPTS),$(eq_KEYS)/place.key))
@@ -89,8 +104,13 @@ $(eval $(call stage_key,$(eq_KEYS)/final.key,$(FINAL_SCRIPTS),$(eq_KEYS)/route.k
 # what its floorplan needs first
 define level_stages
 ifneq ($$(origin $(1)_NETLIST),command line)
+ifeq ($$($(1)_START),)
 $$($(1)_NETLIST): $$($(1)_DIR)/synth.key
 	$$(call synth_command,$($(1)_NAME))
+else
+$$($(1)_NETLIST): FORCE
+	$$(MAKE) --no-print-directory REVISION=$(START_REVISION) $(1)-final
+endif
 endif
 
 $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_KEYS)/floorplan.key $(2)
@@ -175,15 +195,44 @@ $(EQ_VIEWS)/anadyr_eq.lef: $(eq_KEYS)/views.key $(eq_RESULTS)/6_final.gds
 .PHONY: eq-views
 eq-views: $(EQ_VIEWS)/anadyr_eq.lef
 
+# Committed views: the LEF and the Liberty at each corner of both levels,
+# copied from the build of the revision. Each sign-off run compares them with
+# the build ([[rebuilt]] in the revision's sign-off settings).
+VIEWS_DIR = views/rev_$(REVISION)
+VIEW_FILES = $(foreach name,$(chan_NAME) $(eq_NAME),$(name).lef $(foreach corner,slow typ fast,$(name)_$(corner).lib))
+
+.PHONY: views
+views: $(CHAN_VIEWS)/anadyr_chan.lef $(EQ_VIEWS)/anadyr_eq.lef
+	@mkdir -p $(VIEWS_DIR)
+	cp $(foreach file,$(filter anadyr_chan%,$(VIEW_FILES)),$(CHAN_VIEWS)/$(file)) $(VIEWS_DIR)/
+	cp $(foreach file,$(filter anadyr_eq%,$(VIEW_FILES)),$(EQ_VIEWS)/$(file)) $(VIEWS_DIR)/
+
+# Each mode's constraints resolved on the final layout, for the hand-off
+HANDOFF_MODES = func shift
+define handoff_sdc
+$$(eval $$(call stage_key,$$($(1)_KEYS)/handoff_sdc.key,flow/common/write_sdc.tcl $$(wildcard constraints/$$($(1)_NAME)/*.sdc),$$($(1)_KEYS)/final.key))
+$$($(1)_RUN)/handoff_sdc/func.sdc: $$($(1)_KEYS)/handoff_sdc.key $$($(1)_RESULTS)/6_final.gds
+	@mkdir -p $$(@D)
+	$$(foreach mode,$(HANDOFF_MODES),HANDOFF_SDC_SOURCE=$$(abspath constraints/$$($(1)_NAME)/$$(mode).sdc) \
+	  HANDOFF_SDC_OUT=$$(@D)/$$(mode).sdc \
+	  $$(call flow_script,$$($(1)_FLOW) NUM_CORES=$(EQ_VIEW_THREADS),$(PROJECT_ROOT)/flow/common/write_sdc.tcl,handoff_sdc_$$(mode)) && ) true
+
+.PHONY: $(1)-handoff-sdc
+$(1)-handoff-sdc: $$($(1)_RUN)/handoff_sdc/func.sdc
+endef
+$(foreach level,chan eq,$(eval $(call handoff_sdc,$(level))))
+HANDOFF_SDC = $(foreach level,chan eq,$($(level)_RUN)/handoff_sdc/func.sdc)
+
 # Hand-off folder of both levels from the final layouts, their views, the
 # sign-off command's parasitics and the constraints. It starts no stage of
-# the flow and fails on any input that is missing. HANDOFF_SPEF=flow takes
-# the flow's single SPEF in place of the parasitics at each corner.
+# the flow but the resolved constraints, and fails on any input that is
+# missing. HANDOFF_SPEF=flow takes the flow's single SPEF in place of the
+# parasitics at each corner.
 HANDOFF_DIR  ?= $(BUILD_DIR)/handoff/rev_$(REVISION)
 HANDOFF_SPEF ?= signoff
 
 .PHONY: handoff
-handoff:
+handoff: $(HANDOFF_SDC)
 	$(PYTHON) scripts/handoff.py --revision $(REVISION) --out $(HANDOFF_DIR) --spef $(HANDOFF_SPEF) --signoff $(SIGNOFF_OUT) \
 	  --level chan:$(chan_NAME):$(chan_RUN) --level eq:$(eq_NAME):$(eq_RUN)
 
@@ -249,3 +298,43 @@ help:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Own checks on the final layouts of the revision: floorplan, scan shift
+# through every chain, four-state reset of the netlists, flat timing by
+# corner on the sign-off command's parasitics, and for a revision that keeps
+# another's pins, the pin comparison at both levels
+FINAL_NETLISTS = CHAN_SCAN_NETLIST=$(chan_RESULTS)/6_final.v EQ_SCAN_NETLIST=$(eq_RESULTS)/6_final.v
+
+.PHONY: final-checks
+final-checks:
+	@status=0; \
+	for target in chan-check-final eq-check-final "chan-scan-shift $(FINAL_NETLISTS)" "eq-scan-shift $(FINAL_NETLISTS)" \
+	  "xreset-netlist $(FINAL_NETLISTS)" flat-timing $(if $(START_REVISION),chan-compare-pins eq-compare-pins); do \
+	  echo "final-checks: $$target"; \
+	  if $(MAKE) --no-print-directory REVISION=$(REVISION) $$target; then results="$$results\n  pass  $${target%% *}"; \
+	  else status=1; results="$$results\n  FAIL  $${target%% *}"; fi; \
+	done; \
+	echo -e "final-checks, revision $(REVISION):$$results"; exit $$status
+
+# Every level of both revisions built from the committed files and signed
+# off whole, partition before top; each verdict is printed at the end.
+# SIGNOFF_FLAGS adds options such as --release or --record.
+SIGNOFF_JOBS  ?= 12
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory REVISION=a eq-final eq-views
+	$(MAKE) --no-print-directory REVISION=b eq-final eq-views
+	@status=0; verdicts=; \
+	for revision in a b; do for level in $(chan_NAME) $(eq_NAME); do \
+	  log=$(SIGNOFF_OUT)/$$level-rev_$$revision.log; mkdir -p $(SIGNOFF_OUT); \
+	  echo "signoff: $$level, revision $$revision (log $$log)"; \
+	  signoff run signoff/$$level.toml -D revision=rev_$$revision -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	    --out $(SIGNOFF_OUT)/$$level-rev_$$revision > $$log 2>&1 || status=1; \
+	  verdict=$$(grep -E '^SIGNOFF ' $$log | tail -n 1); \
+	  [ -n "$$verdict" ] || { verdict="no verdict"; status=1; }; \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1;; esac; \
+	  verdicts="$$verdicts\n  $$level revision $$revision: $$verdict"; \
+	done; done; \
+	echo -e "signoff verdicts:$$verdicts"; exit $$status

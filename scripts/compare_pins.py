@@ -27,6 +27,10 @@ SKIPPED = ("NETEXPR", "SUPPLYSENSITIVITY", "GROUNDSENSITIVITY", "MUSTJOIN")
 
 TOKEN = re.compile(r'"[^"]*"|\S+')
 
+# How far, in um, a supply strap's north end may lie from the place that
+# moving it with the north edge gives: the core margin of the outline
+SUPPLY_END_TOLERANCE = 1.08
+
 
 class DefError(Exception):
     pass
@@ -336,7 +340,11 @@ class Comparison:
             return False
         (ax0, ay0), (ax1, ay1) = old[2]
         (bx0, by0), (bx1, by1) = new[2]
-        return (ax0, ay0, ax1) == (bx0, by0, bx1) and by1 == ay1 + self.rise
+        if (ax0, ay0, ax1) != (bx0, by0, bx1) or by1 > self.after["die"][3]:
+            return False
+        # The grid generator ends a strap at its last crossing inside the
+        # core, so the north end follows the edge within the core margin
+        return abs(by1 - (ay1 + self.rise)) <= SUPPLY_END_TOLERANCE * self.unit
 
     @staticmethod
     def place(side):

@@ -156,6 +156,17 @@ def strap_moved(layout, name):
     return lambda statement: supply_statement(pin, shapes)
 
 
+def strap_short(layout, name, distance):
+    """Cut the first vertical strap of a supply pin short at its north end."""
+    pin = layout.parsed["pins"][name]
+    shapes = list(pin["shapes"])
+    for index, (kind, layer, ((x0, y0), (x1, y1))) in enumerate(shapes):
+        if (y1 - y0) > (x1 - x0):
+            shapes[index] = (kind, layer, ((x0, y0), (x1, y1 - distance)))
+            return lambda statement: supply_statement(pin, shapes)
+    raise SystemExit("test_compare_pins: supply pin %s has no vertical strap" % name)
+
+
 def cases(layout, drop):
     """Each case: title, pin that the faults must name (None for an intact
     copy, '' for an input that cannot be read), expected text, and a
@@ -193,6 +204,9 @@ def cases(layout, drop):
     if supply:
         rows.append(("supply pin %s with a strap moved by one track" % supply, supply, "has no counterpart",
                      lambda: edit_pins(layout.text, {supply: strap_moved(layout, supply)})))
+        if any((y1 - y0) > (x1 - x0) for _, _, ((x0, y0), (x1, y1)) in layout.parsed["pins"][supply]["shapes"]):
+            rows.append(("supply pin %s with a strap 2 um short at its north end" % supply, supply, "has no counterpart",
+                         lambda: edit_pins(layout.text, {supply: strap_short(layout, supply, 2 * layout.units)})))
     rows += [
         ("PINS section missing", "", "cannot run", lambda: PINS_SECTION.sub("", layout.text, count=1)),
         ("pin without a placement", "", "cannot run",

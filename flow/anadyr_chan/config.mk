@@ -58,8 +58,8 @@ export SCAN_CHAIN_CLOCKS = clk clk clk clk clk clk clk clk
 export SCAN_SYNC_FIRST   =
 export SCAN_PORT_BUFFER  = BUFx4_ASAP7_75t_L A Y
 
-# Placement; the utilization target holds for the final layout
-export UTILIZATION_TARGET    = 52
+# Placement; the revision's utilization target holds for the final layout
+export UTILIZATION_TARGET    = $(CHAN_UTILIZATION_TARGET)
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/post_detail_place.tcl
@@ -93,6 +93,11 @@ export HOLD_SLACK_MARGIN  = 9
 # Finish: the register-file macro has no layout of its own in the kit
 export GDS_ALLOW_EMPTY     = fake.*
 export SKIP_REPORT_METRICS = 1
+
+# A revision that starts from another revision's final netlist keeps its
+# logic: repair swaps no pins and so rebuilds no cones of logic, which the
+# frozen logic of its sign-off would count as changes
+export SKIP_PIN_SWAP = $(if $(START_REVISION),1,0)
 
 # Stage hooks after placement
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/common/post_route.tcl

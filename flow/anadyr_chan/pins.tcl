@@ -1,5 +1,12 @@
 # Partition pins
 
+# A revision that keeps another revision's pins takes them from its final
+# layout
+if {[info exists ::env(PIN_REFERENCE_DEF)] && $::env(PIN_REFERENCE_DEF) ne ""} {
+  source $::env(FLOW_DIR)/common/pins_reference.tcl
+  return
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set width [expr {[[$block getDieArea] dx] / double($dbu)}]

@@ -84,6 +84,11 @@ export ADDITIONAL_GDS      = $(CHAN_VIEWS)/anadyr_chan.gds
 export GDS_ALLOW_EMPTY     = fake.*
 export SKIP_REPORT_METRICS = 1
 
+# A revision that starts from another revision's final netlist keeps its
+# logic: repair swaps no pins and so rebuilds no cones of logic, which the
+# frozen logic of its sign-off would count as changes
+export SKIP_PIN_SWAP = $(if $(START_REVISION),1,0)
+
 # Stage hooks after placement
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/common/post_route.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/common/post_final.tcl
