@@ -1,11 +1,15 @@
 # Anadyr-EQ estimator partition, implementation
-include = "signoff/anadyr_chan.limits.toml"
+# Each revision adds its own layout files, and revision B its frozen table
+# and outline goal
+include = ["signoff/anadyr_chan.limits.toml", "signoff/anadyr_chan.$revision.toml"]
+name = "anadyr_chan-$revision"
 design = "designs/anadyr_chan.json"
+
+[vars]
+revision = "rev_a"
 
 [files]
 synth = "build/anadyr_chan/synth/anadyr_chan.v"
-def = "build/anadyr_chan/rev_a/results/6_final.def"
-gds = "build/anadyr_chan/rev_a/results/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,14 +1,17 @@
 # Anadyr-EQ top level, implementation
-include = "signoff/anadyr_eq.limits.toml"
+# Each revision adds its own layout files and committed views, revision B
+# its frozen table and outline goal, and a generated file the bump sites of
+# its outline as the supply feed points
+include = ["signoff/anadyr_eq.limits.toml", "signoff/anadyr_eq.$revision.toml", "signoff/anadyr_eq.$revision.power.toml"]
+name = "anadyr_eq-$revision"
 design = "designs/anadyr_eq.json"
 
 [vars]
-partition_views = "build/anadyr_chan/rev_a/views"
+revision = "rev_a"
+partition_views = "build/anadyr_chan/$revision/views"
 
 [files]
 synth = "build/anadyr_eq/synth/anadyr_eq.v"
-def = "build/anadyr_eq/rev_a/results/6_final.def"
-gds = "build/anadyr_eq/rev_a/results/6_final.gds"
 
 [[mode]]
 name = "func"
