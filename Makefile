@@ -235,6 +235,13 @@ HANDOFF_SPEF ?= signoff
 handoff: $(HANDOFF_SDC)
 	$(PYTHON) scripts/handoff.py --revision $(REVISION) --out $(HANDOFF_DIR) --spef $(HANDOFF_SPEF) --signoff $(SIGNOFF_OUT) \
 	  --level chan:$(chan_NAME):$(chan_RUN) --level eq:$(eq_NAME):$(eq_RUN)
+	$(PYTHON) scripts/check_views.py --folder $(HANDOFF_DIR)/$(chan_NAME)
+	$(PYTHON) scripts/check_views.py --folder $(HANDOFF_DIR)/$(eq_NAME)
+
+# The views check against damaged copies of a hand-off folder
+.PHONY: test-check-views
+test-check-views:
+	$(PYTHON) scripts/test_check_views.py --folder $(HANDOFF_DIR)/$(chan_NAME) --out $(BUILD_DIR)/checks/check_views
 
 # Pins of revision B against revision A: west and south pins keep their
 # place, north pins move with the north edge
@@ -246,6 +253,12 @@ chan-compare-pins:
 
 eq-compare-pins:
 	$(PYTHON) scripts/compare_pins.py $(eq_DIR)/rev_a/results/6_final.def $(eq_DIR)/rev_b/results/6_final.def
+
+# The pin tables of the integration notes, from both revisions' final top
+.PHONY: pin-table
+pin-table:
+	$(PYTHON) scripts/pin_table.py --rev-a $(eq_DIR)/rev_a/results/6_final.def --rev-b $(eq_DIR)/rev_b/results/6_final.def \
+	  --out doc/pins_anadyr_eq.rst $(PIN_TABLE_FLAGS)
 
 # Each level's revision A layout and damaged copies of it
 test-compare-pins:
@@ -309,7 +322,8 @@ FINAL_NETLISTS = CHAN_SCAN_NETLIST=$(chan_RESULTS)/6_final.v EQ_SCAN_NETLIST=$(e
 final-checks:
 	@status=0; \
 	for target in chan-check-final eq-check-final "chan-scan-shift $(FINAL_NETLISTS)" "eq-scan-shift $(FINAL_NETLISTS)" \
-	  "xreset-netlist $(FINAL_NETLISTS)" flat-timing $(if $(START_REVISION),chan-compare-pins eq-compare-pins); do \
+	  "xreset-netlist $(FINAL_NETLISTS)" flat-timing \
+	  $(if $(START_REVISION),chan-compare-pins eq-compare-pins "pin-table PIN_TABLE_FLAGS=--check"); do \
 	  echo "final-checks: $$target"; \
 	  if $(MAKE) --no-print-directory REVISION=$(REVISION) $$target; then results="$$results\n  pass  $${target%% *}"; \
 	  else status=1; results="$$results\n  FAIL  $${target%% *}"; fi; \

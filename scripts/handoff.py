@@ -21,9 +21,10 @@ import scan_shift  # noqa: E402
 # Corners: the sign-off command's name and the flow's name of the views
 CORNERS = [("SS", "slow"), ("TT", "typ"), ("FF", "fast")]
 MODES = ["func", "shift"]
-MANIFEST_COLUMNS = ["file", "bytes", "sha256", "generator", "source", "commit", "commit_from", "date", "judged_by"]
-SCAN_COLUMNS = ["chain", "clock", "length", "level_flops", "partition_flops", "partitions", "scan_in", "scan_out",
-                "shift_enable", "shift_enable_active", "clock_gate_test_enable", "shift_clock", "shift_period_ns"]
+MANIFEST_COLUMNS = ["file", "bytes", "sha256", "generator", "source", "run", "commit", "commit_from", "date", "judged_by"]
+SCAN_COLUMNS = ["chain", "clock", "length", "inverting", "level_flops", "partition_flops", "partitions", "scan_in",
+                "scan_out", "shift_enable", "shift_enable_active", "clock_gate_test_enable", "shift_clock",
+                "shift_period_ns"]
 
 
 def relative(path):
@@ -90,6 +91,7 @@ class Level:
         self.mode_files = {}
         self.problems = []
         self.judged = {}
+        self.run_label = "no sign-off run read (HANDOFF_SPEF=flow)"
 
     def need(self, path, what, hint):
         if not os.path.isfile(path):
@@ -128,8 +130,8 @@ class Level:
             return
 
         # Take the parasitics only from a finished sign-off run of this very layout
-        folder = os.path.join(signoff_dir, self.name)
-        command = "signoff run signoff/%s.toml" % self.name
+        folder = os.path.join(signoff_dir, "%s-rev_%s" % (self.name, self.revision))
+        command = "signoff run signoff/%s.toml -D revision=rev_%s" % (self.name, self.revision)
         hint = "written by a whole sign-off run, %s; HANDOFF_SPEF=flow takes the flow's single SPEF instead" % command
         found = [self.need(os.path.join(folder, "parasitics", "%s.spef" % corner), "parasitics at %s" % corner, hint)
                  for corner, _ in CORNERS]
@@ -157,6 +159,7 @@ class Level:
         commit = find_commit(report)
         recorded = (commit, "sign-off report") if commit else (tree[0], "%s; the sign-off report holds no commit" % tree[1])
         verdict = report.get("verdict", "unknown")
+        self.run_label = "%s, verdict %s%s" % (command, verdict, ", with the release bars" if report.get("release") else "")
         for (corner, _), present in zip(CORNERS, found):
             if present:
                 self.add(os.path.join(folder, "parasitics", "%s.spef" % corner), "%s_%s.spef" % (self.name, corner),
@@ -171,6 +174,14 @@ class Level:
             self.mode_files[mode] = self.follow(path)
         for path in sorted({path for paths in self.mode_files.values() for path in paths}):
             self.add(path, "constraints/%s" % os.path.basename(path), "committed constraints")
+        # The same constraints resolved on the final layout, readable alone
+        hint = "make %s-handoff-sdc REVISION=%s" % (self.prefix, self.revision)
+        for mode in MODES:
+            path = os.path.join(self.run, "handoff_sdc", "%s.sdc" % mode)
+            if self.need(path, "resolved constraints of mode %s" % mode, hint):
+                self.add(path, "%s_%s.sdc" % (self.name, mode),
+                         "flow/common/write_sdc.tcl: constraints/%s/%s.sdc read on the final layout at the slow "
+                         "corner and written resolved (%s)" % (self.name, mode, hint))
 
     def follow(self, path, seen=None):
         seen = seen if seen is not None else []
@@ -284,7 +295,11 @@ def scan_rows(level, partition, shift):
         if clock not in periods:
             level.problems.append("chain %d of %s: clock %s has no period in the shift mode" % (chain, level.name, clock))
             continue
-        rows.append({"chain": chain, "clock": clock, "length": flops + inside * copies, "level_flops": flops,
+        # Every stage is a scan flop with only an inverting output, and
+        # nothing else on a chain inverts (the scan shift check tests both)
+        length = flops + inside * copies
+        rows.append({"chain": chain, "clock": clock, "length": length, "inverting": "yes" if length % 2 else "no",
+                     "level_flops": flops,
                      "partition_flops": inside, "partitions": copies if inside else 0,
                      "scan_in": ports[0], "scan_out": ports[1], "shift_enable": enable, "shift_enable_active": active,
                      "clock_gate_test_enable": enable, "shift_clock": clock,
@@ -364,7 +379,8 @@ def main():
             size, digest = copy(entry["path"], os.path.join(folder, entry["target"]))
             source_commit, source_from = entry["commit"] or (commit, commit_from)
             rows.append({"file": entry["target"], "bytes": size, "sha256": digest, "generator": entry["generator"],
-                         "source": relative(entry["path"]), "commit": source_commit, "commit_from": source_from,
+                         "source": relative(entry["path"]), "run": level.run_label,
+                         "commit": source_commit, "commit_from": source_from,
                          "date": file_date(entry["path"]), "judged_by": entry.get("judged_by", "")})
             print("handoff: %s/%s (%.1f MB)" % (level.name, entry["target"], size / 1e6))
 
@@ -377,7 +393,7 @@ def main():
         rows.append({"file": "scan_chains.csv", "bytes": os.path.getsize(scan_path), "sha256": sha256(scan_path),
                      "generator": "scripts/handoff.py, from reports/scan_chains.rpt and the shift mode's constraints",
                      "source": relative(os.path.join(level.run, "reports", "scan_chains.rpt")),
-                     "commit": commit, "commit_from": commit_from, "date": now})
+                     "run": level.run_label, "commit": commit, "commit_from": commit_from, "date": now})
         print("handoff: %s/scan_chains.csv (%d chains)" % (level.name, len(scan[level.name])))
 
         # List what the constraints source from outside the folder
