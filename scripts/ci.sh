@@ -37,6 +37,7 @@ signoff_step() {
 step model_tests python3 -m pytest -q tests/model
 step cases_current python3 scripts/gen_cases.py --check
 step trig_rom_current python3 scripts/gen_trig_rom.py --check
+step bump_sources_current python3 scripts/bump_sources.py --check
 
 # Sign-off function checks on the RTL and the bench
 step signoff_bench signoff_step build/ci/signoff_bench.txt signoff/anadyr_eq.toml \
