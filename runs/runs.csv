@@ -31,3 +31,7 @@ date,run,level,revision,stage,outline_um,cells,cell_area_um2,utilization_pct,set
 2026-12-21,eq-r10-delay-cells,anadyr_eq,a,GDS,686.0 x 257.28,27055,4075.4,,36.1,0.0,4.8,not kept,0,2026-12-21-hold-buffers.rst
 2026-12-21,chan-r10-outline,anadyr_chan,a,GDS,76.0 x 227.34,47966,6868.2,52.1,27.4,0.0,5.5,1 track,0,2026-12-21-hold-buffers.rst
 2026-12-21,eq-r10-outline,anadyr_eq,a,GDS,686.0 x 255.12,27863,4131.8,,130.0,0.0,7.2,54 tracks,0,2026-12-21-hold-buffers.rst
+2026-12-21,chan-revb-first,anadyr_chan,b,GDS,76.0 x 214.92,47867,6861.3,55.9,24.3,0.0,7.7,not kept,0,2026-12-21-revision-b.rst
+2026-12-21,chan-revb-keep-logic,anadyr_chan,b,GDS,76.0 x 214.92,47833,6855.0,55.8,26.3,0.0,8.1,1 track,0,2026-12-21-revision-b.rst
+2026-12-21,eq-revb-first,anadyr_eq,b,GDS,686.0 x 242.70,29075,4229.9,,64.4,0.0,8.4,not kept,52,2026-12-21-revision-b.rst
+2026-12-21,eq-revb-m6-offset,anadyr_eq,b,GDS,686.0 x 242.70,29630,4283.6,,70.1,0.0,6.6,64 tracks,0,2026-12-21-revision-b.rst
