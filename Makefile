@@ -292,9 +292,10 @@ PICTURE_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
 ALL_LAYERS = M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8
 picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_WIDTH=$(3) PICTURE_LEFS="$(4)" \
           PICTURE_HIDDEN="$(5)" openroad -no_init -exit flow/common/pictures.tcl && $(PYTHON) scripts/png_palette.py $(2)
+PICTURE_SUFFIX = $(if $(filter a,$(REVISION)),,_rev_$(REVISION))
 pictures: $(chan_RESULTS)/6_final.gds $(eq_RESULTS)/6_final.gds
-	$(call picture,$(chan_RESULTS)/6_final.def,doc/images/anadyr_chan_routed.png,400,$(PICTURE_LEFS),M1 V1 M7 M8 M9 V6 V7 V8)
-	$(call picture,$(eq_RESULTS)/6_final.def,doc/images/anadyr_eq_routed.png,1000,$(PICTURE_LEFS) $(CHAN_VIEWS)/anadyr_chan.lef,M1 V1 M2 V2 M3 V3 M4 V4)
+	$(call picture,$(chan_RESULTS)/6_final.def,doc/images/anadyr_chan_routed$(PICTURE_SUFFIX).png,400,$(PICTURE_LEFS),M1 V1 M7 M8 M9 V6 V7 V8)
+	$(call picture,$(eq_RESULTS)/6_final.def,doc/images/anadyr_eq_routed$(PICTURE_SUFFIX).png,1000,$(PICTURE_LEFS) $(CHAN_VIEWS)/anadyr_chan.lef,M1 V1 M2 V2 M3 V3 M4 V4)
 
 .PHONY: help
 help:

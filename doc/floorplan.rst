@@ -258,9 +258,25 @@ top die, revision B                         686.0 x 242.70 um
 
 Each partition and the die lose 12.42 um (46 rows) at the north edge. The
 spine, the west pins and the south pins keep their coordinates. The stream
-pins are placed above their partition pins and move down with the north
-edge at the same x positions. ``flow/revision_b.mk`` holds that outline, and
-``REVISION=b`` builds it. Revision B has not been run yet.
+pins move down with the north edge at the same x positions.
+``flow/revision_b.mk`` holds that outline, and ``REVISION=b`` builds it.
+
+Revision B starts each level from revision A's final layout rather than from
+synthesis. The floorplan reads revision A's final netlist and removes its
+buffers (clock tree, hold and repair buffers), which the later stages build
+again for the shorter outline; the scan chains stay as stitched; and
+``flow/common/pins_reference.tcl`` places every signal pin from revision A's
+final DEF, with the same layer, shape and x, moving north pins with the
+north edge. Timing repair swaps no pins in revision B, because a pin swap
+lets it rebuild cones of logic, which the frozen logic of the sign-off
+would count as changes.
+
+The top's M6 straps count from the core's south edge at a 5.4 um pitch. So
+that none of them crosses the strip above the partitions, where the stream
+wires come down on M5, revision B sets their offset to 4.28 um in place of
+0.5 um: each strap then stands at revision A's distance from the north edge.
+With the offset of revision A, one strap at y = 239.18 um left 52 router
+markers (runs record "Revision B").
 
 Running the flow
 ----------------

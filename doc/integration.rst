@@ -9,73 +9,169 @@ main equalizers, which sit to its north.
 Views
 -----
 
+Both revisions are delivered, each as a folder with the views of both
+levels (``make handoff``). The hand-off document lists every view, how it
+was made and checked, and what to know about it. In short:
+
 ==============================  =============================================
 view                            use
 ==============================  =============================================
 GDS                             the merged layout of the top with the eight
                                 partitions and their macros
 LEF                             abstract of the top: outline, pins, and
-                                obstructions on M1 to M7; M8 and M9 carry the
-                                supply mesh
+                                obstructions over the whole outline on M1 to
+                                M9, since the block uses every layer; the
+                                chip joins it only at its pins
 Liberty                         timing view of the top at SS, TT and FF,
                                 each written in a session of its own
 netlist                         the final netlist of each level
 SPEF                            parasitics of each level at each corner
-SDC                             the constraints by mode (``func``,
-                                ``shift``)
+SDC                             the constraints of each mode (``func``,
+                                ``shift``), as written and resolved on the
+                                final layout
+scan chain description          chains, lengths, inversion, ports, enable
+                                and shift clock
 ==============================  =============================================
 
-The partition's own views (LEF, Liberty at each corner, GDS) are used by the
-top and are delivered with it, so you can time the block flat. Read each
+The partition's own views (LEF, Liberty at each corner, GDS, netlist, SPEF)
+are delivered with the top, so you can time the block flat. Read each
 level's netlist, link the top, and read each partition's SPEF with
 ``read_spef -path u_chanK`` for each copy.
+
+Outline
+-------
+
+==========  ====================  ====================
+revision    top die (um)          partition (um)
+==========  ====================  ====================
+A           686.0 x 255.12        76.0 x 227.34
+B           686.0 x 242.70        76.0 x 214.92
+==========  ====================  ====================
+
+The eight partitions stand in one row, their lower edges 24 um above the
+die's south edge (the spine), at x = 3.888, 89.856, 175.824, 261.792,
+348.192, 434.160, 520.128 and 606.096 um (86 um apart, each origin on a
+0.432 um grid). Revision B is
+revision A's final netlist laid out again: the partitions and the die lose
+12.42 um at the north edge, and nothing else moves.
 
 Pins
 ----
 
 The stream of channel K enters on the north edge above partition K, in
-channel order. The register port and the done interrupt are on the west
-edge. The clocks, resets and scan ports are on the south edge, inside the
-spine's height. Revision B keeps every west, east and south pin at its exact
-coordinates, and moves the north pins down with the edge, in the same order
-and at the same x positions.
+channel order. The register port, its clock and reset and the done
+interrupt are on the west edge, inside the spine's height. The core clock,
+reset, scan enable and scan ports are on the south edge. Revision B keeps
+every west and south pin at its exact coordinates, and moves the north pins
+down with the edge, in the same order and at the same x positions; the
+project's pin comparison checks every pin of both levels.
+
+Signal pins are 0.024 um wide and 0.084 um deep on M4 (west edge) and M5
+(north and south edges).
+
+.. include:: pins_anadyr_eq.rst
 
 Supply
 ------
 
-The block is fed at bump sites on M9. Each rail has one site every 50 um in
-both directions, and each site is taken as the points of the M9 straps under
-a 16 um square pad centred on it:
+The block has one supply, ``VDD`` at 0.7 V nominal, and its ground
+``VSS``. Its supply pins are the M9 straps in the table above, and the chip
+feeds them at bump sites, each a 16 um square pad centred on the site:
 
-======  ======================  ======================
-rail    x of the site centres   y of the site centres
-======  ======================  ======================
-VDD     25 + 50 i               25 + 50 j
-VSS     50 + 50 i               50 + 50 j
-======  ======================  ======================
+======  ======================  ======================  ==========================
+rail    x of the site centres   y of the site centres   sites, both revisions
+======  ======================  ======================  ==========================
+VDD     25 + 50 i               25 + 50 j               70 (14 x 5)
+VSS     50 + 50 i               50 + 50 j               52 (13 x 4)
+======  ======================  ======================  ==========================
 
 Coordinates are in um from the die's lower left corner, for every ``i`` and
-``j`` that keep the pad inside the die. The static IR-drop analysis of the
-top uses these sites as its sources. The drop budget is 3% a rail, shared as
-2% at the top and 1% inside each partition, because the drops add.
+``j`` that keep the pad inside the die; both revisions have the same sites.
+The sign-off command's static drop analysis feeds each rail at the points
+of its straps under these pads, and nowhere else. The drop budget is 3% a
+rail, shared as 2% at the top and 1% inside each partition, because the
+drops add.
+
+Each rail carries the block's whole current. The sign-off power on the
+testbench's workload at the typical corner gives it, at 0.7 V:
+
+==========  ==============  ============  ====================  ====================
+revision    power           current a     average a VDD site    average a VSS site
+                            rail          (70 sites)            (52 sites)
+==========  ==============  ============  ====================  ====================
+A           248.4 mW        355 mA        5.1 mA                6.8 mA
+B           248.8 mW        355 mA        5.1 mA                6.8 mA
+==========  ==============  ============  ====================  ====================
+
+Each partition draws 30.5 mW (44 mA) of it. The figures are averages over
+the workload, with the memories at the specification's assumed power; no
+peak or dynamic current was analyzed. The static drop at the top was 1.59%
+(VDD) and 1.90% (VSS) in revision A and 1.66% and 1.94% in revision B
+(release notes).
 
 Clocks and resets
 -----------------
 
-``clk`` and ``rst_n`` enter at the middle of the south edge, ``reg_clk`` and
-``reg_rst_n`` on the west edge. Both clocks must run while either reset is
-held, and both resets must be asserted together at power-up. The stream
-budgets (400 ps in and out) count from the mean clock arrival at the
-registers that capture the streams, inside the partitions.
+==============  =========  =====================================================
+port            edge       use
+==============  =========  =====================================================
+``clk``         south      core clock, 1.0 GHz (1 ns); scan shift at 10 ns
+``rst_n``       south      core reset, active low, asynchronous at the pin
+``reg_clk``     west       register port clock, 250 MHz (4 ns), asynchronous
+                           to ``clk``; scan shift of chain 8 at 10 ns
+``reg_rst_n``   west       register port reset, active low, asynchronous at
+                           the pin
+==============  =========  =====================================================
+
+Each reset is synchronized by two flops of its own clock inside the block.
+Both clocks must run while either reset is held, and each reset must be held
+at least 16 cycles of its clock. At power-up both resets must be asserted
+together, for at least 16 cycles of the slower clock, which clears the
+register crossing. The stream budgets (400 ps in and out of the top) count
+from the mean clock arrival at the registers that capture the streams,
+inside the partitions; the register port's budgets are 2 ns of the 4 ns
+``reg_clk`` cycle.
+
+Register map
+------------
+
+The register port is a four-phase request and acknowledge handshake on
+``reg_clk`` (interface description, section Register port). Addresses are
+word addresses on ``csr_addr``; the interface description's section
+Register map gives every field.
+
+=================  ========================================================
+address            registers
+=================  ========================================================
+0x0000 to 0x0009   ``ID``, ``CONTROL`` (START, ABORT), ``CHANNEL_MASK``,
+                   ``STATUS``, ``IRQ_STATUS``, ``IRQ_ENABLE``,
+                   ``RESP_CHAN``, ``ENGINE_CMD``, ``SNAP_ADDR``,
+                   ``SNAP_STATUS``
+0x0010 + 4 c       ``SKEW_X``, ``GAIN_X``, ``SKEW_Y``, ``GAIN_Y`` of
+                   channel c
+0x0030 to 0x0037   ``SNAP_DATA``, the word that ``SNAP_ADDR`` fetched
+0x0040 to 0x005F   ``RESP_X`` and ``RESP_Y``, 16 bins each
+0x1000 + 0x100 c   partition registers of channel c: ``CONTROL``,
++ a                ``STATUS``, ``CONFIG``, ``STEP``, ``FREQ_INIT``,
+                   ``PHASE``, ``FREQ``, ``CAPS``, ``TAP_ADDR``, ``TAP_LO``,
+                   ``TAP_HI``, ``PILOT_CFG``, ``PILOT_0`` to ``PILOT_3``,
+                   ``RX_TAP`` (0x10 to 0x37), ``REF_RESULT`` (0x38),
+                   ``REF_MATCH`` (0x39)
+=================  ========================================================
 
 Scan
 ----
 
-The top has nine chains. Chains 0 to 7 are in the core clock domain and run
-from ``scan_in[k]`` through the spine and through the partitions in channel
-order to ``scan_out[k]``. Chain 8 holds the register clock domain. Shift at
-100 MHz with ``scan_en`` high. ``scan_en`` is a buffered net to every scan
-flop and clock gate, so hold it stable for the whole shift.
+The top has nine chains (``scan_in[k]`` to ``scan_out[k]``). Chains 0 to 7
+are in the core clock domain and run through the spine and through the
+partitions in channel order; chain 8 holds the register clock domain. Shift
+at 100 MHz (10 ns) with ``scan_en`` high, on ``clk`` for chains 0 to 7 and
+``reg_clk`` for chain 8. ``scan_en`` also enables every clock gate, and it
+is a buffered net to every scan flop and clock gate, so hold it stable for
+the whole shift. Every stage is a scan flop with only an inverting output,
+so a chain of odd length inverts: the hand-off's scan chain description
+gives each chain's length and whether it inverts. The lengths are the same
+in both revisions.
 
 Firmware procedure
 ------------------
@@ -154,3 +250,22 @@ half of ``r_p``, as two runs 30 degrees apart do in the model. When every
 run lies within 16 units of the others, either there is no receiver skew
 or the phase did not move, and the mean ``SKEW_p`` stays a transmitter or
 receiver skew.
+
+Known limits
+------------
+
+- The receiver-side stage separates receiver skew from transmitter skew in
+  one run only inside the operating range above. Below 2 pi / 4096 the fit
+  over runs needs a carrier phase that moves between runs; between
+  2 pi / 4096 and 2 pi / 1024 nothing separates them, and the result is a
+  transmitter or receiver skew.
+- ``REF_MATCH`` at its maximum does not prove that the carrier loop held
+  its lock; the register port has no lock measure.
+- The reference result of history slots 2 and 3, a pilot spacing of 0, an
+  ABORT during a pilot pass and different results in two slots were not
+  reached by any test.
+- Timing and power through the memories rest on a typical Liberty with a
+  10% derate, and the memories are black boxes in DRC and LVS.
+- DRC ran on sampled windows; LVS traced metal without device extraction.
+- Only the static drop was analyzed, with the supply fed at the bump sites;
+  no dynamic drop or current density.

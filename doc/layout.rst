@@ -123,11 +123,28 @@ target                     what it checks
                            in both modes, on the top linked with the
                            partition's netlist in its eight places, each copy
                            with the partition's parasitics
+``chan-compare-pins``,     every pin of revision B against revision A: west
+``eq-compare-pins``        and south pins at the same place and shape, north
+                           pins at the same x and moved with the north edge,
+                           supply straps at the same x with their north end
+                           within the core margin of the moved edge
+``pin-table``              with ``PIN_TABLE_FLAGS=--check``: the generated
+                           pin tables of the integration notes equal what the
+                           final layouts give
+``handoff``                the hand-off folder, then ``check_views.py`` on
+                           each level: LEF, Liberty, netlist, SPEF and
+                           resolved constraints against the final DEF
 =========================  ==================================================
 
+``make final-checks REVISION=a`` (or ``b``) runs the floorplan check on
+both final layouts, scan shift and the four-state reset on the final
+netlists, flat timing and, in revision B, the pin comparison at both levels
+and the pin tables, and ends with a line a check.
+
 Each has a test target (``test-scan-shift``, ``test-xreset``,
-``test-flat-timing`` and the floorplan check's own test) that runs it on
-damaged inputs and passes only when every one of them fails.
+``test-flat-timing``, ``test-compare-pins``, ``test-check-views`` and the
+floorplan check's own test) that runs it on damaged inputs and passes only
+when every one of them fails.
 
 The floorplan check reads the final DEF with ``--stage final`` through
 ``make chan-check-final`` and ``make eq-check-final``. Flat timing takes the sign-off command's netlists and
