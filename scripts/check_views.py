@@ -159,6 +159,21 @@ def spef_names(path):
     return names
 
 
+def compare_ports(found, signal, kind):
+    """Problems of a view's ports against the DEF's signal pins: each pin
+    present with the DEF's direction, and no other."""
+    problems = []
+    for pin_name, pin in sorted(signal.items()):
+        direction = DIRECTIONS.get(pin["direction"])
+        if pin_name not in found:
+            problems.append("%s %s missing" % (kind, pin_name))
+        elif found[pin_name] != direction:
+            problems.append("%s %s: direction %s, the DEF has %s" % (kind, pin_name, found[pin_name], direction))
+    for pin_name in sorted(set(found) - set(signal)):
+        problems.append("%s %s is not a signal pin of the DEF" % (kind, pin_name))
+    return problems
+
+
 class Checker:
     def __init__(self):
         self.faults = 0
@@ -243,17 +258,9 @@ def main():
         for path in args.lib:
             cell, pins, pg_pins, clocks = read_liberty(path)
             clock_ports |= clocks
-            problems = []
+            problems = compare_ports(pins, signal, "pin")
             if cell != design:
                 problems.append("cell %s, the DEF's design is %s" % (cell, design))
-            for pin_name, pin in sorted(signal.items()):
-                direction = DIRECTIONS.get(pin["direction"])
-                if pin_name not in pins:
-                    problems.append("pin %s missing" % pin_name)
-                elif pins[pin_name] != direction:
-                    problems.append("pin %s: direction %s, the DEF has %s" % (pin_name, pins[pin_name], direction))
-            for pin_name in sorted(set(pins) - set(signal)):
-                problems.append("pin %s is not a signal pin of the DEF" % pin_name)
             if pg_pins != set(supply):
                 problems.append("pg_pins %s, the DEF's supply pins are %s" % (sorted(pg_pins), sorted(supply)))
             if not clocks:
@@ -262,15 +269,7 @@ def main():
 
         # Netlist
         ports = read_verilog_ports(args.netlist, design)
-        problems = []
-        for pin_name, pin in sorted(signal.items()):
-            direction = DIRECTIONS.get(pin["direction"])
-            if pin_name not in ports:
-                problems.append("port %s missing" % pin_name)
-            elif ports[pin_name] != direction:
-                problems.append("port %s: %s, the DEF has %s" % (pin_name, ports[pin_name], direction))
-        for port in sorted(set(ports) - set(signal)):
-            problems.append("port %s is not a signal pin of the DEF" % port)
+        problems = compare_ports(ports, signal, "port")
         checker.result("netlist %s, module %s against the DEF (%d ports)" % (os.path.basename(args.netlist), design, len(signal)), problems)
 
         # Parasitics
@@ -278,15 +277,9 @@ def main():
             spef_design, spef_ports = read_spef(path)
             names = spef_names(path)
             spef_ports = {names.get(port, port): direction for port, direction in spef_ports.items()}
-            problems = []
+            problems = compare_ports(spef_ports, signal, "port")
             if spef_design != design:
                 problems.append("design %s, the DEF's is %s" % (spef_design, design))
-            for pin_name, pin in sorted(signal.items()):
-                direction = DIRECTIONS.get(pin["direction"])
-                if pin_name not in spef_ports:
-                    problems.append("port %s missing" % pin_name)
-                elif spef_ports[pin_name] != direction:
-                    problems.append("port %s: %s, the DEF has %s" % (pin_name, spef_ports[pin_name], direction))
             checker.result("SPEF %s (design, %d ports)" % (os.path.basename(path), len(signal)), problems)
 
         # Constraints
