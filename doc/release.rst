@@ -1,0 +1,117 @@
+Anadyr-EQ release 1.0
+=====================
+
+Release 1.0 is commit ``9e31f63`` of the repository. It holds
+two revisions of the block, each with its partition ``anadyr_chan`` and its
+top ``anadyr_eq``:
+
+==========  =====================  =====================  ==================
+revision    partition (um)         top (um)               utilization of a
+                                                          partition
+==========  =====================  =====================  ==================
+A           76.0 x 227.34          686.0 x 255.12         52.0%
+B           76.0 x 214.92          686.0 x 242.70         55.8%
+==========  =====================  =====================  ==================
+
+Revision B is revision A's final netlist laid out again in the shorter
+outline: the sign-off command's frozen check finds no change of logic or of
+pin order against revision A, and the project's pin comparison finds every
+pin where revision A has it (north pins moved down with the north edge).
+
+Later commits add the records of the release runs, these notes, the README
+and the integration notes' figures, and fold three repeated loops of the
+views check into one function (its test passes as before); none of them
+changes what the sign-off runs read.
+
+What is signed off
+------------------
+
+On commit ``9e31f63``, ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=14`` built both revisions (nothing was out of date) and ran the
+sign-off command with the release bars on each level, partition before top,
+revision A first:
+
+===========  ========  ==========================================  =========
+level        revision  verdict                                     time
+===========  ========  ==========================================  =========
+anadyr_chan  A         ``SIGNOFF PASS``, 30 checks passed;         22.5 min
+                       frozen, antenna, levels and faults not
+                       applicable
+anadyr_eq    A         ``SIGNOFF PASS``, 31 checks passed,         27.5 min
+                       levels included; frozen, antenna and
+                       faults not applicable
+anadyr_chan  B         ``SIGNOFF PASS``, 31 checks passed,         25 min
+                       frozen included; antenna, levels and
+                       faults not applicable
+anadyr_eq    B         ``SIGNOFF PASS``, 32 checks passed,         31 min
+                       frozen and levels included; antenna and
+                       faults not applicable
+===========  ========  ==========================================  =========
+
+ASAP7 has no antenna rules, and the project lists no faults of its own;
+revision A has no frozen table. The record check passed every main figure
+(19 in the partition, 22 at the top) within 2% of ``runs/signoff.csv``.
+The runs record "Release 1.0" holds the verdict lines.
+
+The release bars compare every main figure with ``runs/signoff.csv``. For
+revision B that file holds the rows of whole runs with ``--record`` on the
+same layouts (both ``SIGNOFF PASS``, runs record "Release 1.0"); for
+revision A it holds the rows that the whole runs on commit ``33dd7b6`` wrote
+for layouts that the flow rebuilt here byte for byte (DEF and netlist).
+
+Targets
+-------
+
+.. include:: ../README.rst
+   :start-after: .. targets-start
+   :end-before: .. targets-end
+
+Own checks
+----------
+
+``make final-checks`` ran the project's own checks on the final layouts of
+both revisions, with flat timing on the release runs' parasitics:
+
+============================  ==========================  ==========================
+check                         revision A                  revision B
+============================  ==========================  ==========================
+floorplan, final layouts      pass: partition 52.0%,      pass: partition 55.8%,
+                              SLVT 10.7% and 1.6%,        SLVT 10.3% and 1.4%,
+                              channels 9.968 to 10.400    channels 9.968 to 10.400
+                              um                          um
+scan shift, final netlists    pass: 8 x 1,010/1,011;      the same
+                              top 8,849 to 8,858 and 96
+four-state reset, final       pass at both levels         pass at both levels
+netlists
+flat timing, sign-off SPEF    setup +22.4 ps at SS (in    setup +21.9 ps at SS (in
+                              ``u_chan3``), hold +7.6 ps  ``u_chan4``), hold +7.9 ps
+                              at FF; shift +350.4 /       at FF; shift +370.7 /
+                              +7.6 ps                     +7.9 ps
+pins against revision A       not applicable              pass: 299 partition pins,
+                                                          1,149 top pins
+pin tables of the             not applicable              current
+integration notes
+============================  ==========================  ==========================
+
+Hand-off
+--------
+
+``make handoff REVISION=a`` and ``make handoff REVISION=b`` built the
+hand-off folders from the release runs' parasitics, and the views check
+passed every view of both levels (LEF, Liberty at SS, TT and FF, netlist,
+SPEF at each corner and the resolved constraints against the final DEF).
+The hand-off document lists the views and what to know about them.
+
+What stays open
+---------------
+
+The README's list of open items holds each with its reason. In short:
+receiver and transmitter skew separate in one run only inside the operating
+range (design review R12, partly open); ``REF_MATCH`` does not prove the
+lock; the reference writes into history slots 2 and 3 and three pilot cases
+are untested; four surviving mutants at each level, each unobservable at
+the ports; the partition is larger than planned; memories are estimated
+from a typical Liberty and are black boxes in DRC and LVS; DRC on sampled
+windows and LVS without device extraction; only static drop was analyzed,
+and revision B's top passes it with 0.06% to spare; flat setup inside a
+partition reads about 9 to 14 ps below the partition alone.
