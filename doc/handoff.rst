@@ -137,7 +137,9 @@ Supply
   integration notes give it.
 
 Two revisions
-  Revision B is revision A's final netlist in a shorter outline; only
-  sizes, buffers and inverter pairs differ, and every pin keeps its edge,
-  order and x (north) or both coordinates (west and south). Both are signed
-  off; take the views of the revision that you place.
+  Revision B is revision A's final netlist in a shorter outline. The
+  sign-off command's frozen check, which lets only sizes, buffers, inverter
+  pairs and clones differ, found no change of logic or pin order, and every
+  pin keeps its x (north edge) or both coordinates (west and south edges).
+  Both revisions are signed off; take the views of the revision that you
+  place.
