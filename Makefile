@@ -302,11 +302,12 @@ help:
 	@echo "targets: chan-synth chan-floorplan chan-global-place chan-place chan-cts chan-grt chan-route chan-final"
 	@echo "         chan-views chan-check-floorplan chan-check-final"
 	@echo "         eq-synth eq-floorplan eq-global-place eq-place eq-cts eq-grt eq-route eq-final eq-check-floorplan eq-check-final"
-	@echo "         eq-views handoff"
+	@echo "         eq-views views handoff chan-handoff-sdc eq-handoff-sdc test-check-views pin-table"
 	@echo "         chan-scan-shift eq-scan-shift test-scan-shift xreset xreset-netlist test-xreset"
 	@echo "         flat-timing test-flat-timing chan-compare-pins eq-compare-pins test-compare-pins"
-	@echo "         ci ci-flow ci-equivalence pictures tools-versions"
-	@echo "variables: REVISION=$(REVISION) (a or b), HANDOFF_SPEF=$(HANDOFF_SPEF) (signoff or flow)"
+	@echo "         final-checks signoff ci ci-flow ci-equivalence pictures tools-versions"
+	@echo "variables: REVISION=$(REVISION) (a or b), HANDOFF_SPEF=$(HANDOFF_SPEF) (signoff or flow),"
+	@echo "           SIGNOFF_FLAGS (for example --release), SIGNOFF_JOBS=$(SIGNOFF_JOBS)"
 
 # Every check that CI runs, with a summary line
 .PHONY: ci
