@@ -5,7 +5,11 @@ Each row below is a fault found in the plan before design work, from the
 requirements and the plan alone, with its failing case, the fix now in the
 specification, and the test or run that covers it. Rows R1 to R8 come from
 the first review of the plan. Rows R9 to R14 come from a second review,
-whose cases were worked through the plan without running anything. Where a
+whose cases were worked through the plan without running anything. Rows
+R15 to R21 come from the review of the lock measure of release 1.1, made
+from the requirements, the specification and the change alone before the
+patch was written. Its figures for unlocked runs came from ideal
+constellation points at a random carrier phase, not from the model. Where a
 test named here does not pass yet, the README lists it as open.
 
 Budgets that the first review recomputed and found closed: the row width and
@@ -92,3 +96,38 @@ drop.
      - medium
      - ``TAP_ADDR``, ``TAP_LO`` and ``TAP_HI`` load starting taps, for example from the channel's converged main equalizer.
      - model study case (e); case ``pol_rotate`` in ``workload``
+   * - R15
+     - ``LOCK_ERROR`` reads 0 after reset, after a core reset in mid-pass, and at address 0x3A of a release 1.0 partition, and 0 is below any threshold, so firmware takes a run that stored nothing as locked.
+     - high
+     - Both fields read 0xFFFF after reset and from the start of each run, a value no pass can store (the largest is 8,192). ``CAPS[16]`` is 1 where the measure is present.
+     - testbench of the patched RTL: reset value and ``CAPS`` in ``workload``, 0xFFFF_FFFF from the start of a run and after an ABORT in its first pass, and after a core reset in mid-pass in ``core_reset``
+   * - R16
+     - The rule does not say which run the figure belongs to: a run aborted in its first pass showed the previous run's figures.
+     - medium
+     - The figures are cleared to 0xFFFF at the start of every run, and the firmware rule reads them after the run's DONE.
+     - as R15; integration notes, firmware sequence
+   * - R17
+     - A sum over the whole pass stays below the threshold when the loop locks late in the pass or loses its lock for up to about 100 symbols, although half the snapshot's samples were taken unlocked.
+     - medium
+     - The figure is the largest sum over eight blocks of 64 symbols, so any unlocked stretch of 64 symbols or more reads as unlocked. A quarter-turn slip that the loop recovers within a few tens of symbols can still pass, which the specification states; with pilots it shows in ``REF_MATCH``.
+     - model study "lock" (late locks and unlocked runs against the threshold); model tests of the block sums; ``LOCK_ERROR`` compared bit for bit with the model in every case of the patched testbench. Slips recovered within 64 symbols stay open.
+   * - R18
+     - The unlocked figure of 32 a lane holds for 64-QAM only; QPSK reads about 24, which narrows the margin, and one threshold is given for a figure that depends on the noise.
+     - low
+     - The specification gives the unlocked figure of each format, and the model study gives the margin of each format and the noise at which a locked run reaches the threshold.
+     - model study "lock" with each format and at lower SNR
+   * - R19
+     - The documents did not say how release 1.1 is built, and the testbench could not know whether 0x3A reads 0 or the measure.
+     - high
+     - The change is an ECO: release 1.0's RTL stays in ``rtl/``, the change is a patch in ``eco/`` that the build applies to a copy, the layouts are ECOs of the released ones with their own sign-off configurations, and ``CAPS[16]`` tells the releases apart. The 1.0 testbench expects 0 at 0x3A, the patched one the measure.
+     - both testbenches; the ECO's sign-off runs
+   * - R20
+     - With the outputs exchanged, the interface did not say which output each field belongs to.
+     - low
+     - The fields belong to the outputs as stored, before the exchange, as ``S_0`` and ``S_1`` do, and the interface says so. The firmware rule needs both below the threshold, so the pairing does not change its decision.
+     - case ``exchange`` in the patched testbench, ``LOCK_ERROR`` compared bit for bit
+   * - R21
+     - The moment of the store was not defined, so an ABORT near the pass end or two reads across it had no stated outcome.
+     - low
+     - The store is the cycle in which the pass's snapshot is written, the same cycle for ``STATUS``, ``REF_RESULT``, ``REF_MATCH`` and ``LOCK_ERROR``; ABORT in that cycle keeps the new values but leaves DONE clear. Reads across a pass end can mix passes, so firmware reads after DONE.
+     - testbench of the patched RTL: ABORT in the middle of a pilot pass keeps ``LOCK_ERROR`` with ``REF_RESULT`` and ``REF_MATCH``; the store cycle itself is not hit by a test

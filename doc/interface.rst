@@ -174,7 +174,9 @@ address  name             kind  fields
 0x04     ``FREQ_INIT``    RW    [23:0] signed, reset 0
 0x05     ``PHASE``        R     [23:0] residual carrier phase ``phi``
 0x06     ``FREQ``         R     [23:0] carrier frequency
-0x07     ``CAPS``         R     [7:0] products a cycle, [15:8] cycles a symbol
+0x07     ``CAPS``         R     [7:0] products a cycle, [15:8] cycles a
+                                symbol, [16] 1 where ``LOCK_ERROR`` is
+                                present (release 1.1)
 0x08     ``TAP_ADDR``     W     [4:0] word, [5] bank, [8] 1 write, 0 read:
                                 moves ``TAP_LO`` and ``TAP_HI`` to or from the
                                 word in the copy that holds the current taps
@@ -198,6 +200,12 @@ address  name             kind  fields
                                 S_0 of output
                                 X, [14:8] count S_1 of output Y, [22:16] U,
                                 twice the pilots used; reset 0
+0x3A     ``LOCK_ERROR``   R     last pass of the current or last run that
+                                wrote its slot: [15:0] ``E_0`` of output X,
+                                [31:16] ``E_1`` of output Y, each at most
+                                8,192, as stored before any exchange; reset,
+                                and from the start of each run, 0xFFFF_FFFF;
+                                release 1.1 (reads 0 in release 1.0)
 =======  ===============  ====  ===============================================
 
 ARM empties the capture buffer and captures the next 256 beats. RUN starts a
@@ -210,6 +218,19 @@ whatever was written. ``CONFIG``, ``STEP``, ``FREQ_INIT``, ``PILOT_CFG`` and ``P
 changes the next one. The specification's section "Quadrant and
 polarization reference" defines the reference and how the snapshot port
 turns each history word by its slot's ``REF_RESULT``.
+Its section "Lock measure" defines the figures of ``LOCK_ERROR``. After a
+run's DONE, take the run as locked when ``CAPS[16]`` is 1 and both fields
+are below 2,048.
+
+A pass's snapshot write is one cycle for every register it changes:
+``STATUS`` counts the pass and shows its slot, ``REF_RESULT``,
+``REF_MATCH`` and ``LOCK_ERROR`` take its figures, and after the last pass
+DONE sets. ABORT in that cycle leaves these new values but DONE clear, and
+ABORT later leaves them all. Reads of two
+of these registers during a run can return figures of two passes, so read
+them after DONE. A pass that ABORT ends leaves its slot's history partly
+overwritten, while the slot's ``REF_RESULT`` and ``STATUS`` still describe
+the last pass that completed.
 
 ``TAP_ADDR``, ``TAP_LO``, ``TAP_HI`` and ``RX_TAP`` writes are ignored while
 the channel runs, and their reads then return 0. The tap banks and

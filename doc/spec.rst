@@ -421,6 +421,59 @@ and Y as stored, before the exchange, not to the groups that the port
 returns. Firmware can judge from ``S_p`` against ``U`` whether the reference
 was found.
 
+Lock measure
+~~~~~~~~~~~~
+
+From release 1.1 each pass also measures the size of its decision errors,
+so that firmware can tell a run whose carrier loop held its lock from one
+that lost it or never locked. The pass is cut into eight blocks of 64
+symbols, block ``b`` holding the symbols ``64 b`` to ``64 b + 63``. For each
+output polarization ``p`` and block ``b``:
+
+``B_p[b] = sum_n (min(|epsI_p|, 64) + min(|epsQ_p|, 64))``
+
+over the symbols of the block that are not fill symbols, so block 0 sums
+the symbols 10 to 63. ``eps`` is the error in the decision frame
+(``eps = d - z``, section "Carrier rotation and decision"). The pass's
+figure is its largest block:
+
+``E_p = max_b B_p[b]``
+
+Inside the outer decision levels ``|eps|`` is at most 64, so the bound acts
+only on samples beyond the outermost level, where one large error would
+otherwise outweigh many symbols. ``E_p`` is at most 64 x 128 = 8,192.
+
+A locked loop leaves only the noise in ``eps``, and a block's mean error
+size a lane, ``B_p[b] / 128``, is about 0.8 times the noise rms. A loop
+that has lost its lock turns the decision frame against the symbols, and
+the mean error size rises to about 24 a lane for QPSK and 29 and 31 for
+16-QAM and 64-QAM, so a block reads about 3,000 to 4,000. Because the
+figure is the largest block, a lock gained late in the pass, or lost for
+64 symbols or more, shows in it as plainly as a run that never locked.
+
+The pass stores ``E_0`` and ``E_1`` in the cycle in which its snapshot is
+written, the cycle in which ``STATUS`` counts the pass and ``REF_RESULT``
+and ``REF_MATCH`` take its reference result, so a read of ``LOCK_ERROR``
+returns both figures of one pass. ``E_0`` and ``E_1`` belong to the
+filter's outputs X and Y as stored, before any exchange, like ``S_0`` and
+``S_1``. A pass that ABORT ends before its snapshot is written stores
+nothing. At the partition's reset, and at the start of every run, both
+fields read 0xFFFF, a value that no pass can store, so a run that ended
+before its first pass completed, or a partition that has run nothing, never
+reads as locked. ``CAPS[16]`` is 1 in a partition that has the measure.
+
+Firmware takes a run as locked when, after the run's DONE, both fields of
+``LOCK_ERROR`` are below 2,048, a mean error size of 16 a lane in every
+block. The model description gives the figures of locked and unlocked runs
+behind that threshold and how it depends on the noise. A slip of the loop
+by a quarter turn that it recovers within a few tens of symbols can stay
+below the threshold and still corrupt part of the snapshot. With pilots
+loaded such a slip shows as ``S_p`` below ``U`` in ``REF_MATCH``.
+
+The measure adds no cycle to the error loop. The errors are taken from the
+decision stage's registers and summed in a register stage of their own
+beside the pilot counts.
+
 Tap storage and schedule
 ------------------------
 
@@ -605,3 +658,9 @@ and taken through a whole sign-off run at each level, and the testbench runs
 reach 99.7% of lines and branches at the top and 100% in the partition.
 From here on, an RTL change needs a reason from a report, a design review
 finding or a failing test, and its commit names that reason.
+
+Release 1.0 is built from this RTL. Release 1.1 adds the lock measure
+(design review rows R15 to R21) as an ECO: the RTL in ``rtl/`` stays as
+released, the change is a patch in ``eco/`` that the build applies to a copy
+of the sources, and the layouts of both revisions are changed by a script
+on their released databases. The top's RTL does not change.
