@@ -152,10 +152,6 @@ while the engine is not busy.
 example to check a snapshot bit for bit. A fetch from a running channel
 returns zeros.
 
-A sequence processes the last snapshot slot that each channel wrote. START
-while a sequence is busy is ignored. A channel of the mask that has not yet
-captured its burst starts its run when the burst is complete.
-
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
 
@@ -238,6 +234,150 @@ receiver-side taps have no reset value in memory: load the starting main
 taps before the first run, for example from the channel's converged main
 equalizer. The receiver-side taps reset to the identity with a delay of two
 samples.
+
+Each ``CONTROL`` command acts on the channel's state as follows. ARM and RUN
+written together arm the channel with RUN pending, and ABORT written with
+either of them acts alone.
+
+=======  ==========  ===========  ========  ========
+command  idle        armed        captured  running
+=======  ==========  ===========  ========  ========
+ARM      armed       armed        armed     ignored
+RUN      stays idle  RUN pending  running   ignored
+ABORT    idle        idle         idle      idle
+=======  ==========  ===========  ========  ========
+
+ARM and RUN clear DONE wherever they are not ignored, and DONE is clear
+while the channel runs. A completed capture moves the channel to captured,
+or starts the run if RUN is pending. A run ends in the captured state with
+DONE set, and the burst stays in the buffer, so a later RUN replays it. A
+RUN that finds the channel idle starts nothing and is not remembered. ABORT
+keeps DONE, the pass count and the last slot, so a channel that had
+finished reads idle with DONE set.
+
+Sequences
+---------
+
+A START write runs the channels of ``CHANNEL_MASK`` and has their results
+computed. The sequencer sends RUN to each channel of the mask in turn,
+lowest channel first, over the control bus that also carries your partition
+accesses. After the last RUN it watches the done levels, and the engine
+processes the last snapshot slot that each finished channel wrote, lowest
+finished channel first. When every channel of the mask has been processed,
+``STATUS[17]`` clears and ``IRQ_STATUS.DONE`` is set. START with an empty
+mask ends at once. START while ``STATUS[17]`` is set is ignored. Nothing
+but the end of a sequence sets ``IRQ_STATUS.DONE``, so ABORT, ``ENGINE_CMD``
+and ``SNAP_ADDR`` never set it.
+
+Before you write START, have each channel of the mask armed, captured or
+running. The outcome for a channel depends on its state when its RUN
+arrives:
+
+============  =============================================================
+state at RUN  outcome
+============  =============================================================
+idle          stays idle with DONE clear, and the sequence waits for it
+              (a known limit, below)
+armed         starts its run when its burst is complete, and is processed
+              after the run
+captured      starts a run at once on the burst in its buffer, and is
+              processed after the run
+running       keeps its run, and is processed when that run ends
+============  =============================================================
+
+A channel that runs at START and finishes before its RUN arrives is captured
+by then, so it runs a second time on the same burst, and the sequence
+processes the second run. The order of the two events is free within the
+bounds below.
+
+Timing of the RUN commands
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bounds count ``clk`` edges from the ``reg_clk`` edge at which
+``csr_ack`` of the START write rises, with the first ``clk`` edge after it
+as edge 1. An event is complete after the edge given, and a register read
+raised after that edge shows it. The bounds are for the full mask, and a
+smaller mask brings each RUN no later. The write takes effect in the core
+before ``csr_ack`` rises, so the bounds hold at any ratio of the two clocks.
+
+=================================  ===  ===  ===  ===  ===  ===  ===  ===
+channel                            0    1    2    3    4    5    6    7
+=================================  ===  ===  ===  ===  ===  ===  ===  ===
+RUN has reached the partition      4    13   24   37   52   69   88   109
+``STATUS[K]`` low, if DONE set     8    18   30   44   60   78   98   120
+=================================  ===  ===  ===  ===  ===  ===  ===  ===
+
+The sequencer has the control bus first, but leaves it free for a cycle after
+each answer, so a partition access of yours is performed between two RUNs.
+Each such access delays the later RUNs by at most 20 cycles. A done level
+that was set falls when its channel's RUN arrives. Of the channels of the
+mask whose done levels were set at START, ``STATUS`` therefore never shows
+one low while a lower one still reads high.
+
+Global ABORT
+~~~~~~~~~~~~
+
+ABORT stops the engine at once and then sends ABORT to channels 0 to 7 in
+turn, whatever the mask and their states. A RUN or slot read that the
+sequencer has begun is completed first, and one more RUN can follow it.
+``STATUS[17]`` stays set until channel 7 has answered, so once a ``STATUS``
+read after the ABORT shows bit 17 clear, every channel is idle. ABORT with
+no sequence busy does the same. The bounds count ``clk`` edges from
+``csr_ack`` of the ABORT write, as for START.
+
+=================================  ===  ===  ===  ===  ===  ===  ===  ===
+channel                            0    1    2    3    4    5    6    7
+=================================  ===  ===  ===  ===  ===  ===  ===  ===
+``smpK_ready`` low, if armed       29   38   49   62   77   94   113  134
+=================================  ===  ===  ===  ===  ===  ===  ===  ===
+
+``STATUS[16]`` is already 0 when ``csr_ack`` of the ABORT rises, and
+``STATUS[17]`` reads 0 after edge 143. Until bit 17 clears, START is
+ignored, and a partition access of yours is performed between two ABORTs
+and delays the later ones by at most 20 cycles. An ARM or RUN that reaches a
+channel before its ABORT is undone. At the nominal clock periods bit 17
+stays set through edge 110, so a START whose ``csr_ack`` rises by then is
+ignored. Poll ``STATUS``, which does not use the control bus, until bit 17
+reads 0 before you arm the channels again or write START.
+
+======================  =====================================================
+item                    after a global ABORT
+======================  =====================================================
+every channel           idle with RUN pending clear, DONE and pass count kept
+``STATUS[7:0]``         unchanged by the ABORT
+``STATUS[15:8]``        unchanged until the next START, without the channel
+                        that the engine was processing
+``SKEW`` and ``GAIN``   as the engine last wrote them, so a channel whose
+                        processing was stopped keeps its earlier values
+``RESP_X``, ``RESP_Y``  if ``RESP_CHAN`` names the stopped channel, the bins
+                        that the engine reached hold new values and the
+                        others their earlier ones
+``IRQ_STATUS.DONE``     neither set nor cleared
+======================  =====================================================
+
+A sequence sets ``IRQ_STATUS.DONE`` only after it has processed every
+channel of its mask. If ``STATUS[15:8]`` differs from the mask after the
+ABORT, the sequence has not set DONE. If it equals the mask, every result
+was written, and DONE is set unless the ABORT met the last cycles of the
+sequence, which can leave it clear.
+
+Known limits of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An idle channel in the mask stops the sequence. Its RUN clears DONE and
+starts nothing, so its done level never rises. The sequence processes the
+other channels as they finish and then waits, with ``STATUS[17]`` set and no
+interrupt. A channel is idle after a core reset and after any ABORT, even
+if it reads DONE set. The same wait follows if you abort a channel of the
+mask through its own ``CONTROL`` before its run has finished. To go on,
+either write ARM and RUN together to that channel and give it a burst, after
+which the sequence processes it and ends normally, or write a global ABORT.
+
+START with an empty mask can leave ``IRQ_STATUS.DONE`` clear when the
+sequence before it ended normally, with no ABORT or core reset since. The
+end of a sequence crosses to ``reg_clk`` as a level, which such a START
+holds low for only 2 ``clk`` cycles, and ``reg_clk`` can miss that. Write
+ABORT before an empty START, or leave the mask nonempty.
 
 Partition ports
 ---------------
