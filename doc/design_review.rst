@@ -9,7 +9,9 @@ whose cases were worked through the plan without running anything. Rows
 R15 to R21 come from the review of the lock measure of release 1.1, made
 from the requirements, the specification and the change alone before the
 patch was written. Its figures for unlocked runs came from ideal
-constellation points at a random carrier phase, not from the model. Where a
+constellation points at a random carrier phase, not from the model. Rows
+R22 and R23 are faults of the release 1.0 sequencer that probe simulations
+of its RTL showed, fixed by the top-level patch of release 1.1. Where a
 test named here does not pass yet, the README lists it as open.
 
 Budgets that the first review recomputed and found closed: the row width and
@@ -131,3 +133,13 @@ drop.
      - low
      - The store is the cycle in which the pass's snapshot is written, the same cycle for ``STATUS``, ``REF_RESULT``, ``REF_MATCH`` and ``LOCK_ERROR``; ABORT in that cycle keeps the new values but leaves DONE clear. Reads across a pass end can mix passes, so firmware reads after DONE.
      - testbench of the patched RTL: ABORT in the middle of a pilot pass keeps ``LOCK_ERROR`` with ``REF_RESULT`` and ``REF_MATCH``; the store cycle itself is not hit by a test
+   * - R22
+     - An idle channel in the START mask stops the sequence. Its RUN clears DONE and starts nothing, so its done level never rises, and the sequence waits with ``STATUS[17]`` set and no interrupt. After a completed sequence, a global ABORT, ARM of channels 0 to 6 only and START with mask 0xFF, ``STATUS`` stays 0x0002_7F7F. An ABORT written to a channel's own ``CONTROL`` during the sequence does the same: with mask 0x03 and channel 0 aborted, ``STATUS`` stays 0x0002_0202.
+     - high
+     - After the last RUN the sequencer reads each channel's partition ``STATUS`` and drops a channel that shows no run in progress, no RUN pending and DONE clear. A firmware ABORT to a channel whose RUN has been answered, seen by the core registers as the write leaves for the control bus, drops the channel too, unless the engine has begun to process it. The sequence then ends normally, and ``STATUS[15:8]`` shows only the processed channels. The reads follow all RUNs, so the RUN bounds of release 1.0 still hold. A read after each RUN was the other choice, and it would have delayed every later RUN. The patch, R23 included, cost 93 synthesized cells (0.5% of the top's 18,029) and 8 registers.
+     - testbench ``sequence``, to be extended: a completed sequence, a global ABORT, ARM and bursts on channels 0 to 6 and START with mask 0xFF must end with ``done_irq``, ``STATUS`` 0x0000_7F7F and channel 7 idle with DONE clear. START with mask 0x03 on armed channels 0 and 1, an ABORT to channel 0's ``CONTROL`` 400 ``clk`` cycles later and a burst on channel 1 must end with ``done_irq`` and ``STATUS`` 0x0000_0202. START with the full mask on idle channels must clear ``STATUS[17]`` by edge 274 and set ``IRQ_STATUS.DONE`` with ``STATUS[15:8]`` 0. With bursts on every channel, an ABORT and then ARM with RUN to channel 7 as the first accesses after START with the full mask must leave channel 7 processed. The release 1.0 RTL fails the first three steps, where its sequence stays busy.
+   * - R23
+     - START with an empty mask after a sequence that ended normally holds the sequence end level low for only 2 ``clk`` cycles, and ``reg_clk`` can miss that, so ``IRQ_STATUS.DONE`` stays clear. The clocks are asynchronous, so the phase can drift into a miss at the nominal periods too. Of eight empty STARTs after a sequence of channel 0, the release RTL set DONE in none at ``clk`` periods of 0.8 and 0.9 ns, in none at 1.25 ns with one of the two ``reg_clk`` phases tried, and in one or two at 1.3 ns.
+     - medium
+     - Every START passes the guard time of 32 ``clk`` cycles, so the level stays low for at least 35 cycles, more than eight ``reg_clk`` periods at the specified clocks. No register is added. A toggle crossing was the other choice. It needs no pulse width, but it adds a register in each domain, and the core-domain one must keep its value through a core reset alone, as the acknowledge level does, or that reset makes a false edge.
+     - testbench ``sequence``, to be extended, and a second run of it at ``+period_ns=0.9``: after a sequence of channel 0 and a clear of ``IRQ_STATUS``, eight STARTs with an empty mask, each followed 20 ``reg_clk`` cycles later by a read of ``IRQ_STATUS`` that must show DONE and by its clear. The release 1.0 RTL fails the run at 0.9 ns.

@@ -2,9 +2,10 @@ Anadyr-EQ interface
 ===================
 
 This is what you see at the ports and registers of the top level
-``anadyr_eq`` and of the estimator partition ``anadyr_chan``. Every number
-that a test needs is given here once. The arithmetic behind the results is
-in the specification.
+``anadyr_eq`` and of the estimator partition ``anadyr_chan`` in release
+1.1, with the differences of release 1.0 stated where they arise. Every
+number that a test needs is given here once. The arithmetic behind the
+results is in the specification.
 
 Top-level ports
 ---------------
@@ -261,13 +262,21 @@ Sequences
 A START write runs the channels of ``CHANNEL_MASK`` and has their results
 computed. The sequencer sends RUN to each channel of the mask in turn,
 lowest channel first, over the control bus that also carries your partition
-accesses. After the last RUN it watches the done levels, and the engine
-processes the last snapshot slot that each finished channel wrote, lowest
-finished channel first. When every channel of the mask has been processed,
-``STATUS[17]`` clears and ``IRQ_STATUS.DONE`` is set. START with an empty
-mask ends at once. START while ``STATUS[17]`` is set is ignored. Nothing
+accesses. It then reads the partition ``STATUS`` of each of these channels
+in the same order (the check reads) and drops a channel that its RUN left
+with nothing to finish. After a guard time of 32 ``clk`` cycles it watches
+the done levels, and the engine processes the last snapshot slot that each
+finished channel wrote, lowest finished channel first. When every channel
+of the mask has been processed or dropped, ``STATUS[17]`` clears, and
+``IRQ_STATUS.DONE`` is set within 4 ``reg_clk`` cycles. ``STATUS[15:8]``
+then shows the channels that were processed. START with an empty mask ends
+after the guard time. START while ``STATUS[17]`` is set is ignored. Nothing
 but the end of a sequence sets ``IRQ_STATUS.DONE``, so ABORT, ``ENGINE_CMD``
 and ``SNAP_ADDR`` never set it.
+
+Release 1.0 has no check reads and drops no channel, and its guard time
+follows the last RUN of a nonempty mask only. The section "Known limits of
+release 1.0" below gives what follows from that.
 
 Before you write START, have each channel of the mask armed, captured or
 running. The outcome for a channel depends on its state when its RUN
@@ -276,8 +285,8 @@ arrives:
 ============  =============================================================
 state at RUN  outcome
 ============  =============================================================
-idle          stays idle with DONE clear, and the sequence waits for it
-              (a known limit, below)
+idle          stays idle with DONE clear, and is dropped at its check read
+              without being processed (release 1.0 waits for it)
 armed         starts its run when its burst is complete, and is processed
               after the run
 captured      starts a run at once on the burst in its buffer, and is
@@ -290,6 +299,34 @@ by then, so it runs a second time on the same burst, and the sequence
 processes the second run. The order of the two events is free within the
 bounds below.
 
+The check read drops a channel whose ``STATUS`` shows it neither running nor
+with RUN pending, and with DONE clear. Apart from a channel that was idle at
+its RUN, this happens only when you command the channel between its RUN and
+its check read, for example with an ARM alone, after which nothing would
+start its run.
+
+Partition commands during a sequence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An ABORT that you write to a channel's own ``CONTROL`` after its RUN drops
+the channel from the sequence, unless the engine has already begun to
+process it. A dropped channel is not processed, and its bit of
+``STATUS[15:8]`` stays 0, even if you arm and run it again before the
+sequence ends. An ABORT that reaches the channel before its RUN leaves it
+idle, so its check read drops it, unless you arm it again (ARM, or ARM with
+RUN) before the RUN arrives. The RUN then finds it armed, and the sequence
+processes it after its run.
+
+The ABORT and the RUN reach the channel in their order on the control bus.
+An access whose ``csr_req`` rises after the channel's RUN bound (below,
+with 20 cycles added for each access of yours in between) comes after the
+RUN. At the nominal clock periods and with the full mask, an access to
+channel 7 raised as soon as ``csr_ack`` of the START has fallen comes before
+its RUN.
+
+Release 1.0 never drops a channel, so there an ABORT of a channel of the
+mask makes the sequence wait for it.
+
 Timing of the RUN commands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -297,33 +334,45 @@ The bounds count ``clk`` edges from the ``reg_clk`` edge at which
 ``csr_ack`` of the START write rises, with the first ``clk`` edge after it
 as edge 1. An event is complete after the edge given, and a register read
 raised after that edge shows it. The bounds are for the full mask, and a
-smaller mask brings each RUN no later. The write takes effect in the core
-before ``csr_ack`` rises, so the bounds hold at any ratio of the two clocks.
+smaller mask brings each RUN and check read no later. The write takes
+effect in the core before ``csr_ack`` rises, so the bounds hold at any
+ratio of the two clocks. They were measured in simulations of the RTL of
+both releases at ``clk`` periods of 0.8 to 1.33 ns and two ``reg_clk``
+phases, with ABORTs and partition accesses swept over the sequence.
 
-=================================  ===  ===  ===  ===  ===  ===  ===  ===
-channel                            0    1    2    3    4    5    6    7
-=================================  ===  ===  ===  ===  ===  ===  ===  ===
-RUN has reached the partition      4    13   24   37   52   69   88   109
-``STATUS[K]`` low, if DONE set     8    18   30   44   60   78   98   120
-=================================  ===  ===  ===  ===  ===  ===  ===  ===
+====================================  ===  ===  ===  ===  ===  ===  ===  ===
+channel                               0    1    2    3    4    5    6    7
+====================================  ===  ===  ===  ===  ===  ===  ===  ===
+RUN has reached the partition         4    13   24   37   52   69   88   109
+``STATUS[K]`` low, if DONE set        8    18   30   44   60   78   98   120
+check read has reached the partition  124  133  144  157  172  189  208  229
+====================================  ===  ===  ===  ===  ===  ===  ===  ===
 
 The sequencer has the control bus first, but leaves it free for a cycle after
-each answer, so a partition access of yours is performed between two RUNs.
-Each such access delays the later RUNs by at most 20 cycles. A done level
-that was set falls when its channel's RUN arrives. Of the channels of the
-mask whose done levels were set at START, ``STATUS`` therefore never shows
-one low while a lower one still reads high.
+each answer, so a partition access of yours is performed between two RUNs or
+check reads. Each such access delays the later RUNs and check reads by at
+most 20 cycles. A done level that was set falls when its channel's RUN
+arrives. Of the channels of the mask whose done levels were set at START,
+``STATUS`` therefore never shows one low while a lower one still reads
+high. Release 1.0 has the same RUN bounds and no check reads.
+
+A sequence that processes no channel still takes the guard time.
+``STATUS[17]`` reads 0 after edge 36 for START with an empty mask, and after
+edge 274 for START with the full mask when every channel is dropped, with 20
+cycles added for each access of yours in between. Release 1.0 ends a
+sequence with an empty mask 3 ``clk`` cycles after the START takes effect.
 
 Global ABORT
 ~~~~~~~~~~~~
 
 ABORT stops the engine at once and then sends ABORT to channels 0 to 7 in
-turn, whatever the mask and their states. A RUN or slot read that the
-sequencer has begun is completed first, and one more RUN can follow it.
-``STATUS[17]`` stays set until channel 7 has answered, so once a ``STATUS``
-read after the ABORT shows bit 17 clear, every channel is idle. ABORT with
-no sequence busy does the same. The bounds count ``clk`` edges from
-``csr_ack`` of the ABORT write, as for START.
+turn, whatever the mask and their states. A RUN, check read or slot read
+that the sequencer has begun is completed first, and one more RUN or check
+read can follow it. ``STATUS[17]`` stays set until channel 7 has answered,
+so once a ``STATUS`` read after the ABORT shows bit 17 clear, every channel
+is idle. ABORT with no sequence busy does the same. The bounds count
+``clk`` edges from ``csr_ack`` of the ABORT write, as for START, and are the
+same in both releases.
 
 =================================  ===  ===  ===  ===  ===  ===  ===  ===
 channel                            0    1    2    3    4    5    6    7
@@ -355,14 +404,20 @@ every channel           idle with RUN pending clear, DONE and pass count kept
 ``IRQ_STATUS.DONE``     neither set nor cleared
 ======================  =====================================================
 
-A sequence sets ``IRQ_STATUS.DONE`` only after it has processed every
-channel of its mask. If ``STATUS[15:8]`` differs from the mask after the
-ABORT, the sequence has not set DONE. If it equals the mask, every result
-was written, and DONE is set unless the ABORT met the last cycles of the
-sequence, which can leave it clear.
+A sequence sets ``IRQ_STATUS.DONE`` only after it has processed or dropped
+every channel of its mask. Where no channel of the mask can have been
+dropped, ``STATUS[15:8]`` after the ABORT tells the outcome. If it differs
+from the mask, the sequence has not set DONE. If it equals the mask, every
+result was written, and DONE is set unless the ABORT met the last cycles of
+the sequence, which can leave it clear. A sequence that dropped a channel
+can end normally with ``STATUS[15:8]`` short of the mask.
 
 Known limits of release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 fixes both limits below (design review, rows R22 and R23). They
+remain on a device that runs release 1.0, whose partitions read
+``CAPS[16]`` as 0.
 
 An idle channel in the mask stops the sequence. Its RUN clears DONE and
 starts nothing, so its done level never rises. The sequence processes the
@@ -372,12 +427,15 @@ if it reads DONE set. The same wait follows if you abort a channel of the
 mask through its own ``CONTROL`` before its run has finished. To go on,
 either write ARM and RUN together to that channel and give it a burst, after
 which the sequence processes it and ends normally, or write a global ABORT.
+Release 1.1 drops such a channel and ends the sequence normally.
 
 START with an empty mask can leave ``IRQ_STATUS.DONE`` clear when the
 sequence before it ended normally, with no ABORT or core reset since. The
 end of a sequence crosses to ``reg_clk`` as a level, which such a START
 holds low for only 2 ``clk`` cycles, and ``reg_clk`` can miss that. Write
-ABORT before an empty START, or leave the mask nonempty.
+ABORT before an empty START, or leave the mask nonempty. Release 1.1 holds
+the level low for at least 35 ``clk`` cycles after every START, more than
+eight ``reg_clk`` periods at the specified clocks.
 
 Partition ports
 ---------------
