@@ -562,7 +562,10 @@ A run for the channels in a mask is started by one register write. The
 sequencer sends RUN to each channel, watches the channels' done levels,
 and lets the engine process each finished channel's last snapshot, lowest
 channel first. When every channel of the mask is processed it raises the
-done interrupt.
+done interrupt. From release 1.1 the sequencer reads each channel's status
+after the last RUN and drops a channel that cannot finish (left idle, or
+aborted by firmware), so the sequence still ends with the interrupt; the
+interface description gives the outcomes.
 
 Transform engine
 ~~~~~~~~~~~~~~~~
