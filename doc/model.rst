@@ -59,9 +59,10 @@ From the repository root:
    python3 -m pytest tests/model             # unit tests
    python3 scripts/model_study.py            # accuracy study
 
-The study takes about 13 minutes of processor time. It uses two worker
-processes by default, and with ``--jobs 4`` it took 3.6 minutes on a loaded
-machine. Set ``--jobs 1`` to run it on one core.
+The study takes about 55 minutes of processor time, most of it in the lock
+study. It uses two worker processes by default, and with ``--jobs 8`` it
+took 7.2 minutes on a loaded machine. Set ``--jobs 1`` to run it on one
+core.
 
 Results of a run
 ----------------
@@ -705,6 +706,392 @@ between a frequency and its alias one symbol rate away, so the slope is only
 right for a roll-off of about 0.25 or less. At 0.5 ``SKEW`` reads 80 % of the
 true skew. ``GAIN`` comes from bin 0 and does not depend on the roll-off.
 
+Lock measure (lock)
+~~~~~~~~~~~~~~~~~~~
+
+The lock measure ``E_p`` of the specification's section "Lock measure" is
+formed here from each run's trace of ``z`` and ``d`` in the last pass: the
+largest of the eight 64-symbol block sums, with the fill symbols left out.
+"E" in the tables is the larger of ``E_0`` and ``E_1``, the figure that
+firmware compares with the threshold ``T`` = 2,048. For comparison the study
+also forms the sum of the same errors over the whole pass, against 16,384,
+about the same mean error size of 16 a lane. Every run has the transmitter
+impairments, four passes (after the linear ones where ``RX_PASSES`` is set),
+32 dB SNR, ``FREQ_INIT`` right and ``KP`` 2 / ``KF`` 8 unless the row says
+otherwise. ``MU_STEP`` is 96 for QPSK, as the formats study recommends, and
+32 for the other formats. Each row runs 32 seeds, eight times ``--seeds``.
+To run this study alone:
+
+.. code-block:: sh
+
+   python3 scripts/model_study.py --jobs 8 lock
+
+It took 5 minutes with ``--jobs 8`` on a loaded machine.
+
+Whether a run held its lock is judged from its decisions in the last pass,
+without E. Each output's decisions are compared with the symbols sent under
+each of the four quarter turns and against each polarization. Each output
+takes its best turn, and the polarization exchange with the fewer wrong
+decisions over both outputs is kept. Noise and clipping leave wrong
+decisions even in a locked run, so every burst is also run from an easy
+start: carrier phase 0, ``FREQ_INIT`` right, ``KP`` 1 and ``KF`` 7, and
+starting taps that undo the rotation. An output held its lock when its
+wrong decisions are at most twice those of this reference run plus 5 (1 %
+of its 502 decisions), and a run held its lock when both outputs did. At
+32 dB the reference runs have at most 11 wrong decisions an output, and
+none without a polarization rotation. They have up to 78 at the lower SNRs
+and up to 92 with receiver skew.
+
+Without pilots a quarter turn flips the signs of ``SKEW`` and ``GAIN``, so
+their errors compare sizes, each output against the polarization that its
+decisions found. The pilot table loads the 32 corner-point pilots of the
+quarter study, and there the turned snapshot is compared directly.
+"Misjudged" counts the locked runs at or over ``T`` and the unlocked runs
+under ``T``. The errors are the worst ``SKEW`` and ``GAIN`` errors in LSB of
+the runs under ``T`` and of those over it (the true values are 61 / -41 and
+819 / -492). "Pass sum misjudged" gives the same counts for the whole-pass
+sum against 16,384.
+
+From a static carrier phase:
+
+======  =======  ===============  ====  ======  ============  ============  =========  ==============  =============  ==================
+format  KP / KF  phase (degrees)  runs  locked  E, locked     E, unlocked   misjudged  errors under T  errors over T  pass sum misjudged
+======  =======  ===============  ====  ======  ============  ============  =========  ==============  =============  ==================
+QPSK    2 / 8    0                32    32      456 to 717                  0 / 0      30 / 813                       0 / 0
+QPSK    2 / 8    10               32    32      407 to 672                  0 / 0      21 / 663                       0 / 0
+QPSK    2 / 8    20               32    32      531 to 642                  0 / 0      18 / 651                       0 / 0
+QPSK    2 / 8    30               32    32      745 to 848                  0 / 0      18 / 669                       0 / 0
+QPSK    2 / 8    40               32    32      940 to 1073                 0 / 0      18 / 775                       0 / 0
+QPSK    2 / 8    45               32    31      1226 to 1552  1831          0 / 1      48 / 813                       0 / 1
+QPSK    1 / 7    0                32    32      300 to 740                  0 / 0      32 / 809                       0 / 0
+QPSK    1 / 7    10               32    32      941 to 1046                 0 / 0      16 / 601                       0 / 0
+QPSK    1 / 7    20               32    32      1111 to 1216                0 / 0      14 / 412                       0 / 0
+QPSK    1 / 7    30               32    32      1172 to 1481                0 / 0      19 / 735                       0 / 0
+QPSK    1 / 7    40               32    32      1390 to 1550                0 / 0      18 / 793                       0 / 0
+QPSK    1 / 7    45               32    32      380 to 1360                 0 / 0      21 / 759                       0 / 0
+16-QAM  2 / 8    0                32    32      475 to 627                  0 / 0      6 / 372                        0 / 0
+16-QAM  2 / 8    10               32    32      482 to 775                  0 / 0      7 / 348                        0 / 0
+16-QAM  2 / 8    20               32    8       538 to 1776   4005 to 4341  0 / 0      10 / 272        59 / 2763      0 / 0
+16-QAM  2 / 8    30               32    2       961 to 1330   4060 to 4434  0 / 0      8 / 240         59 / 2841      0 / 0
+16-QAM  2 / 8    40               32    1       832           4099 to 4338  0 / 0      11 / 342        61 / 2935      0 / 0
+16-QAM  2 / 8    45               32    2       991 to 1282   4033 to 4362  0 / 0      14 / 456        60 / 1948      0 / 0
+16-QAM  1 / 7    0                32    32      474 to 605                  0 / 0      6 / 357                        0 / 0
+16-QAM  1 / 7    10               32    32      452 to 552                  0 / 0      6 / 382                        0 / 0
+16-QAM  1 / 7    20               32    8       472 to 1951   3991 to 4451  0 / 0      38 / 781        60 / 1900      0 / 0
+16-QAM  1 / 7    30               32    6       503 to 569    3456 to 4582  0 / 0      9 / 239         58 / 2425      0 / 1
+16-QAM  1 / 7    40               32    17      518 to 601    4056 to 4443  0 / 0      14 / 439        55 / 1550      0 / 0
+16-QAM  1 / 7    45               32    17      505 to 987    4040 to 4351  0 / 0      22 / 785        57 / 1704      0 / 0
+64-QAM  2 / 8    0                32    32      877 to 998                  0 / 0      4 / 234                        0 / 0
+64-QAM  2 / 8    10               32    30      882 to 1010   4031 to 4056  0 / 0      4 / 236         58 / 1115      0 / 0
+64-QAM  2 / 8    20               32    23      867 to 1975   3166 to 4627  0 / 0      4 / 259         56 / 1882      0 / 0
+64-QAM  2 / 8    30               32    21      871 to 986    2252 to 4652  0 / 0      4 / 210         61 / 1985      0 / 1
+64-QAM  2 / 8    40               32    3       914 to 933    3958 to 4517  0 / 0      3 / 260         56 / 4073      0 / 0
+64-QAM  2 / 8    45               32    0                     3913 to 4615  0 / 0                      60 / 5726      0 / 0
+64-QAM  1 / 7    0                32    32      872 to 985                  0 / 0      5 / 255                        0 / 0
+64-QAM  1 / 7    10               32    28      883 to 999    4144 to 4376  0 / 0      5 / 234         54 / 1779      0 / 0
+64-QAM  1 / 7    20               32    24      886 to 969    1842 to 4775  0 / 1      7 / 220         50 / 4655      0 / 1
+64-QAM  1 / 7    30               32    30      883 to 1025   2621 to 4185  0 / 0      4 / 241         31 / 3752      0 / 0
+64-QAM  1 / 7    40               32    19      884 to 1487   2484 to 4668  0 / 0      4 / 212         59 / 4164      0 / 0
+64-QAM  1 / 7    45               32    9       884 to 1266   4011 to 4498  0 / 0      4 / 166         60 / 3745      0 / 0
+======  =======  ===============  ====  ======  ============  ============  =========  ==============  =============  ==================
+
+At an offset inside the operating range, with ``FREQ_INIT`` right or set
+low:
+
+======  =======  =========  ================  ====  ======  ============  ============  =========  ==============  =============  ==================
+format  KP / KF  carrier    FREQ_INIT         runs  locked  E, locked     E, unlocked   misjudged  errors under T  errors over T  pass sum misjudged
+======  =======  =========  ================  ====  ======  ============  ============  =========  ==============  =============  ==================
+QPSK    2 / 8    2 pi/1024  right             32    32      334 to 384                  0 / 0      29 / 813                       0 / 0
+QPSK    2 / 8    2 pi/1024  low by 2 pi/1024  32    32      3576 to 4326                32 / 0                     61 / 2498      32 / 0
+QPSK    2 / 8    2 pi/1024  low by 2 pi/512   32    0                     4051 to 4307  0 / 0                      61 / 4954      0 / 0
+QPSK    2 / 8    2 pi/512   right             32    32      332 to 397                  0 / 0      29 / 795                       0 / 0
+QPSK    2 / 8    2 pi/512   low by 2 pi/1024  32    31      3817 to 4402  4560          31 / 0                     61 / 2404      31 / 0
+QPSK    2 / 8    2 pi/512   low by 2 pi/512   32    0                     4047 to 4342  0 / 0                      61 / 5352      0 / 0
+QPSK    1 / 7    2 pi/1024  right             32    32      326 to 413                  0 / 0      27 / 811                       0 / 0
+QPSK    1 / 7    2 pi/1024  low by 2 pi/1024  32    32      2103 to 2379                32 / 0                     35 / 719       0 / 0
+QPSK    1 / 7    2 pi/1024  low by 2 pi/512   32    0                     4098 to 4701  0 / 0                      59 / 4482      0 / 0
+QPSK    1 / 7    2 pi/512   right             32    32      334 to 424                  0 / 0      29 / 805                       0 / 0
+QPSK    1 / 7    2 pi/512   low by 2 pi/1024  32    32      2172 to 2367                32 / 0                     35 / 579       0 / 0
+QPSK    1 / 7    2 pi/512   low by 2 pi/512   32    0                     3791 to 4664  0 / 0                      58 / 5122      0 / 0
+16-QAM  2 / 8    2 pi/1024  right             32    32      472 to 531                  0 / 0      6 / 338                        0 / 0
+16-QAM  2 / 8    2 pi/1024  low by 2 pi/1024  32    8       949 to 2955   4030 to 4684  3 / 0      30 / 733        58 / 2083      0 / 0
+16-QAM  2 / 8    2 pi/1024  low by 2 pi/512   32    0                     4060 to 4489  0 / 0                      61 / 2585      0 / 0
+16-QAM  2 / 8    2 pi/512   right             32    32      468 to 529                  0 / 0      6 / 425                        0 / 0
+16-QAM  2 / 8    2 pi/512   low by 2 pi/1024  32    8       994 to 3259   3709 to 4811  5 / 0      32 / 691        58 / 2383      1 / 0
+16-QAM  2 / 8    2 pi/512   low by 2 pi/512   32    0                     3983 to 4462  0 / 0                      58 / 2487      0 / 0
+16-QAM  1 / 7    2 pi/1024  right             32    32      480 to 529                  0 / 0      6 / 344                        0 / 0
+16-QAM  1 / 7    2 pi/1024  low by 2 pi/1024  32    32      483 to 536                  0 / 0      9 / 491                        0 / 0
+16-QAM  1 / 7    2 pi/1024  low by 2 pi/512   32    0                     4126 to 4659  0 / 0                      61 / 1788      0 / 0
+16-QAM  1 / 7    2 pi/512   right             32    32      468 to 546                  0 / 0      7 / 437                        0 / 0
+16-QAM  1 / 7    2 pi/512   low by 2 pi/1024  32    32      474 to 556                  0 / 0      10 / 711                       0 / 0
+16-QAM  1 / 7    2 pi/512   low by 2 pi/512   32    0                     4067 to 4708  0 / 0                      61 / 1881      0 / 0
+64-QAM  2 / 8    2 pi/1024  right             32    32      882 to 975                  0 / 0      4 / 265                        0 / 0
+64-QAM  2 / 8    2 pi/1024  low by 2 pi/1024  32    0                     4002 to 4498  0 / 0                      60 / 3692      0 / 0
+64-QAM  2 / 8    2 pi/1024  low by 2 pi/512   32    0                     4065 to 4534  0 / 0                      60 / 4593      0 / 0
+64-QAM  2 / 8    2 pi/512   right             32    32      888 to 1010                 0 / 0      4 / 284                        0 / 0
+64-QAM  2 / 8    2 pi/512   low by 2 pi/1024  32    1       920           3998 to 4571  0 / 0      1 / 103         60 / 3944      0 / 0
+64-QAM  2 / 8    2 pi/512   low by 2 pi/512   32    0                     3872 to 4468  0 / 0                      61 / 7465      0 / 0
+64-QAM  1 / 7    2 pi/1024  right             32    32      881 to 976                  0 / 0      4 / 221                        0 / 0
+64-QAM  1 / 7    2 pi/1024  low by 2 pi/1024  32    32      871 to 981                  0 / 0      4 / 313                        0 / 0
+64-QAM  1 / 7    2 pi/1024  low by 2 pi/512   32    0                     4069 to 4708  0 / 0                      60 / 3784      0 / 0
+64-QAM  1 / 7    2 pi/512   right             32    32      882 to 1005                 0 / 0      4 / 303                        0 / 0
+64-QAM  1 / 7    2 pi/512   low by 2 pi/1024  32    32      888 to 1019                 0 / 0      5 / 323                        0 / 0
+64-QAM  1 / 7    2 pi/512   low by 2 pi/512   32    0                     4027 to 4545  0 / 0                      61 / 6271      0 / 0
+======  =======  =========  ================  ====  ======  ============  ============  =========  ==============  =============  ==================
+
+Under a real polarization rotation at 2 pi / 512, with starting taps that
+undo it ("inverse") or identity taps:
+
+======  ==================  =============  ====  ======  ============  ============  =========  ==============  =============  ==================
+format  rotation (degrees)  starting taps  runs  locked  E, locked     E, unlocked   misjudged  errors under T  errors over T  pass sum misjudged
+======  ==================  =============  ====  ======  ============  ============  =========  ==============  =============  ==================
+QPSK    0                   inverse        32    32      332 to 397                  0 / 0      29 / 795                       0 / 0
+QPSK    15                  inverse        32    32      333 to 391                  0 / 0      30 / 771                       0 / 0
+QPSK    15                  identity       32    32      668 to 773                  0 / 0      18 / 757                       0 / 0
+QPSK    30                  inverse        32    32      327 to 384                  0 / 0      25 / 569                       0 / 0
+QPSK    30                  identity       32    32      1212 to 1381                0 / 0      31 / 809                       0 / 0
+QPSK    45                  inverse        32    32      300 to 362                  0 / 0      25 / 667                       0 / 0
+QPSK    45                  identity       32    0                     1940 to 4196  0 / 3      57 / 952        59 / 3539      0 / 9
+16-QAM  0                   inverse        32    32      468 to 529                  0 / 0      6 / 425                        0 / 0
+16-QAM  15                  inverse        32    32      458 to 534                  0 / 0      8 / 489                        0 / 0
+16-QAM  15                  identity       32    32      806 to 1005                 0 / 0      12 / 687                       0 / 0
+16-QAM  30                  inverse        32    32      469 to 533                  0 / 0      10 / 509                       0 / 0
+16-QAM  30                  identity       32    0                     3993 to 4552  0 / 0                      60 / 2632      0 / 0
+16-QAM  45                  inverse        32    32      475 to 549                  0 / 0      9 / 461                        0 / 0
+16-QAM  45                  identity       32    0                     4054 to 4561  0 / 0                      59 / 4144      0 / 0
+64-QAM  0                   inverse        32    32      888 to 1010                 0 / 0      4 / 284                        0 / 0
+64-QAM  15                  inverse        32    32      894 to 1066                 0 / 0      4 / 355                        0 / 0
+64-QAM  15                  identity       32    0                     3878 to 4550  0 / 0                      60 / 4208      0 / 0
+64-QAM  30                  inverse        32    32      932 to 1202                 0 / 0      4 / 369                        0 / 0
+64-QAM  30                  identity       32    0                     3873 to 4516  0 / 0                      59 / 3598      0 / 0
+64-QAM  45                  inverse        32    32      938 to 1366                 0 / 0      5 / 515                        0 / 0
+64-QAM  45                  identity       32    0                     3899 to 4597  0 / 0                      60 / 3810      0 / 0
+======  ==================  =============  ====  ======  ============  ============  =========  ==============  =============  ==================
+
+From a static carrier phase with 32 pilots loaded:
+
+======  ===============  ====  ======  ============  ============  =========  ==============  =============  ==================
+format  phase (degrees)  runs  locked  E, locked     E, unlocked   misjudged  errors under T  errors over T  pass sum misjudged
+======  ===============  ====  ======  ============  ============  =========  ==============  =============  ==================
+QPSK    20               32    32      527 to 656                  0 / 0      20 / 609                       0 / 0
+QPSK    30               32    32      753 to 840                  0 / 0      19 / 611                       0 / 0
+QPSK    40               32    32      940 to 1075                 0 / 0      20 / 1079                      0 / 0
+QPSK    45               32    32      1135 to 1811                0 / 0      27 / 1765                      0 / 0
+16-QAM  20               32    9       534 to 2131   3910 to 4373  1 / 0      14 / 411        82 / 2519      0 / 0
+16-QAM  30               32    2       895 to 1368   3955 to 4334  0 / 0      11 / 507        77 / 4546      0 / 0
+16-QAM  40               32    2       996 to 1172   3904 to 4456  0 / 0      10 / 165        88 / 3658      0 / 0
+16-QAM  45               32    0                     3379 to 4718  0 / 0                      113 / 3339     0 / 0
+64-QAM  20               32    31      868 to 1001   4352          0 / 0      4 / 227         72 / 3457      0 / 0
+64-QAM  30               32    31      878 to 1023   2563          0 / 0      4 / 235         7 / 511        0 / 0
+64-QAM  40               32    1       923           3960 to 4615  0 / 0      3 / 98          105 / 5196     0 / 0
+64-QAM  45               32    0                     3939 to 4754  0 / 0                      120 / 5403     0 / 0
+======  ===============  ====  ======  ============  ============  =========  ==============  =============  ==================
+
+A run that holds its lock from an easy start (phase 0 or ``FREQ_INIT``
+right) reads 300 to 740 for QPSK, 458 to 627 for 16-QAM and 872 to 1,010 for
+64-QAM, and 64-QAM reads up to 1,366 under a polarization rotation. A start
+that the loop has to pull in raises the locked figure, for example to 1,552
+for QPSK from 45 degrees and 1,975 for 64-QAM from 20 degrees. A run that
+never locked (``FREQ_INIT`` low by 2 pi / 512) reads 3,791 to 4,701 for QPSK
+and 3,872 to 4,708 for 16-QAM and 64-QAM.
+
+Between these the groups overlap, so no threshold judges every run. Over
+the 3,360 runs at 32 dB the locked runs reach 4,402 and the unlocked runs go
+down to 1,831. At ``T`` = 2,048 the largest locked figure under ``T`` is
+1,975 and the smallest unlocked figure over ``T`` is 2,078 (2,252 for 16-QAM
+and 64-QAM):
+
+=============  =====  =================  ====  ======  ==============  =================  ======================  ========================
+measure        T      formats            runs  locked  largest locked  smallest unlocked  largest locked under T  smallest unlocked over T
+=============  =====  =================  ====  ======  ==============  =================  ======================  ========================
+block maximum  2048   all formats        3360  2163    4402            1831               1975                    2078
+block maximum  2048   16-QAM and 64-QAM  2240  1205    3259            1842               1975                    2252
+block maximum  2048   QPSK               1120  958     4402            1831               1811                    2078
+pass sum       16384  all formats        3360  2163    19881           10674              15635                   16726
+pass sum       16384  16-QAM and 64-QAM  2240  1205    16550           10674              15635                   17710
+pass sum       16384  QPSK               1120  958     19881           12617              11591                   16726
+=============  =====  =================  ====  ======  ==============  =================  ======================  ========================
+
+=============  =====  ======================  ============================
+measure        T      misjudged, all formats  misjudged, 16-QAM and 64-QAM
+=============  =====  ======================  ============================
+block maximum  1024   414 / 0                 76 / 0
+block maximum  1536   147 / 0                 14 / 0
+block maximum  1792   140 / 0                 12 / 0
+block maximum  2048   136 / 5                 9 / 1
+block maximum  2304   85 / 11                 8 / 2
+block maximum  2560   67 / 17                 4 / 3
+block maximum  3072   65 / 29                 2 / 7
+pass sum       12288  71 / 2                  8 / 2
+pass sum       16384  64 / 13                 1 / 3
+pass sum       20480  0 / 30                  0 / 11
+=============  =====  ======================  ============================
+
+The runs that ``T`` = 2,048 misjudges are of four kinds:
+
+* QPSK with ``FREQ_INIT`` low by 2 pi / 1024, whose loop had not settled
+  (127 runs). A QPSK decision holds under a phase error of up to 45
+  degrees, so the decisions stay right. At ``KP`` 2 / ``KF`` 8 the runs read
+  3,576 to 4,402 and ``SKEW`` and ``GAIN`` are off by up to 61 and 2,498,
+  and ``T`` rejects them rightly. At ``KP`` 1 / ``KF`` 7 they read 2,103 to
+  2,379 in the last pass, after 1,760 to 1,998 in pass 2, and their errors
+  (up to 35 / 719) are as small as those of the other locked QPSK runs, so
+  ``T`` rejects 64 usable runs.
+* 16-QAM runs that acquired late (9 runs, 2,131 to 3,259). They have at
+  most 5 wrong decisions an output, but ``SKEW`` is off by up to 58 (band
+  table), and ``T`` rejects them rightly.
+* QPSK from a 45 degree start, a carrier phase or identity taps under a
+  45 degree rotation (4 runs under ``T``, 1,831 to 2,031). About half of the
+  decisions are wrong under every turn and exchange (up to 256 of 502), yet
+  E fell pass by pass. The lanes slice cleanly but do not carry the lanes
+  sent, which the slicer cannot see.
+* A 64-QAM run that was still acquiring at the start of its last pass and
+  locked within the first block (1,842, 10 wrong decisions). Its errors
+  (7 / 52) are those of a locked run.
+
+The estimate errors by band of E show what each threshold accepts:
+
+=================  ============  ====  ======  ====================  ======================
+formats            E             runs  locked  worst errors, locked  worst errors, unlocked
+=================  ============  ====  ======  ====================  ======================
+16-QAM and 64-QAM  0 to 1535     1191  1191    32 / 785
+16-QAM and 64-QAM  1536 to 2047  6     5       38 / 781              7 / 52
+16-QAM and 64-QAM  2048 to 2559  7     5       57 / 643              45 / 625
+16-QAM and 64-QAM  2560 to 8191  1036  4       58 / 439              120 / 7465
+QPSK               0 to 1535     825   825     32 / 1765
+QPSK               1536 to 2047  10    6       27 / 396              57 / 952
+QPSK               2048 to 2559  74    64      35 / 719              59 / 1677
+QPSK               2560 to 8191  211   63      61 / 2498             61 / 5352
+=================  ============  ====  ======  ====================  ======================
+
+The block maximum catches late locks that a whole-pass sum lets through.
+At 16,384 the whole-pass sum misjudged 64 locked and 13 unlocked runs. The
+three unlocked 16-QAM and 64-QAM runs that it accepted are in the rows
+"16-QAM, 1 / 7, 30", "64-QAM, 2 / 8, 30" and "64-QAM, 1 / 7, 20", and the
+block maximum rejects the first two. It also rejects 8 of the 9 late
+16-QAM locks, which the whole-pass sum accepted. Of the runs under ``T``,
+those whose pass 2 was also under ``T`` have errors up to 32 / 1,270 (14 /
+711 for 16-QAM and 64-QAM), and those whose pass 2 was over it up to 57 /
+1,765 (38 / 785). The register keeps the last pass only, so a late lock
+still costs accuracy under ``T``.
+
+The figure of a locked run grows with the noise:
+
+======  ======  =========================  ====  ======  ============  ============  =========  ==============  =============  ==================
+format  SNR dB  start                      runs  locked  E, locked     E, unlocked   misjudged  errors under T  errors over T  pass sum misjudged
+======  ======  =========================  ====  ======  ============  ============  =========  ==============  =============  ==================
+QPSK    16      phase 0                    32    32      1118 to 1239                0 / 0      24 / 813                       0 / 0
+QPSK    16      phase 30                   32    32      1159 to 1358                0 / 0      26 / 791                       0 / 0
+QPSK    16      FREQ_INIT low by 2 pi/512  32    0                     3891 to 4211  0 / 0                      61 / 5602      0 / 0
+QPSK    12      phase 0                    32    32      1704 to 1869                0 / 0      30 / 940                       0 / 0
+QPSK    12      phase 30                   32    32      1718 to 1961                0 / 0      32 / 982                       0 / 0
+QPSK    12      FREQ_INIT low by 2 pi/512  32    0                     3677 to 4154  0 / 0                      60 / 5920      0 / 0
+QPSK    10      phase 0                    32    32      2053 to 2291                32 / 0                     39 / 1450      0 / 0
+QPSK    10      phase 30                   32    32      2112 to 2348                32 / 0                     36 / 850       4 / 0
+QPSK    10      FREQ_INIT low by 2 pi/512  32    0                     3640 to 4189  0 / 0                      61 / 6319      0 / 0
+16-QAM  22      phase 0                    32    32      1251 to 1421                0 / 0      12 / 517                       0 / 0
+16-QAM  22      phase 30                   32    1       1688          4068 to 4360  0 / 0      21 / 383        61 / 2642      0 / 0
+16-QAM  22      FREQ_INIT low by 2 pi/512  32    0                     4043 to 4600  0 / 0                      61 / 1447      0 / 0
+16-QAM  18      phase 0                    32    32      1921 to 2158                14 / 0     17 / 691        15 / 609       0 / 0
+16-QAM  18      phase 30                   32    0                     4019 to 4430  0 / 0                      60 / 3422      0 / 0
+16-QAM  18      FREQ_INIT low by 2 pi/512  32    0                     3850 to 4516  0 / 0                      61 / 2626      0 / 0
+64-QAM  28      phase 0                    32    32      1341 to 1514                0 / 0      6 / 374                        0 / 0
+64-QAM  28      phase 30                   32    22      1306 to 1545  2781 to 4457  0 / 0      5 / 358         59 / 3602      0 / 0
+64-QAM  28      FREQ_INIT low by 2 pi/512  32    0                     4054 to 4545  0 / 0                      60 / 5909      0 / 0
+64-QAM  24      phase 0                    32    32      2111 to 2383                32 / 0                     10 / 482       1 / 0
+64-QAM  24      phase 30                   32    24      2099 to 2305  2475 to 4462  24 / 0                     56 / 2992      2 / 0
+64-QAM  24      FREQ_INIT low by 2 pi/512  32    0                     3959 to 4480  0 / 0                      60 / 3624      0 / 0
+64-QAM  20      phase 0                    32    32      3202 to 3701                32 / 0                     22 / 807       32 / 0
+64-QAM  20      phase 30                   32    7       3332 to 3632  3558 to 4388  7 / 0                      61 / 3840      7 / 0
+64-QAM  20      FREQ_INIT low by 2 pi/512  32    0                     3960 to 4619  0 / 0                      61 / 4131      0 / 0
+======  ======  =========================  ====  ======  ============  ============  =========  ==============  =============  ==================
+
+======  ======  =========  =============  ================  ===================  ===============  ==================  =====================
+format  SNR dB  error rms  E / error rms  largest locked E  smallest unlocked E  sum / error rms  largest locked sum  smallest unlocked sum
+======  ======  =========  =============  ================  ===================  ===============  ==================  =====================
+QPSK    16      10.6       116            1358              3891                 813              9271                22404
+QPSK    12      15.9       114            1961              3677                 813              13696               22721
+QPSK    10      19.4       114            2348              3640                 813              16493               23210
+16-QAM  22      11.6       114            1688              4043                 811              11512               27402
+16-QAM  18      17.9       114            2158              3850                 812              15046               28302
+64-QAM  28      12.5       114            1545              2781                 815              10763               16538
+64-QAM  24      19.5       114            2383              2475                 815              16698               17438
+64-QAM  20      29.1       117            3701              3558                 834              26183               25640
+======  ======  =========  =============  ================  ===================  ===============  ==================  =====================
+
+The largest block of a locked run is 114 to 117 times its error rms, so its
+mean error size a lane (``E_p / 128``) is about 0.9 of the rms. ``T`` =
+2,048 therefore stands for a locked error rms of about 18. QPSK at 12 dB
+(up to 1,961), 16-QAM at 22 dB (up to 1,688) and 64-QAM at 28 dB (up to
+1,545) stay under it. 16-QAM at 18 dB (1,921 to 2,158) straddles it, and
+64-QAM at 24 dB (2,099 to 2,383) and QPSK at 10 dB (2,053 to 2,348) are
+over it. At 24 dB the unlocked 64-QAM runs start at 2,475, and at 20 dB the
+locked 64-QAM runs (3,202 to 3,701) and the unlocked ones (from 3,558)
+overlap. The whole-pass sum is 811 to 834 times the error rms, so 16,384
+stands for about 20: the largest block costs about 1 dB of noise margin
+against the sum.
+
+A receiver skew raises the error rms in the same way where nothing corrects
+it:
+
+======  =============  ========  ===================  ====  ======  ============  ============  =========  ==============  =============  ==================
+format  rx skew        carrier   RX_PASSES / RX_STEP  runs  locked  E, locked     E, unlocked   misjudged  errors under T  errors over T  pass sum misjudged
+======  =============  ========  ===================  ====  ======  ============  ============  =========  ==============  =============  ==================
+QPSK    0.05 / -0.05   static    0 / 0                32    32      462 to 628                  0 / 0      21 / 753                       0 / 0
+QPSK    0.05 / -0.05   static    2 / 128              32    32      418 to 542                  0 / 0      27 / 713                       0 / 0
+QPSK    0.05 / -0.05   2 pi/512  0 / 0                32    32      430 to 499                  0 / 0      23 / 761                       0 / 0
+QPSK    0.05 / -0.05   2 pi/512  2 / 128              32    32      440 to 491                  0 / 0      23 / 665                       0 / 0
+QPSK    0.125 / 0.125  static    0 / 0                32    32      488 to 634                  0 / 0      82 / 711                       0 / 0
+QPSK    0.125 / 0.125  static    2 / 128              32    32      484 to 580                  0 / 0      85 / 719                       0 / 0
+QPSK    0.125 / 0.125  2 pi/512  0 / 0                32    32      755 to 848                  0 / 0      24 / 611                       0 / 0
+QPSK    0.125 / 0.125  2 pi/512  2 / 128              32    32      751 to 853                  0 / 0      25 / 521                       0 / 0
+16-QAM  0.05 / -0.05   static    0 / 0                32    32      499 to 622                  0 / 0      49 / 415                       0 / 0
+16-QAM  0.05 / -0.05   static    2 / 128              32    32      505 to 626                  0 / 0      41 / 783                       0 / 0
+16-QAM  0.05 / -0.05   2 pi/512  0 / 0                32    32      751 to 877                  0 / 0      12 / 486                       0 / 0
+16-QAM  0.05 / -0.05   2 pi/512  2 / 128              32    32      669 to 853                  0 / 0      12 / 405                       0 / 0
+16-QAM  0.125 / 0.125  static    0 / 0                32    32      561 to 678                  0 / 0      121 / 491                      0 / 0
+16-QAM  0.125 / 0.125  static    2 / 128              32    32      564 to 690                  0 / 0      92 / 805                       0 / 0
+16-QAM  0.125 / 0.125  2 pi/512  0 / 0                32    32      1536 to 1744                0 / 0      17 / 421                       0 / 0
+16-QAM  0.125 / 0.125  2 pi/512  2 / 128              32    32      1248 to 1533                0 / 0      18 / 489                       0 / 0
+64-QAM  0.05 / -0.05   static    0 / 0                32    32      902 to 995                  0 / 0      57 / 356                       0 / 0
+64-QAM  0.05 / -0.05   static    2 / 128              32    32      905 to 1026                 0 / 0      36 / 817                       0 / 0
+64-QAM  0.05 / -0.05   2 pi/512  0 / 0                32    32      1481 to 1658                0 / 0      6 / 263                        0 / 0
+64-QAM  0.05 / -0.05   2 pi/512  2 / 128              32    32      1091 to 2043                0 / 0      4 / 419                        0 / 0
+64-QAM  0.125 / 0.125  static    0 / 0                32    32      892 to 998                  0 / 0      137 / 307                      0 / 0
+64-QAM  0.125 / 0.125  static    2 / 128              32    15      918 to 1079   2375 to 3842  0 / 0      126 / 2869      64 / 1899      0 / 0
+64-QAM  0.125 / 0.125  2 pi/512  0 / 0                32    32      3279 to 4040                32 / 0                     61 / 805       32 / 0
+64-QAM  0.125 / 0.125  2 pi/512  2 / 128              32    31      1855 to 3636  4084          26 / 0     3 / 315         51 / 1544      18 / 0
+======  =============  ========  ===================  ====  ======  ============  ============  =========  ==============  =============  ==================
+
+On a static carrier the main filter corrects the skew, and every locked run
+stays under 1,080. At 2 pi / 512 the receiver skew of the accuracy study
+(0.05 / -0.05 symbol) raises locked 64-QAM runs to 1,658 without the stage
+and to 2,043 with it, just under ``T``. A quarter-sample skew at 2 pi / 512
+raises them to 3,279 to 4,040 without the stage, and the stage leaves 26 of
+31 locked runs over ``T``. With a quarter-sample skew, a static carrier and
+``RX_PASSES`` 2, 64-QAM kept its lock in only 15 of 32 runs.
+
+One figure a polarization is needed. Eight runs locked one output and not
+the other. Four of them were 64-QAM runs that held one output at a false
+lock (116 to 187 wrong decisions, E 2,484 to 2,621) while the other read
+889 to 1,192. Nine runs had one E under ``T`` and the other at or over it,
+and six unlocked runs would pass if firmware compared the mean of ``E_0``
+and ``E_1`` with ``T``. Compare each figure with ``T``. Of the 180 unlocked
+runs with pilots loaded, 101 matched every pilot (``S_0 = S_1 = U``), so
+``REF_MATCH`` cannot stand in for the measure. The pilots did help the
+loop: with them 64-QAM locked from 20 and 30 degrees in 31 of 32 runs, and
+without them in 23 and 21.
+
+Keep ``T`` = 2,048. It must stay under the outputs held at a false lock
+(2,484 and more) and over the locked runs. At 32 dB a lower threshold only
+rejects more locked 16-QAM and 64-QAM runs (12 at 1,792 and 14 at 1,536),
+and a higher one starts to accept unlocked ones (three at 2,560). For
+16-QAM and 64-QAM, 2,048 rejects only late locks with poor estimates and
+accepts one run that locked within the first block of its last pass, with
+good estimates. Its limits are the noise (a locked error rms of about 18,
+64-QAM at 24 dB and below), a receiver skew that nothing removes, QPSK runs
+whose loop is still settling, and QPSK runs on the wrong lanes.
+
 What does not work
 ------------------
 
@@ -712,7 +1099,8 @@ What does not work
   the sign of ``SKEW`` and ``GAIN``. With pilots the reference resolves it,
   but counts of ``REF_MATCH`` equal to ``U`` do not show that the loop held
   its lock, because a pilot on a corner point keeps its signs under a phase
-  error of up to 45 degrees.
+  error of up to 45 degrees. In the lock study 101 of 180 unlocked runs with
+  pilots matched every pilot.
 * One run keeps receiver skew out of ``SKEW`` only at carrier offsets from
   2 pi / 1024 to 2 pi / 512 rad a symbol, with ``RX_PASSES`` 2 and
   ``RX_STEP`` 128. Up to 2 pi / 4096 one run reports up to all of the
@@ -723,21 +1111,42 @@ What does not work
 * The receiver-side stage adapts slowly, never fully removes a skew of a
   quarter sample, and drifts over long linear phases.
 * The loop does not pull in a ``FREQ_INIT`` error of 2 pi / 1024 rad a
-  symbol at the reset ``KP`` and ``KF``, and locks from a static phase of 20
-  degrees or more only in some runs.
-* 64-QAM from identity taps does not converge under a 30 degree
-  polarization rotation.
+  symbol at the reset ``KP`` and ``KF``. QPSK then keeps its decisions but
+  not its phase. With ``KP`` 1 and ``KF`` 7 it does not pull in
+  2 pi / 512.
+* From a static phase of 20 degrees or more the loop locks only in some
+  runs of 32: 64-QAM in 23, 21, 3 and 0 runs from 20, 30, 40 and 45 degrees
+  at the reset settings and in 24, 30, 19 and 9 with ``KP`` 1 and ``KF`` 7,
+  and 16-QAM in 1 to 8 at the reset settings and 6 to 17 with ``KP`` 1 and
+  ``KF`` 7.
+* From identity taps 64-QAM does not converge under a polarization rotation
+  of 15 degrees or more, 16-QAM under 30 degrees or more and QPSK under 45
+  degrees.
+* The lock measure does not judge every run. It passes a run that locked
+  within the first block of its last pass, and QPSK runs that settled on
+  lanes that do not carry the lanes sent (1,831 to 2,031 with half of the
+  decisions wrong). It rejects QPSK runs whose loop is still settling after
+  a ``FREQ_INIT`` error, even where their estimates are good. A locked run
+  with an error rms above about 18 reads as unlocked, from noise (64-QAM at
+  24 dB and below, QPSK at 10 dB) or from a receiver skew that nothing
+  removes (64-QAM with a quarter-sample skew at 2 pi / 512).
 
 What was not run
 ----------------
 
-The study covers one SNR a format, real polarization rotations only, no
-chromatic dispersion or polarization-mode dispersion, and a transmitter skew
-up to 0.06 symbol. The separation study ran one receiver skew, the same on
+Apart from the lock study, the study covers one SNR a format. It runs real
+polarization rotations only, no chromatic dispersion or polarization-mode
+dispersion, and a transmitter skew up to 0.06 symbol. The separation study ran one receiver skew, the same on
 both polarizations, from a carrier phase of 0 except in its phase table. It
 did not run offsets above 2 pi / 512, a receiver skew that differs between
 the polarizations, or the phase fit under a polarization rotation. The runs
 of 12 linear passes quoted for the receiver-side drift and the format runs
 with ``KP`` 1 and ``KF`` 7 were made apart from the study script, which does
-not repeat them. The RTL comparison itself runs in the testbench and is not
-part of these figures.
+not repeat them. The lock study ran four passes after the linear ones, so it
+does not show whether runs that acquired late settle in longer runs. It ran
+the lower SNRs and the receiver skew from a few starts only, pilots only in
+its static-phase table, and no receiver skew together with a polarization
+rotation. It forms E from the trace of ``z`` and ``d``, not from the
+model's register, and it does not run quarter-turn slips that the loop
+recovers within a block. The RTL comparison itself runs in the testbench
+and is not part of these figures.

@@ -2,6 +2,7 @@
 """Estimator accuracy study."""
 
 import argparse
+import itertools
 import math
 import os
 import sys
@@ -20,7 +21,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 from anadyr.arith import rnd  # noqa: E402
 from anadyr.channel import Impairments, burst, corner_pilots, inverse_rotation_taps  # noqa: E402
 from anadyr.engine import BINS, SKEW_WEIGHT, SLOPE_BINS, transform  # noqa: E402
-from anadyr.partition import Partition, Config, pilot_words_from_bits  # noqa: E402
+from anadyr.partition import FILL_SYMBOLS, Partition, Config, pilot_words_from_bits  # noqa: E402
 
 SYMBOL_PS = 1000.0 / 32
 SKEW_LSB_PS = SYMBOL_PS / 1024
@@ -66,6 +67,31 @@ PILOT_FIRST = 16
 PILOT_SPACING = 15
 PILOT_COUNT = 32
 TRUE_TX = "true 61 / -41, 819 / -492"
+FORMAT_NAMES = {0: "QPSK", 1: "16-QAM", 2: "64-QAM"}
+# Each lane's error size in the lock measure is capped at half a decision cell
+LOCK_CAP = 64
+LOCK_BLOCK = 64
+LOCK_THRESHOLD = 2048
+LOCK_CANDIDATES = (1024, 1536, 1792, 2048, 2304, 2560, 3072)
+LOCK_BANDS = (0, 1536, 2048, 2560, 1 << 13)
+# Whole-pass sum of the same errors, kept to compare with the block maximum
+PASS_SUM_THRESHOLD = 16384
+PASS_SUM_CANDIDATES = (12288, 16384, 20480)
+# An output held its lock when its wrong decisions in the last pass are at most twice
+# those of the same burst's reference run (phase 0, FREQ_INIT right, KP 1 / KF 7) plus 1 %
+# of the 502 decisions. At low SNR noise alone leaves the reference well above zero.
+LOCK_SPARE = 5
+LOCK_REFERENCE_FACTOR = 2
+LOCK_SEED_FACTOR = 8
+LOCK_MU_STEP = {0: 96, 1: 32, 2: 32}
+LOCK_PHASES = (0, 10, 20, 30, 40, 45)
+LOCK_LOOPS = ((2, 8), (1, 7))
+LOCK_OFFSETS = (("2 pi/1024", 2 * math.pi / 1024), ("2 pi/512", 2 * math.pi / 512))
+LOCK_FREQ_ERRORS = (("right", 0.0), ("low by 2 pi/1024", 2 * math.pi / 1024),
+                    ("low by 2 pi/512", 2 * math.pi / 512))
+LOCK_ROTATIONS = (0, 15, 30, 45)
+LOCK_PILOT_PHASES = (20, 30, 40, 45)
+LOCK_NOISE = ((0, (16, 12, 10)), (1, (22, 18)), (2, (28, 24, 20)))
 
 
 def phase_step(rad_per_symbol):
@@ -86,6 +112,48 @@ def symbol_errors(trace, sent, fmt):
         wrong = (block[10:] != expected[10:]).reshape(-1, 2, 2).any(axis=2)
         counts.append(int(wrong.sum()))
     return counts
+
+
+def lock_measure(trace):
+    """E_0 and E_1 of every pass, the largest block sum, and the whole-pass sums.
+
+    Both have shape (passes, 2). The fill symbols count as zero.
+    """
+    z = trace["z"].reshape(-1, 512, 4)
+    decision = trace["decision"].reshape(-1, 512, 4)
+    size = np.minimum(np.abs(decision - z), LOCK_CAP)
+    size[:, :FILL_SYMBOLS] = 0
+    blocks = size.reshape(len(size), 512 // LOCK_BLOCK, LOCK_BLOCK, 2, 2).sum(axis=(2, 4))
+    return blocks.max(axis=1), blocks.sum(axis=1)
+
+
+def turned_errors(trace, sent):
+    """Wrong decisions, exchange and rms phase error of each output in the last pass.
+
+    Each output takes its best quarter turn against each polarization sent, and the
+    exchange is the one with fewer wrong decisions over both outputs. The phase error is
+    the angle of z against the symbol sent, turned by that best turn, in degrees.
+    """
+    last = slice(len(trace["z"]) - 512 + FILL_SYMBOLS, None)
+    decision = trace["decision"][last]
+    z = trace["z"][last]
+    decided = (decision[:, 0::2] + 1j * decision[:, 1::2]) / 64
+    rotated = z[:, 0::2] + 1j * z[:, 1::2]
+    expected = sent[FILL_SYMBOLS - OUTPUT_DELAY:512 - OUTPUT_DELAY]
+    wrong = np.zeros((2, 2, 4), dtype=int)
+    for p, q, k in itertools.product(range(2), range(2), range(4)):
+        wrong[p, q, k] = np.count_nonzero(decided[:, p] != 1j ** k * expected[:, q])
+    best = wrong.min(axis=2)
+    exchange = 1 if best[0, 1] + best[1, 0] < best[0, 0] + best[1, 1] else 0
+    counts = []
+    phase = []
+    for p in range(2):
+        q = p ^ exchange
+        k = int(wrong[p, q].argmin())
+        counts.append(int(wrong[p, q, k]))
+        angle = np.angle(rotated[:, p] * np.conj(1j ** k * expected[:, q]))
+        phase.append(float(np.degrees(np.sqrt(np.mean(angle ** 2)))))
+    return counts, exchange, phase
 
 
 def rx_stage_skew(rx_taps):
@@ -144,11 +212,16 @@ def run(job):
     errors = symbol_errors(result.trace, sent, fmt) if job.get("count_errors") else None
     pass_error = result.trace["error"].reshape(-1, 512, 4)[:, 10:]
     pass_rms = np.sqrt(np.mean(pass_error.astype(float) ** 2, axis=(1, 2)))
-    return dict(skew=engine.skew, gain=engine.gain, rslope=real_slope(engine), errors=errors,
-                pass_rms=pass_rms,
-                rx_skew=rx_stage_skew(result.rx_taps),
-                reference=result.references[result.last_slot], match=result.match,
-                error_rms=float(np.sqrt(np.mean(result.trace["error"][-500:] ** 2))))
+    figures = dict(skew=engine.skew, gain=engine.gain, rslope=real_slope(engine),
+                   errors=errors, pass_rms=pass_rms,
+                   rx_skew=rx_stage_skew(result.rx_taps),
+                   reference=result.references[result.last_slot], match=result.match,
+                   error_rms=float(np.sqrt(np.mean(result.trace["error"][-500:] ** 2))))
+    if job.get("lock"):
+        figures["measure"], figures["pass_sum"] = lock_measure(result.trace)
+        figures["wrong"], figures["exchange"], figures["phase_rms"] = turned_errors(
+            result.trace, sent)
+    return figures
 
 
 def true_values(channel):
@@ -185,9 +258,20 @@ def pair(values, digits=0):
     return " / ".join(f"{value:.{digits}f}" for value in values)
 
 
-def run_group(pool, jobs, seeds):
+def run_group(pool, jobs, seeds, progress=None):
     expanded = [dict(job, seed=seed) for job in jobs for seed in seeds]
-    results = pool.map(run, expanded)
+    if progress is None:
+        results = pool.map(run, expanded)
+    else:
+        # Report about every tenth of the runs as they come back
+        results = []
+        start = time.perf_counter()
+        step = max(len(expanded) // 10, 1)
+        for result in pool.imap(run, expanded, chunksize=4):
+            results.append(result)
+            if len(results) % step == 0 or len(results) == len(expanded):
+                print(f"  {progress}: {len(results)} of {len(expanded)} runs, "
+                      f"{time.perf_counter() - start:.0f} s", flush=True)
     return [results[index * len(seeds):(index + 1) * len(seeds)] for index in range(len(jobs))]
 
 
@@ -597,6 +681,329 @@ def rolloff(pool, seeds):
     print(flush=True)
 
 
+def lock_job(fmt, channel, kp=2, kf=8, freq_error=0.0, taps=None, pilots=False, rx_passes=0,
+             rx_step=0):
+    job = dict(fmt=fmt, channel=dict(TX, **channel), passes=rx_passes + 4, kp=kp, kf=kf,
+               mu_step=LOCK_MU_STEP[fmt], freq_error=freq_error, pilots=pilots,
+               rx_passes=rx_passes, rx_step=rx_step, lock=True)
+    if taps is not None:
+        job["taps"] = taps
+    return job
+
+
+def lock_reference(job):
+    """The same burst from phase 0, FREQ_INIT right, KP 1 / KF 7 and taps that undo the
+    rotation.
+    """
+    channel = dict(job["channel"], phase=0.0)
+    taps = inverse_rotation_taps(channel.get("rotation", 0.0), SAMPLE_SCALE)
+    return dict(job, channel=channel, kp=1, kf=7, freq_error=0.0, taps=taps)
+
+
+def reference_key(job):
+    """The reference run's burst: format, pilots and channel with the carrier phase at 0."""
+    return (job["fmt"], job["pilots"], tuple(sorted(dict(job["channel"], phase=0.0).items())))
+
+
+def span(values):
+    if not values:
+        return ""
+    return f"{min(values)} to {max(values)}" if min(values) < max(values) else str(values[0])
+
+
+def estimate_errors(result, pilots):
+    """Worst SKEW and GAIN error of a run.
+
+    With pilots the reference has turned the snapshot into the frame of the symbols sent.
+    Without them a quarter turn flips the signs, so the sizes are compared, each output
+    against the polarization that the decisions found on it.
+    """
+    true_skew, true_gain = true_values(TX)
+    skew = np.array(result["skew"], dtype=float)
+    gain = np.array(result["gain"], dtype=float)
+    if pilots:
+        return np.abs(skew - true_skew).max(), np.abs(gain - true_gain).max()
+    order = [p ^ result["exchange"] for p in range(2)]
+    return (np.abs(np.abs(skew) - np.abs(np.array(true_skew)[order])).max(),
+            np.abs(np.abs(gain) - np.abs(np.array(true_gain)[order])).max())
+
+
+def lock_row(label, job, results, references):
+    """Ground truth, lock measure and estimate errors of one row's runs."""
+    runs = []
+    for result, reference in zip(results, references):
+        skew_error, gain_error = estimate_errors(result, job["pilots"])
+        allowed = [LOCK_REFERENCE_FACTOR * count + LOCK_SPARE for count in reference["wrong"]]
+        held = [result["wrong"][p] <= allowed[p] for p in range(2)]
+        measure = [int(value) for value in result["measure"][-1]]
+        pass_sum = [int(value) for value in result["pass_sum"][-1]]
+        runs.append(dict(
+            label=label, format=job["fmt"], pilots=job["pilots"],
+            reference_wrong=max(reference["wrong"]),
+            passes=[int(value) for value in result["measure"].max(axis=1)],
+            held=held, locked=all(held), measure=measure, worst=max(measure),
+            pass_sum=max(pass_sum),
+            skew_error=float(skew_error), gain_error=float(gain_error),
+            phase_rms=max(result["phase_rms"]), wrong=result["wrong"],
+            full_match=0 < result["match"][2] == result["match"][0] == result["match"][1],
+            error_rms=result["error_rms"]))
+    return runs
+
+
+def lock_cells(runs):
+    locked = [run["worst"] for run in runs if run["locked"]]
+    unlocked = [run["worst"] for run in runs if not run["locked"]]
+    over = sum(run["locked"] and run["worst"] >= LOCK_THRESHOLD for run in runs)
+    under = sum(not run["locked"] and run["worst"] < LOCK_THRESHOLD for run in runs)
+    cells = [len(runs), len(locked), span(locked), span(unlocked), f"{over} / {under}"]
+    for accepted in (True, False):
+        chosen = [run for run in runs if (run["worst"] < LOCK_THRESHOLD) == accepted]
+        cells.append(f"{max(run['skew_error'] for run in chosen):.0f} / "
+                     f"{max(run['gain_error'] for run in chosen):.0f}" if chosen else "")
+    over = sum(run["locked"] and run["pass_sum"] >= PASS_SUM_THRESHOLD for run in runs)
+    under = sum(not run["locked"] and run["pass_sum"] < PASS_SUM_THRESHOLD for run in runs)
+    cells.append(f"{over} / {under}")
+    return cells
+
+
+LOCK_COLUMNS = ["runs", "locked", "E, locked", "E, unlocked", "misjudged",
+                "errors under T", "errors over T", "pass sum misjudged"]
+
+
+def lock_measure_study(pool, seeds):
+    seeds = list(range(1, LOCK_SEED_FACTOR * len(seeds) + 1))
+    print(f"Lock measure, transmitter only, 4 passes, {len(seeds)} seeds a row, "
+          f"T = {LOCK_THRESHOLD}", flush=True)
+    offsets = dict(LOCK_OFFSETS)
+
+    # Collect the rows of every group
+    groups = []
+    rows = []
+    for fmt in FORMAT_NAMES:
+        for kp, kf in LOCK_LOOPS:
+            for degrees in LOCK_PHASES:
+                job = lock_job(fmt, dict(phase=math.radians(degrees)), kp, kf)
+                rows.append(([FORMAT_NAMES[fmt], f"{kp} / {kf}", degrees], job))
+    groups.append(("Static carrier phase", ["format", "KP / KF", "phase (degrees)"], rows,
+                   "study"))
+    rows = []
+    for fmt in FORMAT_NAMES:
+        for kp, kf in LOCK_LOOPS:
+            for carrier, freq in LOCK_OFFSETS:
+                for name, error in LOCK_FREQ_ERRORS:
+                    job = lock_job(fmt, dict(freq=freq), kp, kf, freq_error=-error)
+                    rows.append(([FORMAT_NAMES[fmt], f"{kp} / {kf}", carrier, name], job))
+    groups.append(("Carrier offset", ["format", "KP / KF", "carrier", "FREQ_INIT"], rows,
+                   "study"))
+    rows = []
+    for fmt in FORMAT_NAMES:
+        for degrees in LOCK_ROTATIONS:
+            angle = math.radians(degrees)
+            for name, taps_angle in (("inverse", angle), ("identity", 0.0)):
+                if degrees == 0 and name == "identity":
+                    continue
+                job = lock_job(fmt, dict(rotation=angle, freq=offsets["2 pi/512"]),
+                               taps=inverse_rotation_taps(taps_angle, SAMPLE_SCALE))
+                rows.append(([FORMAT_NAMES[fmt], degrees, name], job))
+    groups.append(("Polarization rotation, carrier 2 pi/512",
+                   ["format", "rotation (degrees)", "starting taps"], rows, "study"))
+    rows = []
+    for fmt in FORMAT_NAMES:
+        for degrees in LOCK_PILOT_PHASES:
+            job = lock_job(fmt, dict(phase=math.radians(degrees)), pilots=True)
+            rows.append(([FORMAT_NAMES[fmt], degrees], job))
+    groups.append((f"Static carrier phase with {PILOT_COUNT} pilots, KP 2 / KF 8",
+                   ["format", "phase (degrees)"], rows, "study"))
+    rows = []
+    for fmt, levels in LOCK_NOISE:
+        for snr_db in levels:
+            for name, channel, error in (
+                    ("phase 0", dict(), 0.0), ("phase 30", dict(phase=math.radians(30)), 0.0),
+                    ("FREQ_INIT low by 2 pi/512", dict(freq=offsets["2 pi/512"]),
+                     offsets["2 pi/512"])):
+                job = lock_job(fmt, dict(channel, snr_db=snr_db), freq_error=-error)
+                rows.append(([FORMAT_NAMES[fmt], snr_db, name], job))
+    groups.append(("SNR, KP 2 / KF 8", ["format", "SNR dB", "start"], rows, "noise"))
+    rows = []
+    for fmt in FORMAT_NAMES:
+        for name, skew in (("0.05 / -0.05", RX_SKEW), ("0.125 / 0.125", QUARTER_SAMPLE)):
+            for carrier, freq in (("static", 0.0), LOCK_OFFSETS[1]):
+                for rx_passes, rx_step in ((0, 0), (2, 128)):
+                    job = lock_job(fmt, dict(rx_skew=skew, freq=freq), rx_passes=rx_passes,
+                                   rx_step=rx_step)
+                    rows.append(([FORMAT_NAMES[fmt], name, carrier,
+                                  f"{rx_passes} / {rx_step}"], job))
+    groups.append(("Receiver skew, KP 2 / KF 8, 4 passes after the linear ones",
+                   ["format", "rx skew", "carrier", "RX_PASSES / RX_STEP"], rows, "receiver"))
+
+    # Run every row and each burst's reference once
+    jobs = [job for _, _, rows, _ in groups for _, job in rows]
+    references = {}
+    for job in jobs:
+        references.setdefault(reference_key(job), lock_reference(job))
+    keys = list(references)
+    results = run_group(pool, jobs + [references[key] for key in keys], seeds,
+                        progress="lock")
+    reference_runs = dict(zip(keys, results[len(jobs):]))
+    index = 0
+    study_runs = []
+    noise_rows = []
+    for title, header, rows, kind in groups:
+        printed = []
+        reference_wrong = 0
+        for cells, job in rows:
+            runs = lock_row(", ".join(str(cell) for cell in cells), job, results[index],
+                            reference_runs[reference_key(job)])
+            index += 1
+            printed.append(cells + lock_cells(runs))
+            reference_wrong = max([reference_wrong] + [r["reference_wrong"] for r in runs])
+            if kind == "noise":
+                noise_rows.append((cells, runs))
+            elif kind == "study":
+                study_runs += runs
+        print(title, flush=True)
+        print(table(header + LOCK_COLUMNS, printed))
+        print(f"(reference runs: up to {reference_wrong} wrong decisions an output)", flush=True)
+        print(flush=True)
+    print(f"(E is max(E_0, E_1) of the last pass, each the largest {LOCK_BLOCK}-symbol block; "
+          f"misjudged: locked runs at or over T / unlocked runs under T; errors: worst "
+          f"SKEW / GAIN error, {TRUE_TX}; pass sum misjudged: the same for the sum over the "
+          f"pass against {PASS_SUM_THRESHOLD})", flush=True)
+    print(flush=True)
+    lock_summary(study_runs, noise_rows)
+
+
+def lock_summary(runs, noise_rows):
+    # Margin at T over the runs at the study's SNR, for the block maximum and the pass sum
+    print(f"Runs at {SNR_DB} dB SNR: {len(runs)}, reference runs with up to "
+          f"{max(r['reference_wrong'] for r in runs)} wrong decisions an output", flush=True)
+    measures = (("block maximum", "worst", LOCK_THRESHOLD, LOCK_CANDIDATES),
+                ("pass sum", "pass_sum", PASS_SUM_THRESHOLD, PASS_SUM_CANDIDATES))
+    rows = []
+    for measure, key, threshold, _ in measures:
+        for name, chosen in (("all formats", runs),
+                             ("16-QAM and 64-QAM", [r for r in runs if r["format"] > 0]),
+                             ("QPSK", [r for r in runs if r["format"] == 0])):
+            locked = [r[key] for r in chosen if r["locked"]]
+            unlocked = [r[key] for r in chosen if not r["locked"]]
+            under = [value for value in locked if value < threshold]
+            over = [value for value in unlocked if value >= threshold]
+            rows.append([measure, threshold, name, len(chosen), len(locked), max(locked),
+                         min(unlocked), max(under) if under else "", min(over) if over else ""])
+    print(table(["measure", "T", "formats", "runs", "locked", "largest locked",
+                 "smallest unlocked", "largest locked under T", "smallest unlocked over T"],
+                rows))
+    print(flush=True)
+
+    # Misjudged runs at other thresholds
+    rows = []
+    for measure, key, _, candidates in measures:
+        for threshold in candidates:
+            row = [measure, threshold]
+            for chosen in (runs, [r for r in runs if r["format"] > 0]):
+                over = sum(r["locked"] and r[key] >= threshold for r in chosen)
+                under = sum(not r["locked"] and r[key] < threshold for r in chosen)
+                row.append(f"{over} / {under}")
+            rows.append(row)
+    print(table(["measure", "T", "misjudged, all formats", "misjudged, 16-QAM and 64-QAM"],
+                rows))
+    print("(locked runs at or over T / unlocked runs under T)", flush=True)
+    print(flush=True)
+
+    # List the runs that T misjudges, with E of every pass
+    print(f"Runs misjudged at T = {LOCK_THRESHOLD}, max(E_0, E_1) of passes 0 to 3:",
+          flush=True)
+    misjudged = {}
+    for r in runs:
+        if r["locked"] != (r["worst"] < LOCK_THRESHOLD):
+            misjudged.setdefault((r["label"], r["locked"]), []).append(r)
+    for (label, locked), chosen in misjudged.items():
+        passes = np.array([r["passes"] for r in chosen])
+        print(f"  {label}: {len(chosen)} {'locked' if locked else 'unlocked'}, wrong up to "
+              f"{max(max(r['wrong']) for r in chosen)}, E "
+              + " / ".join(span(list(column)) for column in passes.T), flush=True)
+    print(flush=True)
+
+    # Estimate errors by band of E
+    bands = LOCK_BANDS
+    rows = []
+    for name, formats in (("16-QAM and 64-QAM", (1, 2)), ("QPSK", (0,))):
+        for low, high in zip(bands, bands[1:]):
+            chosen = [r for r in runs if r["format"] in formats and low <= r["worst"] < high]
+            row = [name, f"{low} to {high - 1}", len(chosen), sum(r["locked"] for r in chosen)]
+            for locked in (True, False):
+                group = [r for r in chosen if r["locked"] == locked]
+                row.append(f"{max(r['skew_error'] for r in group):.0f} / "
+                           f"{max(r['gain_error'] for r in group):.0f}" if group else "")
+            rows.append(row)
+    print(table(["formats", "E", "runs", "locked", "worst errors, locked",
+                 "worst errors, unlocked"], rows))
+    print(flush=True)
+
+    # Accepted runs by the pass before the last
+    rows = []
+    for name, earlier in (("under T", False), ("at or over T", True)):
+        chosen = [r for r in runs if r["worst"] < LOCK_THRESHOLD
+                  and (r["passes"][-2] >= LOCK_THRESHOLD) == earlier]
+        quadrature = [r for r in chosen if r["format"] > 0]
+        rows.append([name, len(chosen), sum(r["locked"] for r in chosen)]
+                    + [f"{max(r['skew_error'] for r in group):.0f} / "
+                       f"{max(r['gain_error'] for r in group):.0f}" if group else ""
+                       for group in (chosen, quadrature)])
+    print(table(["E of pass 2", "runs under T", "locked", "worst errors",
+                 "worst errors, 16-QAM and 64-QAM"], rows))
+    print(flush=True)
+
+    # One output locked and the other not
+    split = [r for r in runs if r["held"][0] != r["held"][1]]
+    straddle = [r for r in runs if min(r["measure"]) < LOCK_THRESHOLD <= max(r["measure"])]
+    mean_missed = [r for r in runs if not r["locked"] and sum(r["measure"]) / 2 < LOCK_THRESHOLD
+                   <= r["worst"]]
+    print(f"Runs with one output locked and the other not: {len(split)}", flush=True)
+    for r in split:
+        held, other = (0, 1) if r["held"][0] else (1, 0)
+        print(f"  {r['label']}: E {r['measure'][held]} locked, {r['measure'][other]} "
+              f"unlocked ({r['wrong'][other]} wrong)", flush=True)
+    print(f"Runs with one E under T and the other at or over T: {len(straddle)}", flush=True)
+    print(f"Unlocked runs that the mean of E_0 and E_1 would pass: {len(mean_missed)}",
+          flush=True)
+
+    # Locked by the decisions, but over T
+    late = [r for r in runs if r["locked"] and r["worst"] >= LOCK_THRESHOLD]
+    if late:
+        print(f"Locked runs at or over T: {len(late)}, formats "
+              + ", ".join(sorted({FORMAT_NAMES[r['format']] for r in late}))
+              + f"; rms phase error {min(r['phase_rms'] for r in late):.1f} to "
+              f"{max(r['phase_rms'] for r in late):.1f} degrees", flush=True)
+    calm = [r["phase_rms"] for r in runs if r["locked"] and r["worst"] < LOCK_THRESHOLD]
+    print(f"Locked runs under T: rms phase error up to {max(calm):.1f} degrees", flush=True)
+
+    # Pilots that matched in full
+    unlocked = [r for r in runs if not r["locked"] and r["pilots"]]
+    print(f"Unlocked runs with pilots and every pilot matched (S_0 = S_1 = U): "
+          f"{sum(r['full_match'] for r in unlocked)} of {len(unlocked)}", flush=True)
+    print(flush=True)
+
+    # Locked and unlocked figures against the noise
+    rows = []
+    for snr_cells in dict.fromkeys((cells[0], cells[1]) for cells, _ in noise_rows):
+        chosen = [r for cells, group in noise_rows if (cells[0], cells[1]) == snr_cells
+                  for r in group]
+        locked = [r for r in chosen if r["locked"]]
+        rms = np.mean([r["error_rms"] for r in locked])
+        row = list(snr_cells) + [f"{rms:.1f}"]
+        for key in ("worst", "pass_sum"):
+            unlocked = [r[key] for r in chosen if not r["locked"]]
+            row += [f"{np.mean([r[key] for r in locked]) / rms:.0f}",
+                    max(r[key] for r in locked), min(unlocked) if unlocked else ""]
+        rows.append(row)
+    print(table(["format", "SNR dB", "error rms", "E / error rms", "largest locked E",
+                 "smallest unlocked E", "sum / error rms", "largest locked sum",
+                 "smallest unlocked sum"], rows))
+    print("(all starts of each SNR; E / error rms and sum / error rms are means over the "
+          "locked runs)", flush=True)
+    print(flush=True)
+
 STUDIES = {
     "accuracy": accuracy,
     "rotation": snapshot_rotation,
@@ -609,6 +1016,7 @@ STUDIES = {
     "taps": starting_taps,
     "formats": formats,
     "rolloff": rolloff,
+    "lock": lock_measure_study,
 }
 
 
