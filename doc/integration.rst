@@ -156,7 +156,8 @@ address            registers
                    ``PHASE``, ``FREQ``, ``CAPS``, ``TAP_ADDR``, ``TAP_LO``,
                    ``TAP_HI``, ``PILOT_CFG``, ``PILOT_0`` to ``PILOT_3``,
                    ``RX_TAP`` (0x10 to 0x37), ``REF_RESULT`` (0x38),
-                   ``REF_MATCH`` (0x39)
+                   ``REF_MATCH`` (0x39), ``LOCK_ERROR`` (0x3A, release
+                   1.1)
 =================  ========================================================
 
 Scan
@@ -200,12 +201,22 @@ Take these steps in order:
    starts when its burst is complete.
 #. Wait for ``done_irq``. Clear ``IRQ_STATUS.DONE`` by writing 1 to it, and
    read ``STATUS`` until the engine is not busy.
+#. Judge the lock (release 1.1, where ``CAPS[16]`` reads 1). Read
+   ``LOCK_ERROR`` of the channel. The run held its lock when both fields
+   are below 2,048. A field of 0xFFFF means that no pass of the run
+   completed. If either field is 2,048 or more, discard the channel's
+   ``SKEW``, ``GAIN`` and response, keep the correction you applied before,
+   and run the channel again from step 3 with ``KP`` 1 and ``KF`` 7 and
+   ``FREQ_INIT`` set again from the main equalizer's offset. If the second
+   run also reads 2,048 or more, report the channel as not calibrated. On
+   release 1.0 there is no lock measure, and the next step is the only
+   check.
 #. Judge the reference from ``REF_RESULT`` and ``REF_MATCH``. In a run that
    held its lock every pilot decision matches, so ``S_0`` and ``S_1`` equal
-   ``U``. Counts short of ``U`` mean the run lost its lock or the pilots do
-   not match the stream, and you discard its results. Equal counts do not
-   prove the lock, because a pilot on a corner point keeps its signs under
-   a phase error of up to 45 degrees.
+   ``U``. Counts short of ``U`` mean the run lost its lock for part of a
+   pass or the pilots do not match the stream, and you discard its results.
+   Equal counts alone do not prove the lock, because a pilot on a corner
+   point keeps its signs under a phase error of up to 45 degrees.
 #. Judge the operating range: read ``FREQ``, extend its sign from bit 23,
    and check it and the run's settings against the specification's section
    "Operating range of the receiver-side stage".
@@ -259,8 +270,18 @@ Known limits
   over runs needs a carrier phase that moves between runs; between
   2 pi / 4096 and 2 pi / 1024 nothing separates them, and the result is a
   transmitter or receiver skew.
-- ``REF_MATCH`` at its maximum does not prove that the carrier loop held
-  its lock; the register port has no lock measure.
+- The lock measure (release 1.1) judges most runs of the model study right
+  but not all. In the model, QPSK runs whose ``FREQ_INIT`` was 2 pi / 1024
+  rad a symbol low read 2,100 to 4,400 although their decisions were right,
+  and a few QPSK runs from a 45 degree start whose outputs settled on mixed
+  lanes read below 2,048. The threshold assumes an error rms of about 18 or
+  less, so at lower SNR (64-QAM below about 26 dB, QPSK below about 12 dB)
+  locked runs read above it. A quarter-turn slip that the loop recovers
+  within a few tens of symbols stays below it; with pilots such a slip shows
+  in ``REF_MATCH``. The model description's study "lock" gives the
+  figures.
+- On release 1.0 the register port has no lock measure, and ``REF_MATCH``
+  at its maximum does not prove that the carrier loop held its lock.
 - The reference result of history slots 2 and 3, a pilot spacing of 0, an
   ABORT during a pilot pass and different results in two slots were not
   reached by any test.
