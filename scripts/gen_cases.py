@@ -150,6 +150,27 @@ CASES = [
          compare=[("the burst without exchange, identity taps",
                    dict(rotation=0.0), True, "identity"),
                   ("this burst without pilots (PILOT_CFG 0)", {}, False)]),
+    dict(name="pilot_slots",
+         text="The channel of quarter (same seed) in four passes, so that the reference results of "
+              "history slots 2 and 3 are written. PILOT_CFG asks for 32 pilots from symbol 0 at a "
+              "spacing of 0, which counts as 1, so the pilots are symbols 0 to 31 of every pass and "
+              "the first ten lie in fill symbols. Symbols 0 to 3 decide from the window that the "
+              "pass start cleared (every decision of pass 0 is positive there), and the symbols "
+              "sent for these four pilots fall just before the capture. The loop locks a quarter "
+              "turn off, and the reference finds k = 1 on both outputs in all four slots.",
+         channel=dict(tx_skew=TX_SKEW, tx_gain=TX_GAIN, phase=math.pi / 2, snr_db=32, seed=11),
+         config=Config(fmt=2, passes=4),
+         pilots=dict(first=0, spacing=0, count=32, seed=131)),
+    dict(name="pilot_swap",
+         text="The burst, starting taps and PILOT_CFG of pilot_slots in one pass, with the X and Y "
+              "signs of every pilot exchanged in PILOT_0 to PILOT_3. The reference then finds "
+              "x = 1 with k = 1 on both outputs, a REF_RESULT field of 0x15 against 0x05 in "
+              "pilot_slots, so after a run of pilot_slots and then this case the slots of one "
+              "channel hold different results. Every sign inverted would give k = 3 instead, "
+              "which the snapshot port applies as it applies k = 1.",
+         channel=dict(tx_skew=TX_SKEW, tx_gain=TX_GAIN, phase=math.pi / 2, snr_db=32, seed=11),
+         config=Config(fmt=2, passes=1),
+         pilots=dict(first=0, spacing=0, count=32, seed=131, exchanged=True)),
 ]
 
 
@@ -220,6 +241,9 @@ def pilot_setup(case, fmt):
     placed, bits = corner_pilots(fmt, symbols, settings["seed"])
     placed = {sent: value for (sent, value), symbol in zip(placed.items(), symbols)
               if symbol < SYMBOLS}
+    # Load the X signs of each pilot as Y and the Y signs as X
+    if settings.get("exchanged"):
+        bits = [((value & 3) << 2) | (value >> 2) for value in bits]
     config = Config(**{**config.__dict__, "pilot_first": settings["first"],
                        "pilot_spacing": settings["spacing"],
                        "pilot_count": settings["count"],
@@ -244,13 +268,15 @@ def comparison_runs(case, config, placed):
     return rows
 
 
-def reference_lines(config, result):
+def reference_lines(config, result, exchanged=False):
     """Pilots, reference result and counts of a case with pilots."""
     pilots = config.pilots()
+    exchanged = " and loaded with the signs of X and Y exchanged" if exchanged else ""
     lines = [
         f"Pilots: PILOT_CFG first symbol {config.pilot_first}, spacing {config.pilot_spacing}, "
         f"count {config.pilot_count}; {len(pilots)} used, at symbols {pilots[0][0]} to "
-        f"{pilots[-1][0]} of every pass, sent on the corner points with random signs.",
+        f"{pilots[-1][0]} of every pass, sent on the corner points with random signs"
+        f"{exchanged}.",
         "",
     ]
     slots = ", ".join(f"slot {slot} k_0 = {ref.k[0]}, k_1 = {ref.k[1]}, x = {ref.x}"
@@ -319,7 +345,7 @@ def case_text(case, impairments, config, engine, result=None, comparisons=()):
         lines.append("Channel: " + ", ".join(other) + ".")
         lines.append("")
     if result is not None and config.pilot_count:
-        lines.extend(reference_lines(config, result))
+        lines.extend(reference_lines(config, result, case["pilots"].get("exchanged", False)))
     if comparisons:
         lines.append("The same model run on related bursts, for comparison (not in the case's "
                      "files):")
