@@ -94,6 +94,7 @@ module anadyr_eq_tb;
   bit restart [CHANNELS] = '{default: 1'b0};
   bit capture_open [CHANNELS] = '{default: 1'b0};
   int captured [CHANNELS] = '{default: 0};
+  longint capture_cycle [CHANNELS] = '{default: 0};
   bit stream_checks = 1'b0;
   logic [31:0] stream_random = 32'h2545_F491;
 
@@ -110,8 +111,10 @@ module anadyr_eq_tb;
       if (smp_valid[k] && smp_ready[k] === 1'b1) begin
         beat_index[k]++;
         captured[k]++;
-        if (captured[k] == BURST_BEATS)
+        if (captured[k] == BURST_BEATS) begin
           capture_open[k] = 1'b0;
+          capture_cycle[k] = clk_cycles;
+        end
       end
 
       if (restart[k]) begin
@@ -668,15 +671,19 @@ module anadyr_eq_tb;
     end
   endtask
 
-  task automatic compare_history(input int channel);
+  task automatic compare_history_words(input int channel, input int first, input int count);
     logic [255:0] data;
 
-    for (int word = 0; word < expect_history_lines[channel]; word++) begin
+    for (int word = first; word < first + count; word++) begin
       fetch_snapshot(channel, word, data);
       if (data !== expect_history[channel][word])
         mismatch($sformatf("channel %0d history word %0d (%s)\n    read     %064h\n    expected %064h", channel,
                            word, case_name[channel], data, expect_history[channel][word]));
     end
+  endtask
+
+  task automatic compare_history(input int channel);
+    compare_history_words(channel, 0, expect_history_lines[channel]);
   endtask
 
   task automatic wait_engine_idle();
@@ -689,16 +696,21 @@ module anadyr_eq_tb;
     fail("the engine stays busy");
   endtask
 
-  // Let the engine process a channel's last snapshot again, with its response stored.
+  // Let the engine process a history slot of a channel, with its response stored
+  task automatic engine_slot_response(input int channel, input int slot);
+    csr_write(RESP_CHAN, channel);
+    csr_write(ENGINE_CMD, engine_command(channel, slot));
+    wait_engine_idle();
+    compare_results(channel);
+    compare_response(channel);
+  endtask
+
+  // Let the engine process a channel's last snapshot again
   task automatic engine_response(input int channel);
     logic [31:0] value;
 
     part_read(channel, P_STATUS, value);
-    csr_write(RESP_CHAN, channel);
-    csr_write(ENGINE_CMD, engine_command(channel, int'(value[9:8])));
-    wait_engine_idle();
-    compare_results(channel);
-    compare_response(channel);
+    engine_slot_response(channel, int'(value[9:8]));
   endtask
 
   // The partition's own registers after a case's run, which can be read while other channels run
@@ -968,6 +980,7 @@ module anadyr_eq_tb;
   // Runs
   localparam int SLOW_CHANNELS [5] = '{0, 4, 5, 6, 7};
   localparam logic [7:0] SWEEP_MASKS [3] = '{8'hFF, 8'h80, 8'h01};
+  localparam int LATER_RESPONSES [3] = '{0, 4, 7};
 
   // One pilot at symbol 16, written into PILOT_CFG during runs, which must not take it
   localparam logic [31:0] LATE_PILOT = 32'h0004_0210;
@@ -1021,14 +1034,89 @@ module anadyr_eq_tb;
     end_sequence(mask, 1'b1);
   endtask
 
-  // Load a case on a channel outside any sequence and start its run with the partition's own RUN
-  task automatic start_direct_case(input int channel, input string name);
+  // Load a case on a channel outside any sequence and start its run with the partition's own RUN. A nonzero count
+  // of passes replaces the case's PASSES, for a run that an ABORT is to end after the case's passes.
+  longint run_cycle [CHANNELS] = '{default: 0};
+
+  task automatic start_direct_case(input int channel, input string name, input int passes = 0);
     load_case(channel, name);
     setup_channel(channel);
+    if (passes != 0)
+      part_write(channel, P_CONFIG, with_passes(case_config[channel][0], passes));
     arm(channel);
     start_burst(channel, 25);
     part_write(channel, P_CONTROL, RUN);
-    progress($sformatf("%s loaded on channel %0d, RUN pending", name, channel));
+    run_cycle[channel] = clk_cycles;
+    if (passes != 0)
+      progress($sformatf("%s loaded on channel %0d with PASSES %0d, RUN pending", name, channel, passes));
+    else
+      progress($sformatf("%s loaded on channel %0d, RUN pending", name, channel));
+  endtask
+
+  // The run starts once RUN is given and the burst is captured, so its passes are timed from the later of the two
+  task automatic run_start(input int channel, output longint start);
+    while (captured[channel] < BURST_BEATS)
+      @(posedge clk);
+    start = (capture_cycle[channel] > run_cycle[channel]) ? capture_cycle[channel] : run_cycle[channel];
+  endtask
+
+  task automatic pass_length(output longint cycles);
+    logic [31:0] value;
+
+    if (slot_cycles == 0) begin
+      part_read(0, P_CAPS, value);
+      slot_cycles = int'(value[15:8]);
+    end
+    cycles = longint'(SYMBOLS) * slot_cycles;
+  endtask
+
+  // An ABORT meant for a pass must fall well inside it, or the expected values do not apply
+  task automatic check_abort_pass(input int channel, input int pass, input longint cycle);
+    longint start;
+    longint length;
+
+    run_start(channel, start);
+    pass_length(length);
+    if (cycle < start + pass * length + length / 20 || cycle > start + (pass + 1) * length - length / 20)
+      fail($sformatf("the ABORT reached channel %0d %0d cycles after its run started, outside pass %0d", channel,
+                     cycle - start, pass));
+    progress($sformatf("ABORT on channel %0d %0d cycles after its run started, in pass %0d", channel,
+                       cycle - start, pass));
+  endtask
+
+  // Give the partition ABORT a quarter of the way into the pass
+  task automatic abort_in_pass(input int channel, input int pass);
+    longint start;
+    longint length;
+    longint target;
+
+    run_start(channel, start);
+    pass_length(length);
+    target = start + pass * length + length / 4;
+    if (clk_cycles < target) begin
+      #(real'(target - clk_cycles) * clk_period_ns);
+      clk_wait(1);
+    end
+    part_write(channel, P_CONTROL, ABORT);
+    check_abort_pass(channel, pass, request_cycle);
+  endtask
+
+  // A run that ABORT ends keeps STATUS, REF_RESULT and REF_MATCH as its completed passes left them. The case gives
+  // these for the completed passes alone, and no field of the aborted pass's slot may change.
+  task automatic compare_aborted_run(input int channel, input int passes);
+    logic [31:0] written;
+
+    expect_read(partition_address(channel, P_STATUS), 32'hFFFF_FFFF,
+                32'((((passes - 1) % 4) << 8) | ((passes % 16) << 4)),
+                $sformatf("channel %0d STATUS after ABORT in pass %0d (%s)", channel, passes, case_name[channel]));
+    written = reference_slots(passes);
+    reference_model[channel] = (reference_model[channel] & ~written) | (expect_reference[channel] & written);
+    expect_read(partition_address(channel, P_REF_RESULT), 32'hFFFF_FFFF, reference_model[channel],
+                $sformatf("channel %0d REF_RESULT after ABORT in pass %0d (%s)", channel, passes, case_name[channel]));
+    expect_read(partition_address(channel, P_REF_MATCH), 32'hFFFF_FFFF, expect_match[channel],
+                $sformatf("channel %0d REF_MATCH after ABORT in pass %0d (%s)", channel, passes, case_name[channel]));
+    settle($sformatf("channel %0d status and reference kept through ABORT in pass %0d (%s)", channel, passes,
+                     case_name[channel]));
   endtask
 
   // Results, response and history of such a case, once its run is over, through ENGINE_CMD and SNAP_ADDR
@@ -1039,12 +1127,56 @@ module anadyr_eq_tb;
     settle($sformatf("channel %0d results, response and history against %s", channel, case_name[channel]));
   endtask
 
-  // Compare waiting partitions while a timed run goes on, each only if it ends well before the run's last pass
+  // Partitions waiting for their checks, and a run that is to follow the run of one channel
   int pending_partitions [$];
+  int follow_channel = -1;
+  string follow_case = "";
+  int follow_passes = 0;
 
+  // Take the next step whose run is over: the follow-up run first, because it has further passes to go, then the
+  // first waiting partition. The earlier run on the follow-up channel is compared without its main taps.
+  task automatic next_pending_step(output bit taken);
+    logic [31:0] value;
+    int channel;
+
+    taken = 1'b0;
+    csr_read(STATUS, value);
+    if (follow_channel >= 0 && value[follow_channel] === 1'b1) begin
+      channel = follow_channel;
+      follow_channel = -1;
+      compare_partition(channel, 1'b0);
+      start_direct_case(channel, follow_case, follow_passes);
+      taken = 1'b1;
+      return;
+    end
+    foreach (pending_partitions[n])
+      if (value[pending_partitions[n]] === 1'b1) begin
+        channel = pending_partitions[n];
+        pending_partitions.delete(n);
+        compare_partition(channel, 1'b1);
+        taken = 1'b1;
+        return;
+      end
+  endtask
+
+  // Take steps while a timed run goes on, each only if it ends well before the run's last pass
   task automatic compare_pending_before(input longint deadline);
-    while (pending_partitions.size() != 0 && clk_cycles + 10_000 < deadline)
-      compare_partition(pending_partitions.pop_front(), 1'b1);
+    bit taken;
+
+    taken = 1'b1;
+    while (taken && clk_cycles + 10_000 < deadline)
+      next_pending_step(taken);
+  endtask
+
+  // Take the remaining steps, waiting for runs that are not over, or only until the follow-up run has started
+  task automatic finish_pending(input bit follow_only);
+    bit taken;
+
+    while (follow_channel >= 0 || (!follow_only && pending_partitions.size() != 0)) begin
+      next_pending_step(taken);
+      if (!taken)
+        clk_wait(500);
+    end
   endtask
 
   // Compare a waiting partition now, before its channel is loaded again
@@ -1116,13 +1248,27 @@ module anadyr_eq_tb;
     engine_response(2);
     settle("history, engine command and response of channel 2");
     start_direct_case(2, "exchange");
+
+    // Channel 5 runs slot_wrap and channel 6 pilot_slots beside the timed runs, and pilot_swap follows pilot_slots
+    // with a second pass that a partition ABORT ends
+    for (int k = 5; k <= 6; k++) begin
+      engine_response(k);
+      settle($sformatf("engine command and response of channel %0d", k));
+      compare_pending_channel(k);
+    end
+    start_direct_case(5, "slot_wrap");
+    pending_partitions.push_back(5);
+    start_direct_case(6, "pilot_slots");
+    follow_channel = 6;
+    follow_case = "pilot_swap";
+    follow_passes = 2;
+
     compare_history(3);
     settle("history of channel 3");
-    for (int k = 0; k < CHANNELS; k++)
-      if (k != 1 && k != 2 && k != 3) begin
-        engine_response(k);
-        settle($sformatf("engine command and response of channel %0d", k));
-      end
+    foreach (LATER_RESPONSES[n]) begin
+      engine_response(LATER_RESPONSES[n]);
+      settle($sformatf("engine command and response of channel %0d", LATER_RESPONSES[n]));
+    end
 
     // Time two runs of different length on channel 0, and compare the other channels meanwhile. The accesses must
     // end before the last pass does, because partition accesses during the engine's snapshot reads delay done_irq.
@@ -1144,8 +1290,12 @@ module anadyr_eq_tb;
     pilot_shadow[0][0] = LATE_PILOT;
     compare_pending_before(start_cycle + 2 * SYMBOLS * slot_cycles);
     timed_finish(8'h01, 2, two_passes);
-    while (pending_partitions.size() != 0)
-      compare_partition(pending_partitions.pop_front(), 1'b1);
+
+    // Abort pilot_swap in its second pass, which writes slot 1, so slot 1 keeps the result of pilot_slots
+    finish_pending(1'b1);
+    abort_in_pass(6, 1);
+    compare_aborted_run(6, 1);
+    finish_pending(1'b0);
 
     // The one-pass run leaves an older snapshot in slot 1 of channel 0, and the other channels end in slot 1, so
     // the engine must take slot 0 for it to match the two-pass run.
@@ -1167,9 +1317,20 @@ module anadyr_eq_tb;
       mismatch($sformatf("%.3f cycles a symbol measured, CAPS gives %0d", per_symbol, slot_cycles));
     settle("throughput");
 
-    // Compare tx_phase on channel 4, without its main taps
+    // Compare tx_phase on channel 4, without its main taps, and slot_wrap on channel 5
     compare_partition(4, 1'b0);
     compare_direct_outcome(4);
+    compare_direct_outcome(5);
+
+    // Channel 6 holds pilot_swap in slot 0, with x = 1, and pilot_slots in slots 2 and 3, with k = 1. Each slot
+    // must leave the snapshot port turned by its own result, and slot 1 is left as the ABORT met it.
+    compare_history_words(6, 0, 16);
+    engine_slot_response(6, 0);
+    settle("channel 6 slot 0 history, results and response against pilot_swap");
+    load_case(6, "pilot_slots");
+    compare_history_words(6, 32, 32);
+    engine_slot_response(6, 3);
+    settle("channel 6 slot 2 and 3 history and slot 3 results and response against pilot_slots");
   endtask
 
   task automatic test_stream();
@@ -1615,10 +1776,11 @@ module anadyr_eq_tb;
     logic [31:0] value;
     logic [31:0] first_results [4];
     longint cycles;
+    longint abort_cycle;
     int polls;
 
     power_up();
-    load_cases("saturate_high,tx_static,rx_static,hold,hold,hold,hold,hold");
+    load_cases("saturate_high,tx_static,rx_static,quarter,hold,hold,hold,hold");
 
     // Abort with no sequence
     csr_write(CONTROL, ABORT_ALL);
@@ -1644,6 +1806,9 @@ module anadyr_eq_tb;
                   $sformatf("channel %0d STATUS after the aborts", k));
     csr_write(IRQ_STATUS, 32'h1);
     settle("ABORT while RUN is sent, in the guard time and while watching");
+
+    // Channel 3 runs quarter with a third pass, which the global ABORT below ends
+    start_direct_case(3, "quarter", 3);
 
     // Channel 1 runs two passes and ends in slot 1. Channels 0 and 2 start one pass each while channel 1 runs its
     // second, so channel 1 is processed first, while channel 0 still shows slot 0 from reset. Channels 0 and 2 are
@@ -1694,6 +1859,7 @@ module anadyr_eq_tb;
     if (value[17:16] != 2'b11 || value[15:8] != 8'h03)
       fail($sformatf("STATUS reads 0x%08h while waiting for the engine on channel 2", value));
     csr_write(CONTROL, ABORT_ALL);
+    abort_cycle = request_cycle;
     wait_sequence_idle("ABORT while the engine processes channel 2");
     sequence_open = 1'b0;
     expect_read(STATUS, 32'h0003_FFFF, 32'h0000_0307, "STATUS after the ABORT");
@@ -1702,6 +1868,8 @@ module anadyr_eq_tb;
                   $sformatf("result register %0d of channel 2 after the aborted engine run", i));
     csr_write(IRQ_STATUS, 32'h1);
     settle("ABORT while the engine processes a channel");
+    check_abort_pass(3, 2, abort_cycle);
+    compare_aborted_run(3, 2);
 
     // Compare the channels, channel 2 without its results
     compare_partition(0, 1'b0);
