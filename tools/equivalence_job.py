@@ -49,7 +49,14 @@ def main():
     # let the check pass while the receiver-side stage still read two five-entry arrays at
     # three-bit indexes (SV-276); the RTL now guards those reads.
     parser.add_argument("--golden-x", choices=["dont_care", "free"], default="free")
+    # The top has a second clock and reset, and its partitions come as a timing view.
+    # With two clocks eqcheck wants the control rule off.
+    parser.add_argument("--clock", action="append", help="clock port, repeated; default clk")
+    parser.add_argument("--reset", action="append", help="reset port and its active value as NAME=VALUE; default rst_n=0")
+    parser.add_argument("--liberty", action="append", default=[], help="further Liberty, such as a partition's view")
     args = parser.parse_args()
+    clocks = args.clock or ["clk"]
+    resets = args.reset or ["rst_n=0"]
 
     # The checker refuses a path through a link, and inputs in its own folder
     out = os.path.realpath(args.out)
@@ -63,7 +70,7 @@ def main():
     strip_scan_outputs(os.path.join(synth, "reference.v"), os.path.join(inputs, "reference.v"))
     shutil.copy(os.path.join(synth, "reference.v.boxes"), os.path.join(inputs, "reference.v.boxes"))
     shutil.copytree(os.path.join(synth, "stages"), os.path.join(inputs, "stages"), dirs_exist_ok=True)
-    libs = libraries()
+    libs = [os.path.realpath(path) for path in args.liberty] + libraries()
 
     boxes = "in/reference.v.boxes"
     job = [
@@ -76,8 +83,8 @@ def main():
         "mode: replace",
         "golden_x: %s" % args.golden_x,
         "coarse_cells: true",
-        "clock: ['clk']",
-        "reset: {rst_n: 0}",
+        "clock: [%s]" % ", ".join("'%s'" % clock for clock in clocks),
+        "reset: {%s}" % ", ".join("%s: %s" % tuple(reset.split("=", 1)) for reset in resets),
         "reset_cycles: 4",
         "unset_registers: chosen_after_reset",
         "constants: {scan_en: 0}",
@@ -88,6 +95,8 @@ def main():
         "report_json: 'report.json'",
         "log_file: 'eqcheck.log'",
     ]
+    if len(clocks) > 1:
+        job.append("control_rule: off")
     with open(os.path.join(out, "job.yaml"), "w") as stream:
         stream.write("\n".join(job) + "\n")
     print("equivalence: job written to %s/job.yaml" % out)
