@@ -167,6 +167,9 @@ include tools/sim.mk
 # Own timing check across both levels
 include tools/checks.mk
 
+# ECO of the released layouts
+include flow/eco.mk
+
 # Partition views for the top, from the finished partition, one session a corner
 $(CHAN_VIEWS)/anadyr_chan.lef: $(chan_KEYS)/views.key $(chan_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
@@ -306,8 +309,10 @@ help:
 	@echo "         chan-scan-shift eq-scan-shift test-scan-shift xreset xreset-netlist test-xreset"
 	@echo "         flat-timing test-flat-timing chan-compare-pins eq-compare-pins test-compare-pins"
 	@echo "         final-checks signoff ci ci-flow ci-equivalence pictures tools-versions"
+	@echo "         eco-src eco-synth chan-eco-edits chan-eco eq-eco eco-checks chan-eco-equivalence test-eco-cones"
 	@echo "variables: REVISION=$(REVISION) (a or b), HANDOFF_SPEF=$(HANDOFF_SPEF) (signoff or flow),"
-	@echo "           SIGNOFF_FLAGS (for example --release), SIGNOFF_JOBS=$(SIGNOFF_JOBS)"
+	@echo "           SIGNOFF_FLAGS (for example --release), SIGNOFF_JOBS=$(SIGNOFF_JOBS),"
+	@echo "           ECO_PATCH_DIR=$(ECO_PATCH_DIR), ECO_THREADS=$(ECO_THREADS)"
 
 # Every check that CI runs, with a summary line
 .PHONY: ci

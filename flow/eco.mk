@@ -1,0 +1,203 @@
+# ECO of the released layouts
+
+# The patches in ECO_PATCH_DIR change a copy of the committed sources. The
+# copy's RTL is synthesized at both levels, and each level's new and changed
+# cones are built into the revision's final layout of that level, the top
+# around the partition's new views. Every result goes to folders of its own;
+# the released databases are only read.
+ECO_PATCH_DIR ?= eco
+ECO_PATCHES   := $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch))
+ECO_DIR       ?= $(BUILD_DIR)/eco
+ECO_SRC        = $(ECO_DIR)/src
+ECO_THREADS   ?= 4
+
+include tools/eco.mk
+
+# Patched copy of what a patch may touch and what synthesis reads, as
+# committed: the key holds the committed trees, not the working files
+ECO_SOURCES      := rtl model tb tests scripts/gen_cases.py constraints tools/synth.tcl
+ECO_SOURCE_TREES := $(shell git rev-parse $(addprefix HEAD:,$(ECO_SOURCES)))
+$(eval $(call stage_key,$(ECO_DIR)/src.key,scripts/eco_sources.py $(ECO_PATCHES),,$(ECO_SOURCE_TREES) $(ECO_PATCHES)))
+
+$(ECO_DIR)/src.applied: $(ECO_DIR)/src.key
+	$(PYTHON) scripts/eco_sources.py --out $(ECO_SRC) --record $@ $(addprefix --source ,$(ECO_SOURCES)) $(ECO_PATCHES)
+
+# Synthesis of the patched copy at both levels. The top reads the partition
+# by revision A's views, as the released top was synthesized, so that one
+# synthesis serves both revisions.
+ECO_SYNTH_VIEWS = $(chan_DIR)/rev_a/views
+ifneq ($(REVISION),a)
+$(ECO_SYNTH_VIEWS)/$(chan_NAME).lef: FORCE
+	$(MAKE) --no-print-directory REVISION=a chan-views
+endif
+
+$(eval $(call stage_key,$(ECO_DIR)/$(chan_NAME)_synth.key,tools/eco.mk,$(ECO_DIR)/src.key))
+$(eval $(call stage_key,$(ECO_DIR)/$(eq_NAME)_synth.key,tools/eco.mk,$(ECO_DIR)/src.key $(ECO_SYNTH_VIEWS)/$(chan_NAME).lef))
+
+define eco_synthesis
+$(ECO_DIR)/$($(1)_NAME)/synth/$($(1)_NAME).v: $(ECO_DIR)/$($(1)_NAME)_synth.key $(ECO_DIR)/src.applied
+	$$(call eco_synth_command,$($(1)_NAME))
+endef
+$(foreach level,chan eq,$(eval $(call eco_synthesis,$(level))))
+ECO_SYNTH = $(ECO_DIR)/$(chan_NAME)/synth
+
+.PHONY: eco-src eco-synth
+eco-src: $(ECO_DIR)/src.applied
+eco-synth: $(foreach level,chan eq,$(ECO_DIR)/$($(level)_NAME)/synth/$($(level)_NAME).v)
+
+# Folders and flow settings of each level's ECO run. Repair swaps no pins,
+# so that it rebuilds no released logic (layout description, Revision B).
+define eco_paths
+$(1)_ECO_RUN     = $$($(1)_DIR)/rev_$(REVISION)_eco
+$(1)_ECO_RESULTS = $$($(1)_ECO_RUN)/results
+$(1)_ECO_REPORTS = $$($(1)_ECO_RUN)/reports
+$(1)_ECO_KEYS    = $$($(1)_ECO_RUN)/keys
+$(1)_ECO_VIEWS   = $$($(1)_ECO_RUN)/views
+$(1)_ECO_FLOW    = $$($(1)_FLOW) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=rev_$(REVISION)_eco \
+                   WORK_HOME=$$($(1)_ECO_RUN) RESULTS_DIR=$$($(1)_ECO_RESULTS) LOG_DIR=$$($(1)_ECO_RUN)/logs \
+                   REPORTS_DIR=$$($(1)_ECO_REPORTS) OBJECTS_DIR=$$($(1)_ECO_RUN)/objects \
+                   CHAN_VIEWS=$$(chan_ECO_VIEWS) SKIP_PIN_SWAP=1 ECO_EDITS=$$($(1)_ECO_RESULTS)/eco_edits.tcl \
+                   ECO_REPAIR_ARGS='$(ECO_REPAIR_ARGS)'
+endef
+$(foreach level,chan eq,$(eval $(call eco_paths,$(level))))
+ECO_SETTINGS = threads $(ECO_THREADS) repair $(ECO_REPAIR_ARGS)
+
+# Cells, memories and their functions, from the partition's flow settings;
+# the top also reads the partition's abstract, which the ECO keeps
+ECO_LEFS = $(eval ECO_LEFS := $(call chan_flow_value,SC_LEF) $(call chan_flow_value,ADDITIONAL_LEFS))$(ECO_LEFS)
+ECO_LIBS = $(eval ECO_LIBS := $(call chan_flow_value,SLOW_LIB_FILES))$(ECO_LIBS)
+chan_ECO_LEFS = $(ECO_LEFS)
+eq_ECO_LEFS   = $(ECO_LEFS) $(CHAN_VIEWS)/$(chan_NAME).lef
+
+# The released databases come with each level's final stage
+$(chan_RESULTS)/6_final.odb: $(chan_RESULTS)/6_final.gds ;
+$(eq_RESULTS)/6_final.odb: $(eq_RESULTS)/6_final.gds ;
+
+# Edit list of a level: the new and changed cones of the patched synthesis
+# against the revision's final netlist
+define eco_edits
+$$(eval $$(call stage_key,$$($(1)_ECO_KEYS)/edits.key,scripts/eco_cones.py $$($(1)_RESULTS)/6_final.v $$($(1)_DIR)/synth/$($(1)_NAME).v,$(ECO_DIR)/$($(1)_NAME)/synth/$($(1)_NAME).v $$($(1)_RESULTS)/6_final.gds $(2)))
+
+$$($(1)_ECO_RESULTS)/eco_edits.tcl: $$($(1)_ECO_KEYS)/edits.key
+	@mkdir -p $$(@D) $$($(1)_ECO_REPORTS)
+	$(PYTHON) scripts/eco_cones.py --released-synth $$($(1)_DIR)/synth/$($(1)_NAME).v \
+	  --new-synth $(ECO_DIR)/$($(1)_NAME)/synth/$($(1)_NAME).v --final $$($(1)_RESULTS)/6_final.v \
+	  $$(addprefix --lef ,$$($(1)_ECO_LEFS)) $$(addprefix --liberty ,$$(ECO_LIBS)) \
+	  --edits $$@ --report $$($(1)_ECO_REPORTS)/eco_cones.rpt
+endef
+$(eval $(call eco_edits,chan,))
+$(eval $(call eco_edits,eq,$(CHAN_VIEWS)/$(chan_NAME).lef))
+
+# One ECO step of a level, from the step before it: $1 level, $2 step
+# number, $3 step, $4 database it starts from, $5 nets files of the earlier
+# steps
+define eco_step
+$$($(1)_ECO_RESULTS)/eco_$(2)_$(3).odb: $$($(1)_ECO_KEYS)/$(3).key $(4)
+	@mkdir -p $$(@D) $$($(1)_ECO_REPORTS)
+	$$(call flow_script,$$($(1)_ECO_FLOW) ECO_STEP=$(3) ECO_START_DB=$(4) ECO_NETS='$(5)',$(PROJECT_ROOT)/flow/common/eco.tcl,eco_$(2)_$(3))
+endef
+
+# Steps, finish and views of a level; $2 what its edit step also waits for
+ECO_SCRIPTS = $(addprefix flow/common/,eco.tcl checks.tcl) tools/eco.mk
+define eco_level
+$$(eval $$(call stage_key,$$($(1)_ECO_KEYS)/edit.key,$(ECO_SCRIPTS) flow/common/eco_edit.tcl flow/common/scan_swap.tcl $$(wildcard flow/$($(1)_NAME)/*) $$(REVISION_FILE) $$($(1)_RESULTS)/6_final.odb,$$($(1)_ECO_RESULTS)/eco_edits.tcl $(2),$$(ECO_SETTINGS)))
+$$(eval $$(call stage_key,$$($(1)_ECO_KEYS)/place.key,flow/common/eco_place.tcl,$$($(1)_ECO_KEYS)/edit.key))
+$$(eval $$(call stage_key,$$($(1)_ECO_KEYS)/scan.key,flow/common/eco_scan.tcl,$$($(1)_ECO_KEYS)/place.key))
+$$(eval $$(call stage_key,$$($(1)_ECO_KEYS)/repair.key,flow/common/eco_repair.tcl,$$($(1)_ECO_KEYS)/scan.key))
+$$(eval $$(call stage_key,$$($(1)_ECO_KEYS)/route.key,flow/common/eco_route.tcl flow/common/post_route.tcl,$$($(1)_ECO_KEYS)/repair.key))
+$$(eval $$(call stage_key,$$($(1)_ECO_KEYS)/final.key,$$(FINAL_SCRIPTS),$$($(1)_ECO_KEYS)/route.key))
+$$(eval $$(call stage_key,$$($(1)_ECO_KEYS)/views.key,flow/common/write_views.tcl,$$($(1)_ECO_KEYS)/final.key,$(3)))
+
+$$(eval $$(call eco_step,$(1),1,edit,$$($(1)_RESULTS)/6_final.odb,))
+$$(eval $$(call eco_step,$(1),2,place,$$($(1)_ECO_RESULTS)/eco_1_edit.odb,))
+$$(eval $$(call eco_step,$(1),3,scan,$$($(1)_ECO_RESULTS)/eco_2_place.odb,))
+$$(eval $$(call eco_step,$(1),4,repair,$$($(1)_ECO_RESULTS)/eco_3_scan.odb,$$(foreach step,1_edit 2_place 3_scan,$$($(1)_ECO_RESULTS)/eco_$$(step).nets)))
+$$(eval $$(call eco_step,$(1),5,route,$$($(1)_ECO_RESULTS)/eco_4_repair.odb,))
+
+# Finish as the released flow does, and count what the ECO changed
+$$($(1)_ECO_RESULTS)/6_final.gds: $$($(1)_ECO_KEYS)/final.key $$($(1)_ECO_RESULTS)/eco_5_route.odb
+	$$(call flow_command,$$($(1)_ECO_FLOW),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	$(PYTHON) scripts/eco_changes.py $$($(1)_RESULTS)/6_final.def $$($(1)_ECO_RESULTS)/6_final.def \
+	  --edits $$($(1)_ECO_RESULTS)/eco_edits.tcl --report $$($(1)_ECO_REPORTS)/eco_changes.rpt
+endef
+$(eval $(call eco_level,chan,,))
+$(eval $(call eco_level,eq,$(eq_ECO_KEYS)/abstract.same $(chan_ECO_KEYS)/views.key,$(EQ_VIEW_SDC)))
+
+# The top's database holds the partition's released abstract, so the new
+# abstract must be the same
+$(eq_ECO_KEYS)/abstract.same: $(chan_ECO_VIEWS)/$(chan_NAME).lef $(CHAN_VIEWS)/$(chan_NAME).lef
+	@mkdir -p $(@D)
+	@tail -n +2 $(chan_ECO_VIEWS)/$(chan_NAME).lef | cmp -s - <(tail -n +2 $(CHAN_VIEWS)/$(chan_NAME).lef) || \
+	  { echo "eq-eco: the partition's new abstract differs from the released one, which the top's database holds"; exit 1; }
+	touch $@
+
+# Partition views for the top, one session a corner
+$(chan_ECO_VIEWS)/$(chan_NAME).lef: $(chan_ECO_KEYS)/views.key $(chan_ECO_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	$(foreach corner,fast typ slow,VIEW_CORNER=$(corner) VIEW_DIR=$(chan_ECO_VIEWS) \
+	  $(call flow_script,$(chan_ECO_FLOW),$(PROJECT_ROOT)/flow/common/write_views.tcl,views_$(corner)) && ) true
+	cp $(chan_ECO_RESULTS)/6_final.gds $(chan_ECO_VIEWS)/$(chan_NAME).gds
+
+# Views of the top, written as the released top's are
+$(eq_ECO_VIEWS)/$(eq_NAME).lef: $(eq_ECO_KEYS)/views.key $(eq_ECO_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	$(foreach corner,fast typ slow,VIEW_CORNER=$(corner) VIEW_DIR=$(eq_ECO_VIEWS) VIEW_SDC=$(abspath $(EQ_VIEW_SDC)) \
+	  $(call flow_script,$(eq_ECO_FLOW) TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(chan_ECO_VIEWS)/$(chan_NAME)_typ.lib',$(PROJECT_ROOT)/flow/common/write_views.tcl,views_$(corner)) && ) true
+
+.PHONY: chan-eco-edits eq-eco-edits chan-eco eq-eco
+chan-eco-edits: $(chan_ECO_RESULTS)/eco_edits.tcl
+eq-eco-edits: $(eq_ECO_RESULTS)/eco_edits.tcl
+chan-eco: $(chan_ECO_VIEWS)/$(chan_NAME).lef
+eq-eco: $(eq_ECO_VIEWS)/$(eq_NAME).lef
+
+# Equivalence of each level's ECO netlist with the patched RTL. The top
+# has two clocks and resets, and compares the partitions at their pins by
+# the view that its synthesis read.
+ECO_EQUIV_chan =
+ECO_EQUIV_eq   = --clock clk --clock reg_clk --reset rst_n=0 --reset reg_rst_n=0 \
+                 --liberty $(ECO_SYNTH_VIEWS)/$(chan_NAME)_slow.lib
+
+define eco_equivalence
+.PHONY: $(1)-eco-equivalence
+$(1)-eco-equivalence: $$($(1)_ECO_RESULTS)/6_final.gds
+	rm -rf $$($(1)_ECO_RUN)/equivalence && mkdir -p $$($(1)_ECO_RUN)/equivalence
+	$$(call equiv_job,$($(1)_NAME),$$($(1)_ECO_RESULTS)/6_final.v,$$($(1)_ECO_RUN)/equivalence,$(ECO_DIR)/$($(1)_NAME)/synth) \
+	  --threads $(ECO_THREADS) $$(ECO_EQUIV_$(1))
+	$$(call equiv_command,$$($(1)_ECO_RUN)/equivalence)
+endef
+$(foreach level,chan eq,$(eval $(call eco_equivalence,$(level))))
+
+# The cone script's test on damaged inputs
+.PHONY: test-eco-cones
+test-eco-cones: $(chan_ECO_RESULTS)/eco_edits.tcl
+	$(PYTHON) scripts/test_eco_cones.py --released-synth $(chan_DIR)/synth/$(chan_NAME).v --new-synth $(ECO_SYNTH)/$(chan_NAME).v \
+	  --final $(chan_RESULTS)/6_final.v $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --liberty ,$(ECO_LIBS)) \
+	  --out $(BUILD_DIR)/checks/eco_cones/rev_$(REVISION)
+
+# Own checks on the ECO layouts of the revision, each in a folder of its
+# own: floorplan, scan shift through every chain, four-state reset of the
+# netlists, flat timing on the flow's final netlists and parasitics, and
+# equivalence of both levels with the patched RTL
+ECO_CHECKS_DIR = $(BUILD_DIR)/checks/eco/rev_$(REVISION)
+ECO_CHECK_SIM  = CHAN_SCAN_NETLIST=$(chan_ECO_RESULTS)/6_final.v CHAN_SCAN_REPORT=$(chan_ECO_REPORTS)/scan_chains.rpt \
+                 EQ_SCAN_NETLIST=$(eq_ECO_RESULTS)/6_final.v EQ_SCAN_REPORT=$(eq_ECO_REPORTS)/scan_chains.rpt \
+                 SCAN_DIR=$(ECO_CHECKS_DIR)/scan XRESET_DIR=$(ECO_CHECKS_DIR)/xreset
+ECO_CHECK_FLAT = chan_RUN=$(chan_ECO_RUN) eq_RUN=$(eq_ECO_RUN) SIGNOFF_OUT=$(ECO_CHECKS_DIR)/no_signoff \
+                 CHECKS_DIR=$(ECO_CHECKS_DIR)
+
+.PHONY: eco-check-floorplan eco-checks
+eco-check-floorplan: $(eq_ECO_RESULTS)/6_final.gds
+	$(PYTHON) scripts/check_floorplan.py --level $(chan_NAME) --revision $(REVISION) --stage final \
+	  --def $(chan_ECO_RESULTS)/6_final.def
+	$(PYTHON) scripts/check_floorplan.py --level $(eq_NAME) --revision $(REVISION) --stage final \
+	  --def $(eq_ECO_RESULTS)/6_final.def --lef $(chan_ECO_VIEWS)/$(chan_NAME).lef
+
+eco-checks: $(eq_ECO_RESULTS)/6_final.gds
+	@status=0; \
+	for target in eco-check-floorplan "chan-scan-shift $(ECO_CHECK_SIM)" "eq-scan-shift $(ECO_CHECK_SIM)" \
+	  "xreset-netlist $(ECO_CHECK_SIM)" "flat-timing $(ECO_CHECK_FLAT)" chan-eco-equivalence eq-eco-equivalence; do \
+	  echo "eco-checks: $$target"; \
+	  if $(MAKE) --no-print-directory REVISION=$(REVISION) $$target; then results="$$results\n  pass  $${target%% *}"; \
+	  else status=1; results="$$results\n  FAIL  $${target%% *}"; fi; \
+	done; \
+	echo -e "eco-checks, revision $(REVISION):$$results"; exit $$status
