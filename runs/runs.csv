@@ -35,3 +35,7 @@ date,run,level,revision,stage,outline_um,cells,cell_area_um2,utilization_pct,set
 2026-12-21,chan-revb-keep-logic,anadyr_chan,b,GDS,76.0 x 214.92,47833,6855.0,55.8,26.3,0.0,8.1,1 track,0,2026-12-21-revision-b.rst
 2026-12-21,eq-revb-first,anadyr_eq,b,GDS,686.0 x 242.70,29075,4229.9,,64.4,0.0,8.4,not kept,52,2026-12-21-revision-b.rst
 2026-12-21,eq-revb-m6-offset,anadyr_eq,b,GDS,686.0 x 242.70,29630,4283.6,,70.1,0.0,6.6,64 tracks,0,2026-12-21-revision-b.rst
+2026-12-22,chan-eco-a,anadyr_chan,a,GDS,76.0 x 227.34,48268,6912.6,52.4,27.8,0.0,5.5,not kept,0,2026-12-22-eco-flow.rst
+2026-12-22,chan-eco-b,anadyr_chan,b,GDS,76.0 x 214.92,48136,6899.3,56.2,25.9,0.0,8.1,not kept,0,2026-12-22-eco-flow.rst
+2026-12-22,eq-eco-a,anadyr_eq,a,GDS,686.0 x 255.12,27997,4147.0,,129.9,0.0,7.2,not kept,0,2026-12-22-eco-flow.rst
+2026-12-22,eq-eco-b,anadyr_eq,b,GDS,686.0 x 242.70,29757,4298.5,,69.6,0.0,6.4,not kept,0,2026-12-22-eco-flow.rst
