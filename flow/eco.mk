@@ -14,13 +14,28 @@ ECO_THREADS   ?= 4
 include tools/eco.mk
 
 # Patched copy of what a patch may touch and what synthesis reads, as
-# committed: the key holds the committed trees, not the working files
+# committed: the key holds the committed trees, not the working files. The
+# test cases are written again with the patched generator.
 ECO_SOURCES      := rtl model tb tests scripts/gen_cases.py constraints tools/synth.tcl
 ECO_SOURCE_TREES := $(shell git rev-parse $(addprefix HEAD:,$(ECO_SOURCES)))
 $(eval $(call stage_key,$(ECO_DIR)/src.key,scripts/eco_sources.py $(ECO_PATCHES),,$(ECO_SOURCE_TREES) $(ECO_PATCHES)))
 
 $(ECO_DIR)/src.applied: $(ECO_DIR)/src.key
-	$(PYTHON) scripts/eco_sources.py --out $(ECO_SRC) --record $@ $(addprefix --source ,$(ECO_SOURCES)) $(ECO_PATCHES)
+	$(PYTHON) scripts/eco_sources.py --out $(ECO_SRC) --record $@ $(addprefix --source ,$(ECO_SOURCES)) \
+	  --generate scripts/gen_cases.py $(ECO_PATCHES)
+
+# Design descriptions of the patched copy for the ECO's sign-off runs. Their
+# paths are relative to the project root, as the sign-off command reads them,
+# and every bench run reads the copy's cases.
+ECO_DESIGNS     = $(ECO_DIR)/designs
+ECO_SRC_RELATIVE = $(patsubst $(PROJECT_ROOT)/%,%,$(ECO_SRC))
+
+$(ECO_DESIGNS)/%.json: $(ECO_DIR)/src.applied scripts/eco_design.py designs/%.json
+	$(PYTHON) scripts/eco_design.py --source $(ECO_SRC_RELATIVE) --out $(ECO_DESIGNS) \
+	  --plusarg +case_dir=$(ECO_SRC_RELATIVE)/tests/cases designs/$*.json
+
+.PHONY: eco-designs
+eco-designs: $(ECO_DESIGNS)/$(chan_NAME).json $(ECO_DESIGNS)/$(eq_NAME).json
 
 # Synthesis of the patched copy at both levels. The top reads the partition
 # by revision A's views, as the released top was synthesized, so that one

@@ -30,6 +30,8 @@ def main():
     parser.add_argument("--out", required=True, help="folder of the patched copy, made anew")
     parser.add_argument("--record", required=True, help="file that lists the patches applied")
     parser.add_argument("--source", action="append", required=True, help="file or folder of the repository to copy as committed")
+    parser.add_argument("--generate", action="append", default=[],
+                        help="generator script of the copy to run once the patches are in, such as the case generator")
     parser.add_argument("patches", nargs="*")
     args = parser.parse_args()
 
@@ -61,8 +63,20 @@ def main():
         touched = re.findall(r"^patching file (\S+)", output, re.M)
         lines.append("%s %s" % (patch, " ".join(touched)))
 
+    # Write the generated files again with the patched generators, since the
+    # patches leave them out
+    for script in args.generate:
+        print("eco_sources: running %s in the copy" % script)
+        result = subprocess.run([sys.executable, script], cwd=args.out, capture_output=True, text=True)
+        if result.returncode != 0:
+            print(result.stdout + result.stderr)
+            print("eco_sources: %s failed in the copy" % script)
+            print("ERROR: the patched copy is incomplete")
+            return 1
+        lines.append("%s run" % script)
+
     with open(args.record, "w") as stream:
-        stream.write("# Patches applied to %s, in this order, with the files each changed\n" % args.out)
+        stream.write("# Patches applied to %s, in this order, with the files each changed, and the generators run\n" % args.out)
         for line in lines:
             stream.write(line + "\n")
     print("eco_sources: %d patches applied" % len(args.patches))
