@@ -227,9 +227,9 @@ $(foreach level,chan eq,$(eval $(call handoff_sdc,$(level))))
 HANDOFF_SDC = $(foreach level,chan eq,$($(level)_RUN)/handoff_sdc/func.sdc)
 
 # Hand-off folder of both levels from the final layouts, their views, the
-# sign-off command's parasitics and the constraints. It starts no stage of
-# the flow but the resolved constraints, and fails on any input that is
-# missing. HANDOFF_SPEF=flow takes the flow's single SPEF in place of the
+# sign-off command's parasitics and the constraints, and the same of the
+# revision's ECO (release 1.1). It starts no stage of the flow but the
+# resolved constraints, and fails on any input that is missing. HANDOFF_SPEF=flow takes the flow's single SPEF in place of the
 # parasitics at each corner.
 HANDOFF_DIR  ?= $(BUILD_DIR)/handoff/rev_$(REVISION)
 HANDOFF_SPEF ?= signoff
@@ -240,6 +240,7 @@ handoff: $(HANDOFF_SDC)
 	  --level chan:$(chan_NAME):$(chan_RUN) --level eq:$(eq_NAME):$(eq_RUN)
 	$(PYTHON) scripts/check_views.py --folder $(HANDOFF_DIR)/$(chan_NAME)
 	$(PYTHON) scripts/check_views.py --folder $(HANDOFF_DIR)/$(eq_NAME)
+	$(MAKE) --no-print-directory REVISION=$(REVISION) eco-handoff
 
 # The views check against damaged copies of a hand-off folder
 .PHONY: test-check-views
@@ -337,18 +338,21 @@ final-checks:
 	done; \
 	echo -e "final-checks, revision $(REVISION):$$results"; exit $$status
 
-# Every level of both revisions built from the committed files and signed
-# off whole, partition before top; each verdict is printed at the end.
-# SIGNOFF_FLAGS adds options such as --release or --record.
-SIGNOFF_JOBS  ?= 12
-SIGNOFF_FLAGS ?=
+# Every level of both revisions and of their ECOs built from the committed
+# files and signed off whole, partition before top, revision A first and each
+# revision's release 1.0 ahead of its ECO; each verdict is printed at the
+# end. SIGNOFF_FLAGS adds options such as --release or --record.
+SIGNOFF_JOBS   ?= 12
+SIGNOFF_FLAGS  ?=
+SIGNOFF_LEVELS  = $(chan_NAME) $(eq_NAME) $(chan_NAME)_eco $(eq_NAME)_eco
 
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory REVISION=a eq-final eq-views
-	$(MAKE) --no-print-directory REVISION=b eq-final eq-views
+	$(MAKE) --no-print-directory REVISION=a eq-final eq-views eq-eco
+	$(MAKE) --no-print-directory REVISION=b eq-final eq-views eq-eco
+	$(MAKE) --no-print-directory eco-designs
 	@status=0; verdicts=; \
-	for revision in a b; do for level in $(chan_NAME) $(eq_NAME); do \
+	for revision in a b; do for level in $(SIGNOFF_LEVELS); do \
 	  log=$(SIGNOFF_OUT)/$$level-rev_$$revision.log; mkdir -p $(SIGNOFF_OUT); \
 	  echo "signoff: $$level, revision $$revision (log $$log)"; \
 	  signoff run signoff/$$level.toml -D revision=rev_$$revision -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \

@@ -216,3 +216,28 @@ eco-checks: $(eq_ECO_RESULTS)/6_final.gds
 	  else status=1; results="$$results\n  FAIL  $${target%% *}"; fi; \
 	done; \
 	echo -e "eco-checks, revision $(REVISION):$$results"; exit $$status
+
+# Hand-off folder of the revision's ECO: the ECO layouts and views, the
+# parasitics of the ECO's sign-off runs and the constraints resolved on the
+# ECO layouts, checked as the released folders are
+define eco_handoff_sdc
+$$(eval $$(call stage_key,$$($(1)_ECO_KEYS)/handoff_sdc.key,flow/common/write_sdc.tcl $$(wildcard constraints/$$($(1)_NAME)/*.sdc),$$($(1)_ECO_KEYS)/final.key))
+$$($(1)_ECO_RUN)/handoff_sdc/func.sdc: $$($(1)_ECO_KEYS)/handoff_sdc.key $$($(1)_ECO_RESULTS)/6_final.gds
+	@mkdir -p $$(@D)
+	$$(foreach mode,$$(HANDOFF_MODES),HANDOFF_SDC_SOURCE=$$(abspath constraints/$$($(1)_NAME)/$$(mode).sdc) \
+	  HANDOFF_SDC_OUT=$$(@D)/$$(mode).sdc \
+	  $$(call flow_script,$$($(1)_ECO_FLOW),$(PROJECT_ROOT)/flow/common/write_sdc.tcl,handoff_sdc_$$(mode)) && ) true
+
+.PHONY: $(1)-eco-handoff-sdc
+$(1)-eco-handoff-sdc: $$($(1)_ECO_RUN)/handoff_sdc/func.sdc
+endef
+$(foreach level,chan eq,$(eval $(call eco_handoff_sdc,$(level))))
+
+ECO_HANDOFF_DIR ?= $(BUILD_DIR)/handoff/rev_$(REVISION)_eco
+
+.PHONY: eco-handoff
+eco-handoff: $(foreach level,chan eq,$($(level)_ECO_RUN)/handoff_sdc/func.sdc)
+	$(PYTHON) scripts/handoff.py --eco --revision $(REVISION) --out $(ECO_HANDOFF_DIR) --spef $(HANDOFF_SPEF) \
+	  --signoff $(SIGNOFF_OUT) --level chan:$(chan_NAME):$(chan_ECO_RUN) --level eq:$(eq_NAME):$(eq_ECO_RUN)
+	$(PYTHON) scripts/check_views.py --folder $(ECO_HANDOFF_DIR)/$(chan_NAME)
+	$(PYTHON) scripts/check_views.py --folder $(ECO_HANDOFF_DIR)/$(eq_NAME)

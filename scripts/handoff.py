@@ -78,11 +78,18 @@ def find_commit(report):
 class Level:
     """One level's inputs, the files it hands off and the faults found."""
 
-    def __init__(self, prefix, name, run, revision):
+    def __init__(self, prefix, name, run, revision, eco=False):
         self.prefix = prefix
         self.name = name
         self.run = run
         self.revision = revision
+        self.eco = eco
+        # The ECO's layouts, sign-off runs and make targets carry names of their own
+        self.run_folder = "rev_%s%s" % (revision, "_eco" if eco else "")
+        self.signoff_name = "%s%s" % (name, "_eco" if eco else "")
+        self.make_final = "make %s-%s REVISION=%s" % (prefix, "eco" if eco else "final", revision)
+        self.make_views = "make %s-%s REVISION=%s" % (prefix, "eco" if eco else "views", revision)
+        self.make_sdc = "make %s-%shandoff-sdc REVISION=%s" % (prefix, "eco-" if eco else "", revision)
         self.results = os.path.join(run, "results")
         self.views = os.path.join(run, "views")
         self.constraints = os.path.join(PROJECT_ROOT, "constraints", name)
@@ -103,14 +110,14 @@ class Level:
         self.files.append({"path": path, "target": target, "generator": generator, "commit": commit})
 
     def layout(self):
-        hint = "make %s-final REVISION=%s" % (self.prefix, self.revision)
+        hint = self.make_final
         for suffix, what in (("v", "final netlist"), ("def", "final DEF"), ("gds", "final GDS")):
             path = os.path.join(self.results, "6_final.%s" % suffix)
             if self.need(path, what, hint):
                 self.add(path, "%s.%s" % (self.name, suffix), "layout flow, final stage (%s)" % hint)
 
     def timing_views(self):
-        hint = "make %s-views REVISION=%s" % (self.prefix, self.revision)
+        hint = self.make_views
         path = os.path.join(self.views, "%s.lef" % self.name)
         if self.need(path, "abstract LEF", hint):
             self.add(path, "%s.lef" % self.name, "flow/common/write_views.tcl, slow corner session (%s)" % hint)
@@ -123,15 +130,15 @@ class Level:
     def parasitics(self, source, signoff_dir, tree):
         if source == "flow":
             path = os.path.join(self.results, "6_final.spef")
-            if self.need(path, "the flow's SPEF", "make %s-final REVISION=%s" % (self.prefix, self.revision)):
+            if self.need(path, "the flow's SPEF", self.make_final):
                 self.add(path, "%s_flow.spef" % self.name,
                          "layout flow, final stage: one extraction for every corner, not the sign-off command's "
                          "(HANDOFF_SPEF=flow)")
             return
 
         # Take the parasitics only from a finished sign-off run of this very layout
-        folder = os.path.join(signoff_dir, "%s-rev_%s" % (self.name, self.revision))
-        command = "signoff run signoff/%s.toml -D revision=rev_%s" % (self.name, self.revision)
+        folder = os.path.join(signoff_dir, "%s-rev_%s" % (self.signoff_name, self.revision))
+        command = "signoff run signoff/%s.toml -D revision=rev_%s" % (self.signoff_name, self.revision)
         hint = "written by a whole sign-off run, %s; HANDOFF_SPEF=flow takes the flow's single SPEF instead" % command
         found = [self.need(os.path.join(folder, "parasitics", "%s.spef" % corner), "parasitics at %s" % corner, hint)
                  for corner, _ in CORNERS]
@@ -146,7 +153,7 @@ class Level:
         for path, digest in report.get("inputs", {}).items():
             self.judged[os.path.normpath(path)] = (digest, relative(report_path))
         layout_def = os.path.join(self.results, "6_final.def")
-        suffix = "%s/rev_%s/results/6_final.def" % (self.name, self.revision)
+        suffix = "%s/%s/results/6_final.def" % (self.name, self.run_folder)
         judged = [digest for path, digest in report.get("inputs", {}).items() if path.endswith(suffix)]
         if not judged:
             self.problems.append("sign-off report %s names no layout %s, so its SPEF cannot be matched to it"
@@ -175,7 +182,7 @@ class Level:
         for path in sorted({path for paths in self.mode_files.values() for path in paths}):
             self.add(path, "constraints/%s" % os.path.basename(path), "committed constraints")
         # The same constraints resolved on the final layout, readable alone
-        hint = "make %s-handoff-sdc REVISION=%s" % (self.prefix, self.revision)
+        hint = self.make_sdc
         for mode in MODES:
             path = os.path.join(self.run, "handoff_sdc", "%s.sdc" % mode)
             if self.need(path, "resolved constraints of mode %s" % mode, hint):
@@ -326,6 +333,8 @@ def main():
     parser.add_argument("--level", action="append", required=True,
                         help="PREFIX:NAME:RUN of a level, partition first, for example chan:anadyr_chan:build/anadyr_chan/rev_a")
     parser.add_argument("--signoff", required=True, help="output folder of the sign-off command")
+    parser.add_argument("--eco", action="store_true",
+                        help="the levels are the revision's ECO layouts, judged by the ECO's sign-off runs")
     parser.add_argument("--spef", choices=["signoff", "flow"], default="signoff",
                         help="parasitics from the sign-off command at each corner, or the flow's single SPEF")
     args = parser.parse_args()
@@ -335,9 +344,9 @@ def main():
     levels = []
     for text in args.level:
         prefix, name, run = text.split(":", 2)
-        levels.append(Level(prefix, name, os.path.abspath(run), args.revision))
-    print("handoff: revision %s, commit %s (%s), parasitics from %s" % (
-        args.revision, commit, commit_from, "the sign-off command" if args.spef == "signoff" else "the flow"))
+        levels.append(Level(prefix, name, os.path.abspath(run), args.revision, args.eco))
+    print("handoff: revision %s%s, commit %s (%s), parasitics from %s" % (
+        args.revision, " ECO" if args.eco else "", commit, commit_from, "the sign-off command" if args.spef == "signoff" else "the flow"))
 
     # Gather every input of every level before writing anything
     scan = {}
