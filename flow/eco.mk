@@ -241,3 +241,14 @@ eco-handoff: $(foreach level,chan eq,$($(level)_ECO_RUN)/handoff_sdc/func.sdc)
 	  --signoff $(SIGNOFF_OUT) --level chan:$(chan_NAME):$(chan_ECO_RUN) --level eq:$(eq_NAME):$(eq_ECO_RUN)
 	$(PYTHON) scripts/check_views.py --folder $(ECO_HANDOFF_DIR)/$(chan_NAME)
 	$(PYTHON) scripts/check_views.py --folder $(ECO_HANDOFF_DIR)/$(eq_NAME)
+
+# Exceptions of each ECO level's frozen check, generated from its edit list
+# and committed beside the revision's sign-off settings. ECO_FROZEN_FLAGS
+# =--check only compares the committed files with the edit lists.
+ECO_FROZEN_FLAGS ?=
+
+.PHONY: eco-frozen
+eco-frozen: $(foreach level,chan eq,$($(level)_ECO_RESULTS)/eco_edits.tcl)
+	$(foreach level,chan eq,$(PYTHON) scripts/eco_frozen.py --edits $($(level)_ECO_RESULTS)/eco_edits.tcl \
+	  --name $(patsubst $(PROJECT_ROOT)/%,%,$($(level)_ECO_RESULTS))/eco_edits.tcl \
+	  --out signoff/$($(level)_NAME)_eco.rev_$(REVISION).frozen.toml $(ECO_FROZEN_FLAGS) && ) true

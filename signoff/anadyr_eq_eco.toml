@@ -3,6 +3,7 @@
 # Its RTL, bench and cases are the patched copy that the build makes from
 # eco/*.patch. The outline and bump sites are the revision's own.
 include = ["signoff/anadyr_eq.limits.toml", "signoff/anadyr_eq.common.toml", "signoff/anadyr_eq_eco.$revision.toml",
+           "signoff/anadyr_eq_eco.$revision.frozen.toml",
            "signoff/anadyr_eq.$revision.power.toml"]
 name = "anadyr_eq_eco-$revision"
 design = "build/eco/designs/anadyr_eq.json"
