@@ -227,7 +227,7 @@ module anadyr_eq_tb;
     if (irq_checks && done_irq === 1'b1 && done_irq_before !== 1'b1 && !sequence_open)
       fail("done_irq rose with no sequence started");
     if (irq_held_high && done_irq !== 1'b1)
-      fail("done_irq fell during a core reset");
+      fail("done_irq fell while IRQ_STATUS.DONE was to stay set");
     done_irq_before <= done_irq;
   end
 
@@ -534,12 +534,19 @@ module anadyr_eq_tb;
 
   // Sequences
   longint start_cycle = 0;
+  longint start_ack_cycle = 0;
+
+  // The clk edge count when csr_ack last rose. The sequencer's bounds count edges from there, and csr_ack never
+  // rises on a clk edge, so edge N after it has passed once the count has grown by N.
+  longint ack_cycle = 0;
+  always @(posedge csr.ack) ack_cycle = clk_cycles;
 
   task automatic start_sequence(input logic [7:0] mask);
     csr_write(CHANNEL_MASK, {24'b0, mask});
     sequence_open = 1'b1;
     csr_write(CONTROL, START);
     start_cycle = request_cycle;
+    start_ack_cycle = ack_cycle;
     progress($sformatf("START, mask 0x%02h", mask));
   endtask
 
@@ -581,16 +588,178 @@ module anadyr_eq_tb;
     end_sequence(mask, clear_irq);
   endtask
 
+  // Bounds of the sequencer in clk edges after csr_ack of START or ABORT, for the full mask. Each partition access
+  // of the bench in between adds ACCESS_EDGES.
+  localparam int RUN_EDGE [CHANNELS] = '{4, 13, 24, 37, 52, 69, 88, 109};
+  localparam int LEVEL_EDGE [CHANNELS] = '{8, 18, 30, 44, 60, 78, 98, 120};
+  localparam int ABORT_READY_EDGE [CHANNELS] = '{29, 38, 49, 62, 77, 94, 113, 134};
+  localparam int ABORT_END_EDGE = 143;
+  localparam int ABORT_BUSY_EDGE = 110;
+  localparam int ACCESS_EDGES = 20;
+
+  function automatic bit nominal_clocks();
+    return clk_period_ns > 0.999 && clk_period_ns < 1.001;
+  endfunction
+
+  // Read STATUS back to back after START until every bound has passed. The done levels of the set channels must
+  // fall in channel order, stay low, and be low in every read raised after their bound.
+  task automatic watch_levels(input logic [7:0] set, input int accesses, input string what);
+    logic [31:0] value;
+    logic [7:0] fallen;
+    longint raised;
+    int last;
+    int extra;
+    string trace;
+
+    extra = accesses * ACCESS_EDGES;
+    last = 0;
+    for (int k = 0; k < CHANNELS; k++)
+      if (set[k])
+        last = k;
+    fallen = '0;
+    trace = "";
+    for (int i = 0; ; i++) begin
+      csr_read(STATUS, value);
+      raised = request_cycle - start_ack_cycle;
+      trace = {trace, $sformatf(" %0d:%02h", raised, value[7:0])};
+      if ((fallen & value[7:0]) != 8'h00)
+        mismatch($sformatf("%s: done levels 0x%02h rose again in the read raised at edge %0d", what,
+                           fallen & value[7:0], raised));
+      fallen |= set & ~value[7:0];
+      for (int k = 1; k < CHANNELS; k++)
+        for (int j = 0; j < k; j++)
+          if (fallen[k] && set[j] && !fallen[j])
+            mismatch($sformatf("%s: done level %0d is low before level %0d in the read raised at edge %0d (0x%02h)",
+                               what, k, j, raised, value[7:0]));
+      for (int k = 0; k < CHANNELS; k++)
+        if (set[k] && value[k] && raised >= LEVEL_EDGE[k] + extra)
+          mismatch($sformatf("%s: done level %0d is high in the read raised at edge %0d, bound %0d", what, k, raised,
+                             LEVEL_EDGE[k] + extra));
+      if (raised >= LEVEL_EDGE[last] + extra)
+        break;
+      if (i == 40)
+        fail($sformatf("%s: STATUS reads did not reach edge %0d", what, LEVEL_EDGE[last] + extra));
+    end
+    progress($sformatf("%s: STATUS[7:0] by the edge its read was raised at:%s", what, trace));
+  endtask
+
+  // Each channel of the mask must show its RUN in a partition STATUS read raised after the RUN's bound
+  task automatic check_runs_arrived(input logic [7:0] mask, input int accesses, input logic [31:0] status_mask,
+                                    input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    longint raised;
+
+    for (int k = 0; k < CHANNELS; k++) begin
+      if (!mask[k])
+        continue;
+      part_read(k, P_STATUS, value);
+      raised = request_cycle - start_ack_cycle;
+      if (raised < RUN_EDGE[k] + accesses * ACCESS_EDGES)
+        fail($sformatf("%s: the read of channel %0d was raised at edge %0d, before the RUN bound", what, k, raised));
+      if ((value & status_mask) !== (expected & status_mask))
+        mismatch($sformatf("%s: channel %0d STATUS reads 0x%08h at edge %0d, expected 0x%08h (mask 0x%08h)", what, k,
+                           value, raised, expected, status_mask));
+      accesses++;
+    end
+  endtask
+
+  // Global ABORT. The ready of each channel that was high when the ABORT was raised is sampled between clk edges
+  // until it falls, and every ready must fall by its bound and in channel order.
+  bit ready_watch = 1'b0;
+  logic [CHANNELS-1:0] ready_armed = '0;
+  longint ready_low_cycle [CHANNELS];
+  longint abort_ack_cycle = 0;
+
+  always @(negedge clk)
+    if (ready_watch)
+      for (int k = 0; k < CHANNELS; k++)
+        if (ready_armed[k] && ready_low_cycle[k] < 0 && smp_ready[k] !== 1'b1) begin
+          ready_low_cycle[k] = clk_cycles;
+          capture_open[k] = 1'b0;
+        end
+
+  task automatic abort_begin();
+    ready_armed = smp_ready;
+    for (int k = 0; k < CHANNELS; k++)
+      ready_low_cycle[k] = -1;
+    ready_watch = 1'b1;
+    csr_write(CONTROL, ABORT_ALL);
+    abort_ack_cycle = ack_cycle;
+  endtask
+
+  // Poll STATUS until bit 17 clears, which a read raised after the bound must show. Every channel must then be
+  // idle, with ready low and RUN pending clear. Each partition access of the bench during the ABORT adds
+  // ACCESS_EDGES to the bounds.
+  task automatic abort_finish(input string what, input int accesses = 0);
+    logic [31:0] value;
+    longint raised;
+    string fell;
+    int extra;
+
+    extra = accesses * ACCESS_EDGES;
+
+    for (int i = 0; ; i++) begin
+      csr_read(STATUS, value);
+      raised = request_cycle - abort_ack_cycle;
+      if (i == 0 && value[16] !== 1'b0)
+        mismatch($sformatf("%s: STATUS reads 0x%08h in the first read after the ABORT, engine busy", what, value));
+      if (value[17] == 1'b0)
+        break;
+      if (raised >= ABORT_END_EDGE + extra) begin
+        mismatch($sformatf("%s: STATUS reads 0x%08h in the read raised at edge %0d, bound %0d", what, value, raised,
+                           ABORT_END_EDGE + extra));
+        wait_sequence_idle(what);
+        break;
+      end
+    end
+    if (smp_ready !== '0)
+      mismatch($sformatf("%s: ready 0x%02h once STATUS shows the ABORT over", what, smp_ready));
+    ready_watch = 1'b0;
+    fell = "";
+    for (int k = 0; k < CHANNELS; k++) begin
+      if (!ready_armed[k])
+        continue;
+      if (ready_low_cycle[k] < 0) begin
+        mismatch($sformatf("%s: smp%0d_ready never fell", what, k));
+        continue;
+      end
+      fell = {fell, $sformatf(" %0d:%0d", k, ready_low_cycle[k] - abort_ack_cycle)};
+      if (ready_low_cycle[k] - abort_ack_cycle > ABORT_READY_EDGE[k] + extra)
+        mismatch($sformatf("%s: smp%0d_ready fell after edge %0d, bound %0d", what, k,
+                           ready_low_cycle[k] - abort_ack_cycle, ABORT_READY_EDGE[k] + extra));
+      for (int j = 0; j < k; j++)
+        if (ready_armed[j] && ready_low_cycle[j] > ready_low_cycle[k])
+          mismatch($sformatf("%s: smp%0d_ready fell before smp%0d_ready", what, k, j));
+    end
+    for (int k = 0; k < CHANNELS; k++)
+      expect_read(partition_address(k, P_STATUS), 32'h0000_000B, 32'h0,
+                  $sformatf("%s: channel %0d STATUS once the ABORT is over", what, k));
+    progress($sformatf("%s: STATUS[17] clear at the read raised at edge %0d, ready fell by edge:%s", what, raised,
+                       (fell.len() == 0) ? " none armed" : fell));
+  endtask
+
+  task automatic abort_all(input string what);
+    abort_begin();
+    abort_finish(what);
+  endtask
+
   // Comparison with the model
-  task automatic compare_partition_status(input int channel);
+
+  // Partition STATUS with DONE after a run of these passes
+  function automatic logic [31:0] done_status(input int passes, input logic [1:0] state);
+    return 32'((((passes - 1) % 4) << 8) | ((passes % 16) << 4) | 4 | state);
+  endfunction
+
+  // A run ends captured, and an ABORT after it leaves the channel idle, both with DONE, the passes and the slot
+  task automatic compare_partition_status(input int channel, input logic [1:0] state = CAPTURED);
     logic [31:0] value;
     int passes;
 
     passes = passes_of(case_config[channel][0]);
     part_read(channel, P_STATUS, value);
-    if (value[2] !== 1'b1 || value[3] !== 1'b0 || value[1:0] == RUNNING || value[1:0] == ARMED
-        || int'(value[7:4]) != (passes % 16) || int'(value[9:8]) != ((passes - 1) % 4))
-      mismatch($sformatf("channel %0d STATUS reads 0x%08h after %0d passes", channel, value, passes));
+    if (value !== done_status(passes, state))
+      mismatch($sformatf("channel %0d STATUS reads 0x%08h after %0d passes, expected state %0d with DONE", channel,
+                         value, passes, state));
   endtask
 
   // REF_RESULT and REF_MATCH are compared whole, so their unused bits must read 0.
@@ -714,8 +883,8 @@ module anadyr_eq_tb;
   endtask
 
   // The partition's own registers after a case's run, which can be read while other channels run
-  task automatic compare_partition(input int channel, input bit with_taps);
-    compare_partition_status(channel);
+  task automatic compare_partition(input int channel, input bit with_taps, input logic [1:0] state = CAPTURED);
+    compare_partition_status(channel, state);
     compare_carrier(channel);
     compare_rx_taps(channel);
     if (with_taps) begin
@@ -1405,6 +1574,45 @@ module anadyr_eq_tb;
         mismatch($sformatf("channel %0d: the waiting beat moved or was dropped", k));
     settle("waiting beats held through the run");
 
+    // Replay the captured bursts. The hold channels get their starting receiver-side taps back and must end as the
+    // model does again, and the done levels fall in channel order as the RUNs arrive.
+    for (int k = 1; k < CHANNELS; k += 2)
+      load_rx_taps(k);
+    csr_write(RESP_CHAN, 32'd7);
+    expect_read(STATUS, 32'h0000_00FF, 32'h0000_00FF, "done levels before the replay");
+    start_sequence(8'hFF);
+    watch_levels(8'hFF, 0, "replay");
+    check_runs_arrived(8'hFF, 0, 32'h0000_000F, {30'b0, RUNNING}, "replay");
+    for (int k = 0; k < CHANNELS; k++) begin
+      wait_channel_done(k);
+      if (k % 2 == 1)
+        compare_partition(k, 1'b0);
+      else
+        compare_partition_status(k);
+    end
+    wait_done_irq(20 * SYMBOLS * 46 * 8);
+    progress($sformatf("done_irq %0d cycles after START", clk_cycles - start_cycle));
+    end_sequence(8'hFF, 1'b0);
+    for (int k = 1; k < CHANNELS; k += 2)
+      compare_results(k);
+    compare_response(7);
+    for (int k = 0; k < CHANNELS; k++)
+      if (beat_index[k] != 0 || smp_valid[k] !== 1'b1)
+        mismatch($sformatf("channel %0d: the waiting beat moved during the replay", k));
+    settle("replay of the captured bursts");
+
+    // A global ABORT leaves every channel idle with DONE, and keeps STATUS and IRQ_STATUS.DONE
+    irq_held_high = 1'b1;
+    abort_all("ABORT after the replay");
+    irq_held_high = 1'b0;
+    expect_read(STATUS, 32'h0003_FFFF, 32'h0000_FFFF, "STATUS after the ABORT");
+    expect_read(IRQ_STATUS, 32'hFFFF_FFFF, 32'h1, "IRQ_STATUS after the ABORT");
+    for (int k = 0; k < CHANNELS; k++)
+      compare_partition_status(k, IDLE);
+    csr_write(IRQ_STATUS, 32'h1);
+    sequence_open = 1'b0;
+    settle("global ABORT keeps DONE, STATUS and IRQ_STATUS.DONE");
+
     // Abort a capture in progress
     gap_percent[3] = 50;
     arm(3);
@@ -1422,20 +1630,29 @@ module anadyr_eq_tb;
     expect_read(STATUS, 32'h0002_0000, 32'h0002_0000, "STATUS sequence busy after START");
     expect_read(partition_address(4, P_STATUS), 32'h0000_000B, 32'h0000_0009,
                 "channel 4 STATUS armed with RUN pending");
-    csr_write(CONTROL, ABORT_ALL);
-    wait_state(4, IDLE, 20);
-    capture_open[4] = 1'b0;
-    for (int i = 0; i <= 40; i++) begin
-      csr_read(STATUS, value);
-      if (value[17:16] == 2'b00)
-        break;
-      if (i == 40)
-        mismatch($sformatf("STATUS reads 0x%08h long after ABORT", value));
-      clk_wait(100);
-    end
+    abort_all("ABORT of a sequence that waits for a capture");
     sequence_open = 1'b0;
     expect_read(partition_address(4, P_STATUS), 32'h0000_000F, 32'h0, "channel 4 STATUS after ABORT");
     settle("global ABORT ends the sequence and the capture");
+
+    // START on idle channels, whose RUNs clear DONE and start nothing. The releases end this sequence differently,
+    // so a global ABORT ends it and its own end is not checked. ARM has cleared DONE on channels 3 and 4.
+    expect_read(STATUS, 32'h0003_FFFF, 32'h0000_00E7, "STATUS before START on idle channels");
+    csr_write(CHANNEL_MASK, 32'h0000_00FF);
+    sequence_open = 1'b1;
+    csr_write(CONTROL, START);
+    start_cycle = request_cycle;
+    start_ack_cycle = ack_cycle;
+    part_read(7, P_STATUS, value);
+    if (nominal_clocks() && value !== done_status(passes_of(case_config[7][0]), IDLE))
+      mismatch($sformatf("channel 7 STATUS reads 0x%08h in a read raised at once after START, before its RUN", value));
+    watch_levels(8'hE7, 1, "START on idle channels");
+    check_runs_arrived(8'hFF, 1, 32'h0000_000F, 32'h0, "START on idle channels");
+    expect_read(STATUS, 32'h0000_00FF, 32'h0, "done levels after START on idle channels");
+    abort_all("ABORT after START on idle channels");
+    csr_write(IRQ_STATUS, 32'h1);
+    sequence_open = 1'b0;
+    settle("RUN on idle channels leaves them idle with DONE clear");
   endtask
 
   logic [31:0] next_config [CHANNELS][4];
@@ -1768,8 +1985,51 @@ module anadyr_eq_tb;
     csr_write(CHANNEL_MASK, {24'b0, mask});
     csr_write(CONTROL, START);
     reg_wait(delay);
-    csr_write(CONTROL, ABORT_ALL);
-    wait_sequence_idle($sformatf("ABORT %0d register cycles after START, mask 0x%02h", delay, mask));
+    abort_all($sformatf("ABORT %0d register cycles after START, mask 0x%02h", delay, mask));
+  endtask
+
+  // START on channels that wait armed without bursts, so that the sequence cannot end before the ABORT in either
+  // release, and ABORT after a delay. The ABORT must leave IRQ_STATUS.DONE clear.
+  localparam int ARMED_ABORT_DELAYS [5] = '{0, 6, 12, 40, 80};
+
+  task automatic abort_armed_sequence(input int delay);
+    string what;
+
+    what = $sformatf("ABORT %0d register cycles after START on armed channels", delay);
+    for (int k = 0; k < CHANNELS; k++)
+      arm(k);
+    csr_write(CHANNEL_MASK, 32'h0000_00FF);
+    csr_write(CONTROL, START);
+    reg_wait(delay);
+    if (smp_ready !== '1)
+      fail($sformatf("%s: ready reads 0x%02h before the ABORT", what, smp_ready));
+    abort_all(what);
+    expect_read(STATUS, 32'h0000_FF00, 32'h0, {what, ": STATUS[15:8]"});
+    expect_read(IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, {what, ": IRQ_STATUS"});
+  endtask
+
+  // Write a partition command and compare the channel's STATUS after it
+  task automatic command_status(input int channel, input logic [31:0] command, input logic [31:0] status_mask,
+                                input logic [31:0] expected, input string what);
+    part_write(channel, P_CONTROL, command);
+    expect_read(partition_address(channel, P_STATUS), status_mask, expected,
+                $sformatf("channel %0d STATUS after %s", channel, what));
+  endtask
+
+  // Commands on a channel that has never run. ABORT written with ARM must act alone, or the channel would end armed.
+  task automatic command_table_idle(input int channel);
+    command_status(channel, ABORT, 32'hFFFF_FFFF, 32'h0, "ABORT while idle");
+    command_status(channel, RUN, 32'hFFFF_FFFF, 32'h0, "RUN while idle");
+    captured[channel] = 0;
+    capture_open[channel] = 1'b1;
+    command_status(channel, ARM | RUN, 32'hFFFF_FFFF, 32'h9, "ARM with RUN while idle");
+    command_status(channel, ARM, 32'h0000_0007, 32'h1, "ARM while armed");
+    command_status(channel, ABORT | ARM, 32'hFFFF_FFFF, 32'h0, "ABORT with ARM while armed");
+    command_status(channel, ARM, 32'hFFFF_FFFF, 32'h1, "ARM while idle");
+    command_status(channel, RUN, 32'hFFFF_FFFF, 32'h9, "RUN while armed");
+    command_status(channel, ABORT, 32'hFFFF_FFFF, 32'h0, "ABORT while armed with RUN pending");
+    capture_open[channel] = 1'b0;
+    settle($sformatf("channel %0d commands while idle and armed", channel));
   endtask
 
   task automatic test_sequence();
@@ -1777,24 +2037,71 @@ module anadyr_eq_tb;
     logic [31:0] first_results [4];
     longint cycles;
     longint abort_cycle;
+    longint run_begin;
+    longint length;
+    longint start_edge;
+    longint finished;
     int polls;
 
     power_up();
     load_cases("saturate_high,tx_static,rx_static,quarter,hold,hold,hold,hold");
+    enable_irq(1'b1);
 
     // Abort with no sequence
-    csr_write(CONTROL, ABORT_ALL);
-    wait_sequence_idle("ABORT with no sequence");
+    abort_all("ABORT with no sequence");
     for (int k = 0; k < CHANNELS; k++)
       expect_read(partition_address(k, P_STATUS), 32'hFFFF_FFFF, 32'h0,
                   $sformatf("channel %0d STATUS after ABORT", k));
     expect_read(IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS after ABORT with no sequence");
     settle("ABORT with no sequence");
 
-    // Run a sequence with an empty mask
-    enable_irq(1'b1);
+    // Run a sequence with an empty mask, which sets DONE after an ABORT, and leave DONE set through an ABORT
+    run_sequence(8'h00, 2000, 1'b0, cycles);
+    irq_held_high = 1'b1;
+    abort_all("ABORT with IRQ_STATUS.DONE set");
+    irq_held_high = 1'b0;
+    expect_read(IRQ_STATUS, 32'hFFFF_FFFF, 32'h1, "IRQ_STATUS after ABORT with DONE set");
+    csr_write(IRQ_STATUS, 32'h1);
+    sequence_open = 1'b0;
+    settle("START with an empty mask, and ABORT with IRQ_STATUS.DONE set");
+
+    // Abort sequences of armed channels in each step of the sequencer, with the interrupt enabled
+    foreach (ARMED_ABORT_DELAYS[n])
+      abort_armed_sequence(ARMED_ABORT_DELAYS[n]);
+    settle("ABORT of armed channels: ready and STATUS bounds, IRQ_STATUS.DONE clear");
+
+    // START is ignored while STATUS[17] stays set after an ABORT, which the interface gives for the nominal clocks.
+    // An empty START taken there would set DONE.
+    if (nominal_clocks()) begin
+      csr_write(CHANNEL_MASK, 32'h0);
+      abort_begin();
+      csr_write(CONTROL, START);
+      start_edge = ack_cycle - abort_ack_cycle;
+      if (start_edge > ABORT_BUSY_EDGE)
+        fail($sformatf("csr_ack of the START rose at edge %0d after the ABORT, after edge %0d", start_edge,
+                       ABORT_BUSY_EDGE));
+      abort_finish($sformatf("START acknowledged at edge %0d of an ABORT", start_edge));
+      clk_wait(100);
+      expect_read(STATUS, 32'h0003_0000, 32'h0, "STATUS after START during an ABORT");
+      expect_read(IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS after START during an ABORT");
+      settle("START ignored during an ABORT");
+
+      // Arm channel 7 with RUN pending ahead of its ABORT, which must undo both. The bench's two accesses fall
+      // between two ABORTs and delay the later ones.
+      abort_begin();
+      captured[7] = 0;
+      capture_open[7] = 1'b1;
+      part_write(7, P_CONTROL, ARM | RUN);
+      expect_read(partition_address(7, P_STATUS), 32'h0000_000F, 32'h9,
+                  "channel 7 STATUS after ARM with RUN during the ABORT, ahead of its own");
+      abort_finish("ABORT with ARM and RUN ahead of it on channel 7", 2);
+      capture_open[7] = 1'b0;
+      settle("ARM and RUN ahead of a channel's ABORT are undone");
+    end else begin
+      progress("START, ARM and RUN during an ABORT not run, because the interface gives them for the nominal clocks");
+    end
     run_sequence(8'h00, 2000, 1'b1, cycles);
-    settle("START with an empty mask");
+    settle("START with an empty mask after an ABORT");
 
     // Abort sequences early, with the interrupt disabled because an aborted sequence may set it
     enable_irq(1'b0);
@@ -1810,9 +2117,25 @@ module anadyr_eq_tb;
     // Channel 3 runs quarter with a third pass, which the global ABORT below ends
     start_direct_case(3, "quarter", 3);
 
+    // Channel 4 takes the commands of each state and runs hold from its own RUN, so it runs at START
+    command_table_idle(4);
+    setup_channel(4);
+    arm(4);
+    start_burst(4, 0);
+    wait_captured(8'h10, 20_000);
+    expect_read(partition_address(4, P_STATUS), 32'hFFFF_FFFF, 32'h2, "channel 4 STATUS after its capture");
+    arm(4);
+    expect_read(partition_address(4, P_STATUS), 32'hFFFF_FFFF, 32'h1, "channel 4 STATUS after ARM while captured");
+    start_burst(4, 0);
+    wait_captured(8'h10, 20_000);
+    part_write(4, P_CONTROL, RUN);
+    run_cycle[4] = clk_cycles;
+    expect_read(partition_address(4, P_STATUS), 32'h0000_000F, 32'h3, "channel 4 STATUS after RUN while captured");
+    settle("channel 4 commands while captured");
+
     // Channel 1 runs two passes and ends in slot 1. Channels 0 and 2 start one pass each while channel 1 runs its
-    // second, so channel 1 is processed first, while channel 0 still shows slot 0 from reset. Channels 0 and 2 are
-    // loaded while channel 1 runs.
+    // second, so channel 1 is processed first of the three, while channel 0 still shows slot 0 from reset. Channels 0
+    // and 2 are loaded while channel 1 runs.
     setup_channels(8'h02);
     arm(1);
     start_burst(1, 0);
@@ -1820,12 +2143,29 @@ module anadyr_eq_tb;
     arm(0);
     arm(2);
     read_results(2, first_results);
-    enable_irq(1'b0);
     csr_write(RESP_CHAN, 32'd0);
-    start_sequence(8'h07);
+    start_sequence(8'h17);
     wait_state(1, RUNNING, 20);
     setup_channels(8'h05);
+
+    // ARM and RUN halfway through the run of channel 4 are ignored
+    run_start(4, run_begin);
+    pass_length(length);
+    if (clk_cycles < run_begin + length / 2) begin
+      #(real'(run_begin + length / 2 - clk_cycles) * clk_period_ns);
+      clk_wait(1);
+    end
+    command_status(4, ARM, 32'h0000_000F, 32'h3, "ARM while running");
+    command_status(4, RUN, 32'h0000_000F, 32'h3, "RUN while running");
+    settle("channel 4 commands while running");
+
+    // Look for the end of channel 4's run while waiting for channel 1's first pass. A run restarted by the RUN
+    // halfway would end half a pass late.
+    finished = 0;
     for (int i = 0; i <= 100; i++) begin
+      csr_read(STATUS, value);
+      if (value[4] == 1'b1 && finished == 0)
+        finished = clk_cycles - run_begin;
       part_read(1, P_STATUS, value);
       if (value[7:4] != 4'd0)
         break;
@@ -1837,17 +2177,44 @@ module anadyr_eq_tb;
     start_burst(2, 30);
     progress("channel 1 in its second pass, bursts offered to channels 0 and 2");
 
+    // Channel 4 ends its one run, and the sequence processes it. ABORT with RUN then acts alone and keeps DONE, the
+    // pass count and the slot, and ARM clears DONE.
+    if (finished == 0) begin
+      wait_channel_done(4);
+      finished = clk_cycles - run_begin;
+    end
+    progress($sformatf("channel 4 done by %0d cycles after its run started", finished));
+    if (finished > length + length / 4)
+      mismatch($sformatf("channel 4 done %0d cycles after its run started, a pass takes %0d", finished, length));
+    compare_partition(4, 1'b0);
+    for (int i = 0; i <= 100; i++) begin
+      csr_read(STATUS, value);
+      if (value[12] == 1'b1)
+        break;
+      if (i == 100)
+        fail($sformatf("channel 4 is not processed (STATUS 0x%08h)", value));
+      clk_wait(200);
+    end
+    command_status(4, ABORT | RUN, 32'hFFFF_FFFF, done_status(passes_of(case_config[4][0]), IDLE),
+                   "ABORT with RUN while captured");
+    captured[4] = 0;
+    capture_open[4] = 1'b1;
+    command_status(4, ARM, 32'h0000_000F, 32'h1, "ARM while idle with DONE");
+    command_status(4, ABORT, 32'h0000_000F, 32'h0, "ABORT while armed");
+    capture_open[4] = 1'b0;
+    settle("channel 4 run, processed, and commands after it");
+
     // Abort while the engine processes channel 2, the last one
     polls = 0;
     forever begin
       csr_read(STATUS, value);
       polls++;
-      if (value[15:8] == 8'h03 || value[17] == 1'b0 || polls > 5000)
+      if (value[15:8] == 8'h13 || value[17] == 1'b0 || polls > 5000)
         break;
       clk_wait(200);
     end
-    if (value[17] != 1'b1 || value[15:8] != 8'h03)
-      fail($sformatf("STATUS reads 0x%08h while waiting for channels 0 and 1 to be processed", value));
+    if (value[17] != 1'b1 || value[15:8] != 8'h13)
+      fail($sformatf("STATUS reads 0x%08h while waiting for channels 0, 1 and 4 to be processed", value));
     clk_wait(50);
     polls = 0;
     forever begin
@@ -1856,29 +2223,36 @@ module anadyr_eq_tb;
       if (value[16] == 1'b1 || value[17] == 1'b0 || polls > 5000)
         break;
     end
-    if (value[17:16] != 2'b11 || value[15:8] != 8'h03)
+    if (value[17:16] != 2'b11 || value[15:8] != 8'h13)
       fail($sformatf("STATUS reads 0x%08h while waiting for the engine on channel 2", value));
-    csr_write(CONTROL, ABORT_ALL);
+    abort_begin();
     abort_cycle = request_cycle;
-    wait_sequence_idle("ABORT while the engine processes channel 2");
+    abort_finish("ABORT while the engine processes channel 2");
     sequence_open = 1'b0;
-    expect_read(STATUS, 32'h0003_FFFF, 32'h0000_0307, "STATUS after the ABORT");
+    expect_read(STATUS, 32'h0003_FFFF, 32'h0000_1307, "STATUS after the ABORT");
     for (int i = 0; i < 4; i++)
       expect_read(SKEW_X + 16'(4 * 2 + i), 32'hFFFF_FFFF, first_results[i],
                   $sformatf("result register %0d of channel 2 after the aborted engine run", i));
-    csr_write(IRQ_STATUS, 32'h1);
+    expect_read(IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS after the ABORT, with channel 2 not processed");
     settle("ABORT while the engine processes a channel");
     check_abort_pass(3, 2, abort_cycle);
     compare_aborted_run(3, 2);
 
-    // Compare the channels, channel 2 without its results
-    compare_partition(0, 1'b0);
-    compare_partition(1, 1'b0);
-    compare_partition(2, 1'b0);
-    compare_outcome(8'h03, 8'h00, 0);
+    // Compare the channels, channel 2 without its results. The ABORT left 0 to 2 idle with DONE.
+    compare_partition(0, 1'b0, IDLE);
+    compare_partition(1, 1'b0, IDLE);
+    compare_partition(2, 1'b0, IDLE);
+    compare_outcome(8'h13, 8'h00, 0);
     for (int i = 0; i < TAP_WORDS; i += 8)
       compare_tap_word(0, i);
     settle("main taps of channel 0");
+
+    // ENGINE_CMD and SNAP_ADDR are no sequence, so IRQ_STATUS.DONE stays clear
+    enable_irq(1'b1);
+    engine_response(4);
+    compare_history_words(4, 0, 1);
+    expect_read(IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS after ENGINE_CMD and SNAP_ADDR");
+    settle("ENGINE_CMD and SNAP_ADDR leave IRQ_STATUS.DONE clear");
   endtask
 
   // Main
