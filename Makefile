@@ -56,12 +56,13 @@ CHAN_VIEWS = $(chan_RUN)/views
 # Stage keys: a key holds the hash of its stage's inputs and is rewritten
 # only when that hash changes, so a stage reruns on a change of content,
 # never of a date. $1 key, $2 files hashed, $3 files hashed and made first,
-# $4 settings hashed as text.
+# $4 settings hashed as text. Each call hashes into a file of its own, so
+# that two make calls can check a shared key side by side.
 define stage_key
 $(1): $(3) FORCE
 	@mkdir -p $$(@D)
-	@{ echo 'cores $(NUM_CORES) $(4)'; cat $(2) $(3) /dev/null; } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$$(notdir $$@): inputs changed"; fi
+	@new=$$$$(mktemp $$@.XXXXXX); { echo 'cores $(NUM_CORES) $(4)'; cat $(2) $(3) /dev/null; } | sha256sum > $$$$new; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "$$(notdir $$@): inputs changed"; fi
 endef
 
 # The revision's outline reaches each level through its own lines only
@@ -351,6 +352,8 @@ signoff:
 	$(MAKE) --no-print-directory REVISION=a eq-final eq-views eq-eco
 	$(MAKE) --no-print-directory REVISION=b eq-final eq-views eq-eco
 	$(MAKE) --no-print-directory eco-designs
+	$(MAKE) --no-print-directory REVISION=a eco-frozen ECO_FROZEN_FLAGS=--check
+	$(MAKE) --no-print-directory REVISION=b eco-frozen ECO_FROZEN_FLAGS=--check
 	@status=0; verdicts=; \
 	for revision in a b; do for level in $(SIGNOFF_LEVELS); do \
 	  log=$(SIGNOFF_OUT)/$$level-rev_$$revision.log; mkdir -p $(SIGNOFF_OUT); \
