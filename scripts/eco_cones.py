@@ -22,7 +22,9 @@ endpoint, which checks the simulation on the whole design.
 
 The new and changed cones are built into the final netlist. A new net whose
 function some net of the final netlist has is taken from the layout, and
-other nets get a new cell and net. Constants join a tie cell of the
+other nets get a new cell and net. Equal words only name the candidates: an
+SMT solver proves each one over the cone boundary before it is taken, and a
+look-alike that it refutes or cannot decide gets new logic. Constants join a tie cell of the
 released layout. Register and clock gate outputs, ports and block pins join
 their nets in the layout, ports after their input buffer. Clock pins and
 scan enables are listed for the layout script, which hangs them on their
@@ -42,6 +44,8 @@ import hashlib
 import os
 import random
 import re
+import shutil
+import subprocess
 import sys
 
 REGISTER = re.compile(r"^(DFF|SDF)")
@@ -111,8 +115,9 @@ def read_lef(paths):
     return masters
 
 
-def compile_function(text, where):
-    """A Liberty function of sums of products, as Python over words of bits."""
+def parse_function(text, where):
+    """A Liberty function of sums of products as a tree: ("not", x), ("and", [..]), ("or", [..]),
+    ("const", bit) or ("pin", name)."""
     tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[01]|[!*+()]", text)
     if "".join(tokens) != re.sub(r"\s+", "", text):
         raise EcoError("%s: function %r has an operator that this script does not read" % (where, text))
@@ -128,36 +133,63 @@ def compile_function(text, where):
     def term():
         token = take()
         if token == "!":
-            return "(mask ^ %s)" % term()
+            return ("not", term())
         if token == "(":
             inner = total()
             if take() != ")":
                 raise EcoError("%s: unbalanced function %r" % (where, text))
             return inner
-        if token == "0":
-            return "0"
-        if token == "1":
-            return "mask"
-        return "v[%r]" % token
+        if token in ("0", "1"):
+            return ("const", int(token))
+        return ("pin", token)
 
     def product():
         parts = [term()]
         while peek() == "*":
             take()
             parts.append(term())
-        return "(%s)" % " & ".join(parts)
+        return ("and", parts)
 
     def total():
         parts = [product()]
         while peek() == "+":
             take()
             parts.append(product())
-        return "(%s)" % " | ".join(parts)
+        return ("or", parts)
 
-    body = total()
+    tree = total()
     if position[0] != len(tokens):
         raise EcoError("%s: unread end of function %r" % (where, text))
-    return eval("lambda v, mask: " + body)
+    return tree
+
+
+def python_expression(tree):
+    kind, value = tree
+    if kind == "not":
+        return "(mask ^ %s)" % python_expression(value)
+    if kind == "const":
+        return "mask" if value else "0"
+    if kind == "pin":
+        return "v[%r]" % value
+    return "(%s)" % (" & " if kind == "and" else " | ").join(python_expression(part) for part in value)
+
+
+def smt_expression(tree, inputs):
+    kind, value = tree
+    if kind == "not":
+        return "(not %s)" % smt_expression(value, inputs)
+    if kind == "const":
+        return "true" if value else "false"
+    if kind == "pin":
+        return inputs[value]
+    if len(value) == 1:
+        return smt_expression(value[0], inputs)
+    return "(%s %s)" % (kind, " ".join(smt_expression(part, inputs) for part in value))
+
+
+def compile_function(text, where):
+    """A Liberty function of sums of products, as Python over words of bits."""
+    return eval("lambda v, mask: " + python_expression(parse_function(text, where)))
 
 
 def read_liberty(paths):
@@ -513,13 +545,94 @@ class Simulation:
         return found
 
 
+class Prover:
+    """Proof by an SMT solver that a net of the new netlist and a net of the layout have the same
+    function of the cone boundary. Equal words are not enough to take a net from the layout: a
+    decode of many signals, such as a register write at one address in one state, differs only
+    in patterns that the words do not reach."""
+
+    def __init__(self, functions, solver, timeout):
+        self.functions = functions
+        self.solver = shutil.which(solver)
+        if self.solver is None:
+            raise EcoError("the SMT solver %s is not on the path, so no net can be taken from the layout" % solver)
+        self.timeout = timeout
+        self.trees = {}
+        self.proven = 0
+        self.refuted = []
+        self.undecided = []
+
+    def tree(self, master, pin):
+        if (master, pin) not in self.trees:
+            text = self.functions.get(master, {}).get(pin)
+            if text is None:
+                raise EcoError("no Liberty function for %s/%s" % (master, pin))
+            self.trees[(master, pin)] = parse_function(text, master)
+        return self.trees[(master, pin)]
+
+    def cone(self, simulation, net, prefix, symbols, lines):
+        """Define a net's cone in SMT, boundary signals as shared constants; returns its term."""
+        netlist = simulation.netlist
+        terms = {}
+        stack = [(net, False)]
+        while stack:
+            current, expanded = stack.pop()
+            if current in terms:
+                continue
+            token = simulation.token(current)
+            if token is not None:
+                terms[current] = symbols.setdefault(token, "b%d" % len(symbols))
+                continue
+            name, pin = netlist.drivers[current]
+            inputs = netlist.inputs(name)
+            if not expanded:
+                stack.append((current, True))
+                stack.extend((source, False) for _, source in inputs if not isinstance(source, tuple))
+                continue
+            operands = {}
+            for input_pin, source in inputs:
+                if isinstance(source, tuple):
+                    operands[input_pin] = "true" if source[1] else "false"
+                else:
+                    operands[input_pin] = terms[source]
+            terms[current] = "%s%d" % (prefix, len(terms))
+            expression = smt_expression(self.tree(netlist.instances[name]["master"], pin), operands)
+            lines.append("(define-fun %s () Bool %s)" % (terms[current], expression))
+        return terms[net]
+
+    def same(self, new_simulation, new_net, final_simulation, final_net):
+        symbols = {}
+        definitions = []
+        new_term = self.cone(new_simulation, new_net, "n", symbols, definitions)
+        final_term = self.cone(final_simulation, final_net, "f", symbols, definitions)
+        script = ["(declare-const %s Bool)" % symbol for symbol in symbols.values()]
+        script += definitions
+        script += ["(assert (not (= %s %s)))" % (new_term, final_term), "(check-sat)"]
+        try:
+            result = subprocess.run([self.solver, "-in", "-smt2", "-T:%d" % self.timeout], input="\n".join(script) + "\n",
+                                    capture_output=True, text=True, timeout=self.timeout + 30)
+            answer = result.stdout.strip().splitlines()[-1] if result.stdout.strip() else result.stderr.strip()
+        except subprocess.TimeoutExpired:
+            answer = "timeout"
+        if answer == "unsat":
+            self.proven += 1
+            return True
+        if answer == "sat":
+            self.refuted.append((new_net, final_net))
+        else:
+            self.undecided.append((new_net, final_net, answer[:80]))
+        return False
+
+
 class Edits:
     """The edits to the final netlist, kept also as a model of it for the sweep."""
 
-    def __init__(self, final, new, final_values, new_values, scan_enable):
+    def __init__(self, final, new, final_values, new_values, scan_enable, prover):
         self.final = final
         self.new = new
+        self.final_values = final_values
         self.new_values = new_values
+        self.prover = prover
         self.scan_enable = scan_enable
         self.mask = new_values.patterns.mask
         self.lines = {"cells": [], "nets": [], "pins": [], "clocks": [], "scan": [], "removals": [], "renames": []}
@@ -549,10 +662,11 @@ class Edits:
         for _, net, signature in sorted(ranked, key=lambda item: item[:2]):
             self.by_signature[signature[0]].append((net, signature))
 
-    def known(self, signature):
-        """A net of the layout with the function of a new net, else None."""
+    def known(self, signature, proof=None):
+        """A net of the layout with the words of a new net, and where a proof is given, with its
+        function, else None."""
         for net, candidate in self.by_signature.get(signature[0], []):
-            if not differs(candidate, signature):
+            if not differs(candidate, signature) and (proof is None or proof(net)):
                 return net
         return None
 
@@ -681,7 +795,8 @@ class Edits:
             return self.final_output(name, pin)
         if self.new.instances[name]["master"].startswith("TIE"):
             return self.constant(1 if self.new.instances[name]["master"].startswith("TIEHI") else 0, name)
-        known = self.known(self.new_values.signature(net))
+        known = self.known(self.new_values.signature(net),
+                           lambda candidate: self.prover.same(self.new_values, net, self.final_values, candidate))
         if known is not None:
             self.reused += 1
         return known
@@ -852,6 +967,8 @@ def main():
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--scan-output", default="scan_out", help="outputs that scan insertion rewires")
     parser.add_argument("--seed", default="1")
+    parser.add_argument("--solver", default="z3", help="SMT solver that proves a net of the layout fit for reuse")
+    parser.add_argument("--solver-timeout", type=int, default=60, help="seconds for each proof")
     parser.add_argument("--edits", required=True, help="Tcl edit list to write")
     parser.add_argument("--report", required=True, help="report to write")
     args = parser.parse_args()
@@ -899,7 +1016,8 @@ def main():
               % (len(registers_new), len(registers_changed), len(registers_gone),
                  len(gates_new), len(gates_changed), len(gates_gone)))
 
-        edits = Edits(final, new, values["final"], values["new"], args.scan_enable)
+        prover = Prover(functions, args.solver, args.solver_timeout)
+        edits = Edits(final, new, values["final"], values["new"], args.scan_enable, prover)
         edits.registers_new = set(registers_new)
         new_registers = {register_base(name): name for name in new.instances if new.kind(name) == "register"}
         for base in registers_changed:
@@ -977,6 +1095,8 @@ def main():
         ("cells added", sum(edits.created_cells.values())),
         ("nets added", len(edits.created["net"])),
         ("nets taken from the layout", edits.reused),
+        ("look-alikes refused", len(prover.refuted)),
+        ("look-alikes undecided", len(prover.undecided)),
         ("cells removed", sum(removed.values())),
     ]
     os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
@@ -989,10 +1109,13 @@ def main():
             stream.write("\n%s\n" % title)
             for master, count in sorted(counts.items()):
                 stream.write("  %-28s %d\n" % (master, count))
+        look_alikes = ["%s of the new netlist, not %s of the layout: %s" % item
+                       for item in [pair + ("another function",) for pair in prover.refuted] + prover.undecided]
         for title, items in (("new registers", registers_new), ("changed registers", registers_changed),
                              ("removed registers", registers_gone), ("new clock gates", gates_new),
                              ("changed clock gates", gates_changed), ("removed clock gates", gates_gone),
-                             ("changed output ports", ports_changed)):
+                             ("changed output ports", ports_changed),
+                             ("look-alike nets of the layout, built new instead", look_alikes)):
             stream.write("\n%s\n" % title)
             for item in items:
                 stream.write("  %s\n" % item)

@@ -55,6 +55,56 @@ CASES = [
 ]
 
 
+def minterm_netlist(path, inverted):
+    """A netlist of ports x[21:0] with y = x[20] & x[21] | a minterm of x[19:0] whose inverted
+    inputs are given, and z = x[20] & x[21] written as AND2 or as NOR2 of inverters."""
+    lines = ["module look_alike (x, y, z);", "  input [21:0] x;", "  output y;", "  output z;"]
+    lines.append("  wire %s;" % ", ".join(["n%d" % bit for bit in range(20)] + ["m%d" % part for part in range(4)]
+                                           + ["minterm", "pair", "p0", "p1"]))
+    for bit in range(20):
+        if bit in inverted:
+            lines.append("  INVx1_ASAP7_75t_L i%d (.A(x[%d]), .Y(n%d));" % (bit, bit, bit))
+        else:
+            lines.append("  BUFx2_ASAP7_75t_L i%d (.A(x[%d]), .Y(n%d));" % (bit, bit, bit))
+    for part in range(4):
+        pins = ", ".join(".%s(n%d)" % (pin, part * 5 + offset) for offset, pin in enumerate("ABCDE"))
+        lines.append("  AND5x1_ASAP7_75t_L a%d (%s, .Y(m%d));" % (part, pins, part))
+    lines.append("  AND4x1_ASAP7_75t_L a4 (.A(m0), .B(m1), .C(m2), .D(m3), .Y(minterm));")
+    lines.append("  AND2x2_ASAP7_75t_L a5 (.A(x[20]), .B(x[21]), .Y(pair));")
+    lines.append("  OR2x2_ASAP7_75t_L o0 (.A(pair), .B(minterm), .Y(y));")
+    if inverted == set(range(10, 20)):
+        lines.append("  AND2x2_ASAP7_75t_L a6 (.A(x[20]), .B(x[21]), .Y(z));")
+    else:
+        lines.append("  INVx1_ASAP7_75t_L i20 (.A(x[20]), .Y(p0));")
+        lines.append("  INVx1_ASAP7_75t_L i21 (.A(x[21]), .Y(p1));")
+        lines.append("  NOR2x1_ASAP7_75t_L r0 (.A(p0), .B(p1), .Y(z));")
+    lines.append("endmodule")
+    with open(path, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+
+
+def look_alike(args, out):
+    """Two nets whose words agree but whose functions differ in one minterm of twenty inputs
+    must be told apart by the proof, and two forms of one function proven equal."""
+    sys.path.insert(0, os.path.dirname(SCRIPT))
+    import eco_cones
+    masters = eco_cones.read_lef(args.lef)
+    functions = eco_cones.read_liberty(args.liberty)
+    netlists = []
+    for name, inverted in (("new.v", set(range(10, 20))), ("layout.v", set(range(10)))):
+        minterm_netlist(os.path.join(out, name), inverted)
+        netlists.append(eco_cones.Netlist(os.path.join(out, name), masters))
+    patterns = eco_cones.Patterns("1")
+    new, layout = (eco_cones.Simulation(netlist, functions, patterns) for netlist in netlists)
+    words_agree = not eco_cones.differs(layout.signature("y"), new.signature("y"))
+    prover = eco_cones.Prover(functions, "z3", 60)
+    told_apart = not prover.same(new, "y", layout, "y")
+    proven = prover.same(new, "z", layout, "z")
+    print("  words %s, minterm look-alike %s, equal forms %s" % (
+        "agree" if words_agree else "differ", "refused" if told_apart else "TAKEN", "proven" if proven else "NOT proven"))
+    return words_agree and told_apart and proven
+
+
 def run(args, out, new, final):
     command = [sys.executable, SCRIPT, "--released-synth", args.released_synth, "--new-synth", new, "--final", final,
                "--edits", os.path.join(out, "eco_edits.tcl"), "--report", os.path.join(out, "eco_cones.rpt")]
@@ -87,6 +137,12 @@ def main():
         print("test_eco_cones: the intact netlists were refused; see %s/run.log" % out)
         failures.append("intact")
 
+    out = os.path.join(args.out, "look_alike")
+    os.makedirs(out, exist_ok=True)
+    print("test_eco_cones: look_alike (%s)" % " ".join(look_alike.__doc__.split()))
+    if not look_alike(args, out):
+        failures.append("look_alike")
+
     texts = {"new": open(args.new_synth).read(), "final": open(args.final).read()}
     for name, which, damage in CASES:
         out = os.path.join(args.out, name)
@@ -104,9 +160,10 @@ def main():
             print("  NOT refused (exit %d); see %s/run.log" % (result.returncode, out))
             failures.append(name)
 
-    print("test_eco_cones: %d of %d damaged inputs refused, intact inputs %s"
-          % (len(CASES) - len([f for f in failures if f != "intact"]), len(CASES),
-             "refused" if "intact" in failures else "mapped"))
+    damaged = [failure for failure in failures if failure not in ("intact", "look_alike")]
+    print("test_eco_cones: %d of %d damaged inputs refused, intact inputs %s, look-alike %s"
+          % (len(CASES) - len(damaged), len(CASES), "refused" if "intact" in failures else "mapped",
+             "taken" if "look_alike" in failures else "told apart"))
     return 1 if failures else 0
 
 
