@@ -352,6 +352,8 @@ signoff:
 	$(MAKE) --no-print-directory REVISION=a eq-final eq-views eq-eco
 	$(MAKE) --no-print-directory REVISION=b eq-final eq-views eq-eco
 	$(MAKE) --no-print-directory eco-designs
+	$(MAKE) --no-print-directory REVISION=a eco-frozen ECO_FROZEN_FLAGS=--check
+	$(MAKE) --no-print-directory REVISION=b eco-frozen ECO_FROZEN_FLAGS=--check
 	@status=0; verdicts=; \
 	for revision in a b; do for level in $(SIGNOFF_LEVELS); do \
 	  log=$(SIGNOFF_OUT)/$$level-rev_$$revision.log; mkdir -p $(SIGNOFF_OUT); \
