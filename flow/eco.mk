@@ -121,7 +121,7 @@ $$(eval $$(call stage_key,$$($(1)_ECO_KEYS)/scan.key,flow/common/eco_scan.tcl,$$
 $$(eval $$(call stage_key,$$($(1)_ECO_KEYS)/repair.key,flow/common/eco_repair.tcl,$$($(1)_ECO_KEYS)/scan.key))
 $$(eval $$(call stage_key,$$($(1)_ECO_KEYS)/route.key,flow/common/eco_route.tcl flow/common/post_route.tcl,$$($(1)_ECO_KEYS)/repair.key))
 $$(eval $$(call stage_key,$$($(1)_ECO_KEYS)/final.key,$$(FINAL_SCRIPTS),$$($(1)_ECO_KEYS)/route.key))
-$$(eval $$(call stage_key,$$($(1)_ECO_KEYS)/views.key,flow/common/write_views.tcl,$$($(1)_ECO_KEYS)/final.key,$(3)))
+$$(eval $$(call stage_key,$$($(1)_ECO_KEYS)/views.key,flow/common/write_views.tcl,$$($(1)_ECO_KEYS)/final.key,$(3) note $(1)-eco))
 
 $$(eval $$(call eco_step,$(1),1,edit,$$($(1)_RESULTS)/6_final.odb,))
 $$(eval $$(call eco_step,$(1),2,place,$$($(1)_ECO_RESULTS)/eco_1_edit.odb,))
@@ -146,11 +146,16 @@ $(eq_ECO_KEYS)/abstract.same: $(chan_ECO_VIEWS)/$(chan_NAME).lef $(CHAN_VIEWS)/$
 	  { echo "eq-eco: the partition's new abstract differs from the released one, which the top's database holds"; exit 1; }
 	touch $@
 
+# Name the ECO target in each view's generator line, which the view writer
+# gives the released target: $1 level, $2 views without their suffix
+eco_view_note = sed -i '1s/(make $(1)-views REVISION=$(REVISION))/(make $(1)-eco REVISION=$(REVISION))/' $(2).lef $(2)_*.lib
+
 # Partition views for the top, one session a corner
 $(chan_ECO_VIEWS)/$(chan_NAME).lef: $(chan_ECO_KEYS)/views.key $(chan_ECO_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
 	$(foreach corner,fast typ slow,VIEW_CORNER=$(corner) VIEW_DIR=$(chan_ECO_VIEWS) \
 	  $(call flow_script,$(chan_ECO_FLOW),$(PROJECT_ROOT)/flow/common/write_views.tcl,views_$(corner)) && ) true
+	$(call eco_view_note,chan,$(chan_ECO_VIEWS)/$(chan_NAME))
 	cp $(chan_ECO_RESULTS)/6_final.gds $(chan_ECO_VIEWS)/$(chan_NAME).gds
 
 # Views of the top, written as the released top's are
@@ -158,12 +163,23 @@ $(eq_ECO_VIEWS)/$(eq_NAME).lef: $(eq_ECO_KEYS)/views.key $(eq_ECO_RESULTS)/6_fin
 	@mkdir -p $(@D)
 	$(foreach corner,fast typ slow,VIEW_CORNER=$(corner) VIEW_DIR=$(eq_ECO_VIEWS) VIEW_SDC=$(abspath $(EQ_VIEW_SDC)) \
 	  $(call flow_script,$(eq_ECO_FLOW) TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(chan_ECO_VIEWS)/$(chan_NAME)_typ.lib',$(PROJECT_ROOT)/flow/common/write_views.tcl,views_$(corner)) && ) true
+	$(call eco_view_note,eq,$(eq_ECO_VIEWS)/$(eq_NAME))
 
 .PHONY: chan-eco-edits eq-eco-edits chan-eco eq-eco
 chan-eco-edits: $(chan_ECO_RESULTS)/eco_edits.tcl
 eq-eco-edits: $(eq_ECO_RESULTS)/eco_edits.tcl
 chan-eco: $(chan_ECO_VIEWS)/$(chan_NAME).lef
 eq-eco: $(eq_ECO_VIEWS)/$(eq_NAME).lef
+
+# Committed views of the revision's ECO, copied as make views copies the
+# released ones; the ECO's sign-off settings compare them with the build
+ECO_VIEWS_DIR = views/rev_$(REVISION)_eco
+
+.PHONY: eco-views
+eco-views: $(chan_ECO_VIEWS)/$(chan_NAME).lef $(eq_ECO_VIEWS)/$(eq_NAME).lef
+	@mkdir -p $(ECO_VIEWS_DIR)
+	cp $(foreach file,$(filter anadyr_chan%,$(VIEW_FILES)),$(chan_ECO_VIEWS)/$(file)) $(ECO_VIEWS_DIR)/
+	cp $(foreach file,$(filter anadyr_eq%,$(VIEW_FILES)),$(eq_ECO_VIEWS)/$(file)) $(ECO_VIEWS_DIR)/
 
 # Equivalence of each level's ECO netlist with the patched RTL. The top
 # has two clocks and resets, and compares the partitions at their pins by
