@@ -21,6 +21,17 @@ sequence drops a channel that its RUN left with nothing to finish or that
 firmware aborted, and a START with an empty mask can no longer lose its
 interrupt (design review rows R22 and R23).
 
+``04-sequence-bench.patch`` brings the top-level testbench to the sequencer
+of release 1.1 (description "Anadyr-EQ testbench", section "Dropped
+channels"). The end of ``sequence`` runs a START with the full mask in which
+idle channels, a channel aborted after its RUN and a channel armed after its
+check read are dropped, eight STARTs with an empty mask that must each set
+``IRQ_STATUS.DONE``, and a START that drops every channel, and repeats the
+last two at a ``clk`` period of 0.9 ns. These steps fail on the release 1.0
+RTL, whose sequence waits for the dropped channels and loses six of the
+eight interrupts at 0.9 ns. The patch changes only ``tb/`` and rests on the
+patches before it.
+
 Applying the patches
 --------------------
 
