@@ -23,7 +23,9 @@ FLAT_fast_LIBS = $(eval FLAT_fast_LIBS := $(call chan_flow_value,FAST_LIB_FILES)
 
 # Inputs of each level: $1 make prefix, $2 design name. The sign-off
 # command's netlist and its parasitics at each corner come first, then the
-# flow's final netlist with its one SPEF. Placed levels are copied first,
+# flow's final netlist with its one SPEF. FLAT_SIGNOFF_SUFFIX names the
+# sign-off runs of another build of the levels, such as _eco for the ECO's
+# runs anadyr_chan_eco-rev_a and anadyr_eq_eco-rev_a. Placed levels are copied first,
 # because the flow may rewrite them, and their parasitics are estimated.
 # The sign-off command names its corners as the kit's Liberty files do.
 SIGNOFF_CORNERS = slow:SS fast:FF
@@ -33,12 +35,15 @@ ifeq ($(FLAT_STAGE),place)
 $(1)_FLAT_NETLIST = $(FLAT_DIR)/inputs/$(2).v
 $(1)_FLAT_DEF     = $(FLAT_DIR)/inputs/$(2).def
 $(1)_flat_spef    = $(FLAT_DIR)/inputs/$(2).spef
-else ifneq ($(wildcard $(SIGNOFF_OUT)/$(2)-rev_$(REVISION)/layout/final.v),)
-$(1)_FLAT_NETLIST = $(SIGNOFF_OUT)/$(2)-rev_$(REVISION)/layout/final.v
-$(1)_flat_spef    = $(SIGNOFF_OUT)/$(2)-rev_$(REVISION)/parasitics/$$(call signoff_corner,$$(1)).spef
+$(1)_FLAT_SOURCE  = placed layout, estimated parasitics
+else ifneq ($(wildcard $(SIGNOFF_OUT)/$(2)$(FLAT_SIGNOFF_SUFFIX)-rev_$(REVISION)/layout/final.v),)
+$(1)_FLAT_NETLIST = $(SIGNOFF_OUT)/$(2)$(FLAT_SIGNOFF_SUFFIX)-rev_$(REVISION)/layout/final.v
+$(1)_flat_spef    = $(SIGNOFF_OUT)/$(2)$(FLAT_SIGNOFF_SUFFIX)-rev_$(REVISION)/parasitics/$$(call signoff_corner,$$(1)).spef
+$(1)_FLAT_SOURCE  = sign-off run $(2)$(FLAT_SIGNOFF_SUFFIX)-rev_$(REVISION), its parasitics at each corner
 else
 $(1)_FLAT_NETLIST = $$($(1)_RESULTS)/6_final.v
 $(1)_flat_spef    = $$($(1)_RESULTS)/6_final.spef
+$(1)_FLAT_SOURCE  = the flow's final netlist and its one SPEF, no sign-off run $(2)$(FLAT_SIGNOFF_SUFFIX)-rev_$(REVISION) found
 endif
 endef
 $(eval $(call flat_inputs,chan,anadyr_chan))
@@ -103,7 +108,8 @@ $(foreach mode,$(FLAT_MODES),$(foreach pair,$(FLAT_CHECKS),\
 .PHONY: flat-inputs flat-timing test-flat-timing
 .NOTPARALLEL: flat-timing test-flat-timing
 flat-timing: $(FLAT_SUMMARIES)
-	@cat $^ > $(FLAT_DIR)/flat_timing.txt
+	@{ echo "inputs of the partition: $(chan_FLAT_SOURCE)"; echo "inputs of the top: $(eq_FLAT_SOURCE)"; cat $^; } \
+	  > $(FLAT_DIR)/flat_timing.txt
 	@echo "flat timing, $(FLAT_STAGE) layouts, clocks $(FLAT_CLOCKS), reports in $(FLAT_DIR):"
 	@cat $(FLAT_DIR)/flat_timing.txt
 	@echo "flat timing: $$(grep -c 'PASS$$' $(FLAT_DIR)/flat_timing.txt) PASS, $$(grep -c 'MISS$$' $(FLAT_DIR)/flat_timing.txt) MISS" \
