@@ -206,15 +206,32 @@ test-eco-cones: $(chan_ECO_RESULTS)/eco_edits.tcl
 	  --out $(BUILD_DIR)/checks/eco_cones/rev_$(REVISION)
 
 # Own checks on the ECO layouts of the revision, each in a folder of its
-# own: floorplan, scan shift through every chain, four-state reset of the
-# netlists, flat timing on the flow's final netlists and parasitics, and
-# equivalence of both levels with the patched RTL
+# own: floorplan, pins against the released layouts, scan shift through
+# every chain, four-state reset of the netlists, flat timing by corner on the
+# parasitics of the ECO's sign-off runs where they exist (the flow's final
+# netlists and SPEF otherwise), and equivalence of both levels with the
+# patched RTL
 ECO_CHECKS_DIR = $(BUILD_DIR)/checks/eco/rev_$(REVISION)
 ECO_CHECK_SIM  = CHAN_SCAN_NETLIST=$(chan_ECO_RESULTS)/6_final.v CHAN_SCAN_REPORT=$(chan_ECO_REPORTS)/scan_chains.rpt \
                  EQ_SCAN_NETLIST=$(eq_ECO_RESULTS)/6_final.v EQ_SCAN_REPORT=$(eq_ECO_REPORTS)/scan_chains.rpt \
                  SCAN_DIR=$(ECO_CHECKS_DIR)/scan XRESET_DIR=$(ECO_CHECKS_DIR)/xreset
-ECO_CHECK_FLAT = chan_RUN=$(chan_ECO_RUN) eq_RUN=$(eq_ECO_RUN) SIGNOFF_OUT=$(ECO_CHECKS_DIR)/no_signoff \
-                 CHECKS_DIR=$(ECO_CHECKS_DIR)
+ECO_CHECK_FLAT = chan_RUN=$(chan_ECO_RUN) eq_RUN=$(eq_ECO_RUN) FLAT_SIGNOFF_SUFFIX=_eco CHECKS_DIR=$(ECO_CHECKS_DIR)
+
+# Pins of each ECO level against its released layout: every pin in the
+# same place, shape and order, and the same die
+.PHONY: chan-eco-compare-pins eq-eco-compare-pins test-eco-compare-pins
+chan-eco-compare-pins: $(chan_ECO_RESULTS)/6_final.gds
+	$(PYTHON) scripts/compare_pins.py --same $(chan_RESULTS)/6_final.def $(chan_ECO_RESULTS)/6_final.def
+
+eq-eco-compare-pins: $(eq_ECO_RESULTS)/6_final.gds
+	$(PYTHON) scripts/compare_pins.py --same $(eq_RESULTS)/6_final.def $(eq_ECO_RESULTS)/6_final.def
+
+# The same comparison against damaged copies of each ECO layout
+test-eco-compare-pins:
+	@status=0; \
+	$(PYTHON) scripts/test_compare_pins.py --same --def $(chan_ECO_RESULTS)/6_final.def --out $(COMPARE_PINS_DIR)/eco_$(chan_NAME) || status=1; \
+	$(PYTHON) scripts/test_compare_pins.py --same --def $(eq_ECO_RESULTS)/6_final.def --out $(COMPARE_PINS_DIR)/eco_$(eq_NAME) || status=1; \
+	exit $$status
 
 .PHONY: eco-check-floorplan eco-checks
 eco-check-floorplan: $(eq_ECO_RESULTS)/6_final.gds
@@ -225,7 +242,8 @@ eco-check-floorplan: $(eq_ECO_RESULTS)/6_final.gds
 
 eco-checks: $(eq_ECO_RESULTS)/6_final.gds
 	@status=0; \
-	for target in eco-check-floorplan "chan-scan-shift $(ECO_CHECK_SIM)" "eq-scan-shift $(ECO_CHECK_SIM)" \
+	for target in eco-check-floorplan chan-eco-compare-pins eq-eco-compare-pins \
+	  "chan-scan-shift $(ECO_CHECK_SIM)" "eq-scan-shift $(ECO_CHECK_SIM)" \
 	  "xreset-netlist $(ECO_CHECK_SIM)" "flat-timing $(ECO_CHECK_FLAT)" chan-eco-equivalence eq-eco-equivalence; do \
 	  echo "eco-checks: $$target"; \
 	  if $(MAKE) --no-print-directory REVISION=$(REVISION) $$target; then results="$$results\n  pass  $${target%% *}"; \

@@ -234,10 +234,15 @@ def shifted(shapes, dy):
 
 
 class Comparison:
-    def __init__(self, before, after, unit):
+    """Pins of revision B against revision A, or with same set, pins of an ECO
+    layout against its released layout, where nothing may move."""
+
+    def __init__(self, before, after, unit, same=False):
         self.before = before
         self.after = after
         self.unit = unit
+        self.same = same
+        self.old, self.new = ("the released layout", "the ECO") if same else ("revision A", "revision B")
         self.faults = []
         self.rise = after["die"][3] - before["die"][3]
 
@@ -248,19 +253,33 @@ class Comparison:
         self.faults.append("%s: %s" % (pin, text))
 
     def compare_die(self):
-        for index, name in ((0, "west"), (1, "south"), (2, "east")):
+        edges = ((0, "west"), (1, "south"), (2, "east")) + (((3, "north"),) if self.same else ())
+        for index, name in edges:
             if self.before["die"][index] != self.after["die"][index]:
-                self.fault("die", "the %s edge moved from %s to %s um; only the north edge may move"
-                           % (name, self.um(self.before["die"][index]), self.um(self.after["die"][index])))
+                self.fault("die", "the %s edge moved from %s to %s um; %s"
+                           % (name, self.um(self.before["die"][index]), self.um(self.after["die"][index]),
+                              "no edge may move" if self.same else "only the north edge may move"))
+
+    def compare_order(self):
+        """Pins of both layouts in the same order in their PINS sections."""
+        kept = set(self.before["pins"]) & set(self.after["pins"])
+        order_before = [name for name in self.before["pins"] if name in kept]
+        order_after = [name for name in self.after["pins"] if name in kept]
+        for position, (old, new) in enumerate(zip(order_before, order_after)):
+            if old != new:
+                self.fault(new, "at place %d of the PINS section, where %s has %s" % (position + 1, self.old, old))
+                break
 
     def compare(self):
         self.compare_die()
         names_before = set(self.before["pins"])
         names_after = set(self.after["pins"])
         for name in sorted(names_before - names_after):
-            self.fault(name, "missing in revision B")
+            self.fault(name, "missing in %s" % self.new)
         for name in sorted(names_after - names_before):
-            self.fault(name, "not in revision A")
+            self.fault(name, "not in %s" % self.old)
+        if self.same:
+            self.compare_order()
         counts = {}
         for name in sorted(names_before & names_after):
             old = self.before["pins"][name]
@@ -274,13 +293,21 @@ class Comparison:
         name = old["name"]
         for field in ("net", "direction", "use"):
             if old[field] != new[field]:
-                self.fault(name, "%s %s, revision A has %s" % (field, new[field], old[field]))
+                self.fault(name, "%s %s, %s has %s" % (field, new[field], self.old, old[field]))
         if old["special"] != new["special"]:
-            self.fault(name, "SPECIAL %s in revision B" % ("added" if new["special"] else "dropped"))
+            self.fault(name, "SPECIAL %s in %s" % ("added" if new["special"] else "dropped", self.new))
         old_layers = sorted({layer for _, layer, _ in old["shapes"]})
         new_layers = sorted({layer for _, layer, _ in new["shapes"]})
         if old_layers != new_layers:
-            self.fault(name, "on layer %s, revision A has %s" % (" ".join(new_layers), " ".join(old_layers)))
+            self.fault(name, "on layer %s, %s has %s" % (" ".join(new_layers), self.old, " ".join(old_layers)))
+        if self.same:
+            if old_layers == new_layers and old["shapes"] != new["shapes"]:
+                added = [shape for shape in new["shapes"] if shape not in old["shapes"]]
+                lost = [shape for shape in old["shapes"] if shape not in new["shapes"]]
+                self.fault(name, "placed or shaped otherwise: %d shapes such as %s, where %s has %d such as %s"
+                           % (len(added), self.shape_text(added[:1]) or "none", self.old, len(lost),
+                              self.shape_text(lost[:1]) or "none"))
+            return
         if side == "supply":
             self.compare_supply(old, new)
             return
@@ -363,39 +390,42 @@ class Comparison:
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("before", help="DEF of revision A")
-    parser.add_argument("after", help="DEF of revision B")
+    parser.add_argument("before", help="DEF of revision A, or with --same of the released layout")
+    parser.add_argument("after", help="DEF of revision B, or with --same of the ECO")
+    parser.add_argument("--same", action="store_true",
+                        help="every pin in the same place, shape and order, and the same die")
     args = parser.parse_args()
+    labels = ("released", "ECO") if args.same else ("revision A", "revision B")
 
     layouts = []
-    for label, path in (("A", args.before), ("B", args.after)):
+    for label, path in zip(labels, (args.before, args.after)):
         try:
             layout = read_pins(path)
         except DefError as error:
-            print("compare_pins: revision %s: %s" % (label, error))
+            print("compare_pins: %s: %s" % (label, error))
             print("ERROR: the comparison cannot run")
             return 2
         die = layout["die"]
-        print("compare_pins: revision %s %s: %s, %d pins, die %.3f x %.3f um"
+        print("compare_pins: %s %s: %s, %d pins, die %.3f x %.3f um"
               % (label, path, layout["design"], len(layout["pins"]),
                  (die[2] - die[0]) / layout["units"], (die[3] - die[1]) / layout["units"]))
         layouts.append(layout)
     before, after = layouts
     if before["design"] != after["design"]:
-        print("compare_pins: revision A is %s and revision B is %s, not the same level" % (before["design"], after["design"]))
+        print("compare_pins: %s is %s and %s is %s, not the same level" % (labels[0], before["design"], labels[1], after["design"]))
         print("ERROR: the comparison cannot run")
         return 2
 
     unit = before["units"] * after["units"] // math.gcd(before["units"], after["units"])
     scale(before, unit // before["units"])
     scale(after, unit // after["units"])
-    comparison = Comparison(before, after, unit)
+    comparison = Comparison(before, after, unit, same=args.same)
     rise = comparison.rise
     print("compare_pins: north edge %s" % ("kept" if not rise else "moved %s by %s um" % (
         "down" if rise < 0 else "up", comparison.um(abs(rise)))))
 
     counts = comparison.compare()
-    print("compare_pins: pins in both revisions: %s" % ", ".join("%d %s" % (counts[side], side) for side in sorted(counts)))
+    print("compare_pins: pins in both layouts: %s" % ", ".join("%d %s" % (counts[side], side) for side in sorted(counts)))
     for text in comparison.faults:
         print("fault: %s" % text)
     if comparison.faults:

@@ -215,8 +215,41 @@ def cases(layout, drop):
     return rows
 
 
-def run(before, after):
-    result = subprocess.run([sys.executable, COMPARE, before, after], capture_output=True, text=True)
+def swapped(layout, first, second):
+    """The PINS section with two pin statements in each other's place."""
+    match, statements = pins_section(layout.text)
+    texts = {first: statements[second].group(0), second: statements[first].group(0)}
+    return edit_pins(layout.text, {name: (lambda statement, name=name: texts[name]) for name in texts})
+
+
+def same_cases(layout, drop):
+    """Cases of the comparison where nothing may move, as for an ECO against
+    its released layout."""
+    pins = [name for name in layout.parsed["pins"] if not compare_pins.is_supply(layout.parsed["pins"][name])]
+    first, second = pins[0], pins[1]
+    side = compare_pins.edge(layout.parsed["pins"][first], layout.die)
+    axis = "X" if side in ("north", "south") else "Y"
+    step = track(layout, axis, first)
+    rows = [
+        ("intact copy", None, "PASS", lambda: layout.text),
+        ("%s pin %s moved by one track" % (side, first), first, "placed or shaped",
+         lambda: edit_pins(layout.text, {first: move(step if axis == "X" else 0, step if axis == "Y" else 0)})),
+        ("pins %s and %s in each other's place in the PINS section" % (first, second), second, "at place",
+         lambda: swapped(layout, first, second)),
+        ("die %.3f um shorter, the pins left as they are" % (drop / layout.units), "die", "no edge may move",
+         lambda: set_die(layout.text, layout.die[3] - drop)),
+        ("pin %s missing" % second, second, "missing in the ECO", lambda: edit_pins(layout.text, {second: None}, -1)),
+    ]
+    supply = layout.first("supply")
+    if supply:
+        rows.append(("supply pin %s with a strap moved by one track" % supply, supply, "placed or shaped",
+                     lambda: edit_pins(layout.text, {supply: strap_moved(layout, supply)})))
+    return rows
+
+
+def run(before, after, same=False):
+    result = subprocess.run([sys.executable, COMPARE, before, after] + (["--same"] if same else []),
+                            capture_output=True, text=True)
     return result.returncode, result.stdout.splitlines()
 
 
@@ -226,6 +259,7 @@ def main():
     parser.add_argument("--out", required=True, help="scratch folder for the damaged copies")
     parser.add_argument("--shorten", type=float, default=12.42, help="um taken off the north edge")
     parser.add_argument("--keep", action="store_true", help="keep the damaged copies")
+    parser.add_argument("--same", action="store_true", help="test the comparison where nothing may move")
     args = parser.parse_args()
 
     if not os.path.isfile(args.def_file):
@@ -240,8 +274,8 @@ def main():
 
     # Check an input that is not there
     absent = os.path.join(args.out, "absent.def")
-    print("missing revision B file: expecting exit 2")
-    code, lines = run(args.def_file, absent)
+    print("missing %s file: expecting exit 2" % ("ECO" if args.same else "revision B"))
+    code, lines = run(args.def_file, absent, args.same)
     if code == 2:
         print("  failed as expected: %s" % lines[-2])
         passed += 1
@@ -249,7 +283,7 @@ def main():
         print("  miss: exit %d" % code)
         failed += 1
 
-    for title, pin, expected, make in cases(layout, drop):
+    for title, pin, expected, make in (same_cases if args.same else cases)(layout, drop):
         if isinstance(make, str):
             print("%s: not applicable, %s" % (title, make))
             skipped += 1
@@ -263,7 +297,7 @@ def main():
             continue
         with open(path, "w") as stream:
             stream.write(copy)
-        code, lines = run(args.def_file, path)
+        code, lines = run(args.def_file, path, args.same)
         faults = [line for line in lines if line.startswith("fault:")]
         verdict = lines[-1] if lines else ""
         if pin is None:
