@@ -296,7 +296,7 @@ PICTURE_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
 .PHONY: pictures
 ALL_LAYERS = M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8
 picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_WIDTH=$(3) PICTURE_LEFS="$(4)" \
-          PICTURE_HIDDEN="$(5)" openroad -no_init -exit flow/common/pictures.tcl && $(PYTHON) scripts/png_palette.py $(2)
+          PICTURE_HIDDEN="$(5)" openroad -no_init -exit flow/common/pictures.tcl && $(PYTHON) scripts/png_palette.py $(2) $(6)
 PICTURE_SUFFIX = $(if $(filter a,$(REVISION)),,_rev_$(REVISION))
 pictures: $(chan_RESULTS)/6_final.gds $(eq_RESULTS)/6_final.gds
 	$(call picture,$(chan_RESULTS)/6_final.def,doc/images/anadyr_chan_routed$(PICTURE_SUFFIX).png,400,$(PICTURE_LEFS),M1 V1 M7 M8 M9 V6 V7 V8)
@@ -311,7 +311,8 @@ help:
 	@echo "         chan-scan-shift eq-scan-shift test-scan-shift xreset xreset-netlist test-xreset"
 	@echo "         flat-timing test-flat-timing chan-compare-pins eq-compare-pins test-compare-pins"
 	@echo "         final-checks signoff ci ci-flow ci-equivalence pictures tools-versions"
-	@echo "         eco-src eco-synth chan-eco-edits chan-eco eq-eco eco-checks chan-eco-equivalence test-eco-cones"
+	@echo "         eco-src eco-synth chan-eco-edits chan-eco eq-eco eco-views eco-designs eco-frozen eco-checks"
+	@echo "         chan-eco-equivalence test-eco-cones eco-handoff eco-pictures"
 	@echo "variables: REVISION=$(REVISION) (a or b), HANDOFF_SPEF=$(HANDOFF_SPEF) (signoff or flow),"
 	@echo "           SIGNOFF_FLAGS (for example --release), SIGNOFF_JOBS=$(SIGNOFF_JOBS),"
 	@echo "           ECO_PATCH_DIR=$(ECO_PATCH_DIR), ECO_THREADS=$(ECO_THREADS)"

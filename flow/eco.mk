@@ -217,6 +217,20 @@ ECO_CHECK_SIM  = CHAN_SCAN_NETLIST=$(chan_ECO_RESULTS)/6_final.v CHAN_SCAN_REPOR
                  SCAN_DIR=$(ECO_CHECKS_DIR)/scan XRESET_DIR=$(ECO_CHECKS_DIR)/xreset
 ECO_CHECK_FLAT = chan_RUN=$(chan_ECO_RUN) eq_RUN=$(eq_ECO_RUN) FLAT_SIGNOFF_SUFFIX=_eco CHECKS_DIR=$(ECO_CHECKS_DIR)
 
+# Pictures of the revision's partition ECO from its final DEF, with the
+# added cells in the first highlight colour and resized cells in the second.
+# Routing is hidden so that the marked cells show, and the palette keeps the
+# highlight green and the labels' yellow as they are drawn over the cells.
+ECO_PICTURE = doc/images/$(chan_NAME)_eco_rev_$(REVISION).png
+ECO_MARKED  = $(chan_ECO_REPORTS)/eco_marked.txt
+ECO_PICTURE_COLORS = --keep 79,208,81 --keep 255,255,0
+
+.PHONY: eco-pictures
+eco-pictures: $(chan_ECO_RESULTS)/6_final.gds
+	$(PYTHON) scripts/eco_changes.py $(chan_RESULTS)/6_final.def $(chan_ECO_RESULTS)/6_final.def \
+	  --edits $(chan_ECO_RESULTS)/eco_edits.tcl --report $(chan_ECO_REPORTS)/eco_changes_picture.rpt --marked $(ECO_MARKED)
+	PICTURE_MARKED=$(ECO_MARKED) $(call picture,$(chan_ECO_RESULTS)/6_final.def,$(ECO_PICTURE),400,$(PICTURE_LEFS),$(ALL_LAYERS),$(ECO_PICTURE_COLORS))
+
 # Pins of each ECO level against its released layout: every pin in the
 # same place, shape and order, and the same die
 .PHONY: chan-eco-compare-pins eq-eco-compare-pins test-eco-compare-pins

@@ -5,6 +5,10 @@ import argparse
 import re
 import sys
 
+# Highlight groups of the layout viewer for added and resized cells
+MARK_ADDED = 0
+MARK_RESIZED = 1
+
 FILL = re.compile(r"^(FILLER|DECAP)")
 COMPONENT = re.compile(r"^-\s+(\S+)\s+(\S+)(?:.*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+))?", re.S)
 
@@ -61,6 +65,7 @@ def main():
     parser.add_argument("eco", help="final DEF of the ECO")
     parser.add_argument("--report", required=True)
     parser.add_argument("--edits", help="the ECO's edit list, whose renamed registers count as kept")
+    parser.add_argument("--marked", help="list of the added and resized cells to write, for the layout pictures")
     args = parser.parse_args()
 
     print("eco_changes: reading %s and %s" % (args.released, args.eco))
@@ -83,6 +88,12 @@ def main():
         ("nets_removed", len(set(nets_before) - set(nets_after))),
         ("nets_rerouted", sum(nets_before[name] != nets_after[name] for name in set(nets_before) & set(nets_after))),
     ]
+    if args.marked:
+        with open(args.marked, "w") as stream:
+            for name in sorted(set(cells_after) - set(cells_before)):
+                stream.write("%d %s\n" % (MARK_ADDED, name))
+            for name in sorted(name for name in kept if cells_before[name][0] != cells_after[name][0]):
+                stream.write("%d %s\n" % (MARK_RESIZED, name))
     with open(args.report, "w") as stream:
         stream.write("# Changes from %s to %s, fill and decap left out\n" % (args.released, args.eco))
         for name, value in figures:

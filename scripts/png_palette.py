@@ -60,6 +60,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("picture")
     parser.add_argument("--colors", type=int, default=16)
+    parser.add_argument("--keep", action="append", default=[], metavar="R,G,B",
+                        help="a color to keep besides the most frequent ones, such as a highlight")
     args = parser.parse_args()
 
     width, height, rows = read_png(args.picture)
@@ -67,7 +69,9 @@ def main():
     for row in rows:
         for pixel in row:
             counts[pixel] = counts.get(pixel, 0) + 1
-    palette = sorted(counts, key=counts.get, reverse=True)[:args.colors]
+    kept = [tuple(int(part) for part in color.split(",")) for color in args.keep]
+    palette = kept + [color for color in sorted(counts, key=counts.get, reverse=True) if color not in kept]
+    palette = palette[:args.colors + len(kept)]
 
     # Map every color to the nearest one kept
     nearest = {}

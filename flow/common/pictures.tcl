@@ -13,4 +13,27 @@ foreach layer $::env(PICTURE_HIDDEN) {
 }
 lappend options -display_option {Blockages/Placement true}
 
-save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_PNG)
+# Mark the cells that PICTURE_MARKED lists, one "group name" a line, in the
+# highlight colour of their group. Highlights exist only in the GUI, so the
+# image is then saved from a hidden GUI session.
+proc save_picture {} {
+  global options
+  if {[info exists ::env(PICTURE_MARKED)] && $::env(PICTURE_MARKED) ne ""} {
+    set stream [open $::env(PICTURE_MARKED)]
+    set marked 0
+    while {[gets $stream line] >= 0} {
+      lassign [split $line " "] group name
+      gui::highlight_inst $name $group
+      incr marked
+    }
+    close $stream
+    puts "pictures: $marked cells marked"
+  }
+  save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_PNG)
+}
+
+if {[info exists ::env(PICTURE_MARKED)] && $::env(PICTURE_MARKED) ne ""} {
+  gui::show save_picture false
+} else {
+  save_picture
+}
