@@ -32,9 +32,21 @@ target                       result
 ``eq-eco-edits``             ``reports/eco_cones.rpt`` of a level
 ``chan-eco``                 the partition's ECO, through its views
 ``eq-eco``                   the top's ECO, through its views
+``eco-views``                the ECO views copied into ``views/rev_a_eco``
+                             (``rev_b_eco``), where they are committed
+``eco-designs``              ``build/eco/designs``: the design descriptions
+                             of the patched copy that the ECO's sign-off runs
+                             read
+``eco-frozen``               the except lists of the ECO's frozen checks,
+                             written from the edit lists
 ``eco-checks``               the own checks on both ECO levels
 ``chan-eco-equivalence``,    a level's ECO netlist against the patched RTL
 ``eq-eco-equivalence``
+``chan-eco-compare-pins``,   a level's pins against its released layout
+``eq-eco-compare-pins``
+``eco-pictures``             the picture of the partition's ECO with its new
+                             and resized cells marked
+``eco-handoff``              the hand-off folder of the ECO layouts
 ``test-eco-cones``           the cone script on damaged netlists
 ===========================  ==================================================
 
@@ -164,22 +176,60 @@ Own checks
 ----------
 
 ``make eco-checks REVISION=a`` runs on the ECO layouts of the revision the
-floorplan check of both levels, scan shift through every chain of both
-levels, the four-state reset check of both netlists, flat timing on the
-flow's final netlists and parasitics, and the equivalence of both levels
-with the patched RTL (the top with its partitions compared at their pins),
-and ends with a line a check. Their outputs go to
+floorplan check of both levels, the pin comparison of both levels against
+the released layouts (every pin in the same place, shape and order, and the
+same die), scan shift through every chain of both levels, the four-state
+reset check of both netlists, flat timing by corner, and the equivalence of
+both levels with the patched RTL (the top with its partitions compared at
+their pins), and ends with a line a check. Flat timing reads the final
+netlists and the per-corner parasitics of the ECO's whole sign-off runs in
+``build/signoff/anadyr_chan_eco-rev_a`` and
+``build/signoff/anadyr_eq_eco-rev_a``, and the flow's own parasitics only
+where those runs do not exist; its report names the inputs it timed. Their outputs go to
 ``build/checks/eco/rev_a``. ``reports/eco_changes.rpt`` of each level counts
 the cells added, removed, resized and moved and the nets added, removed and
 rerouted against the released final DEF, fill and decap left out and
 renamed registers counted as kept.
+
+Sign-off configurations
+-----------------------
+
+Each ECO level has its own sign-off configuration per revision,
+``signoff/anadyr_chan_eco.toml`` and ``signoff/anadyr_eq_eco.toml`` with
+``-D revision=rev_a`` or ``rev_b``. They include the locked limits and the
+common settings of release 1.0 unchanged, and read the patched copy through
+``build/eco/designs``, so that the bench, coverage, mutants, gate-level
+simulation and power run on the release 1.1 RTL and cases. Their own
+targets are goals:
+
+==================  ===================  ===================  ================
+goal                partition            top                  source
+==================  ===================  ===================  ================
+die area, A         <= 17,278 um2        <= 175,013 um2       released die
+die area, B         <= 16,334 um2        <= 166,493 um2       released die
+cells added         <= 900               <= 350               edit lists of
+                                                              744 and 282
+                                                              cells, plus 20%
+==================  ===================  ===================  ================
+
+The bound on the cells added was set from the edit lists of revision A
+before its first layout run, with 20% for the buffers and resized cells of
+placement and repair. The frozen table compares each ECO with the
+revision's released final DEF and keeps the pin order, the placement and
+the clock tree. Its except list (``signoff/*_eco.rev_a.frozen.toml``,
+written by ``make eco-frozen`` from the edit list and checked to be current
+by ``make signoff``) names the removed cells, the released and new names of
+renamed registers, the new flops and clock gates that join the clock tree,
+and the tree's new leaf buffers. The top's logic changes (design review
+rows R22 and R23), so the top freezes no logic. Every committed view in
+``views/rev_a_eco`` and ``views/rev_b_eco`` must equal the one that the
+layout gives (``[[rebuilt]]``).
 
 Limits
 ------
 
 - The views carry the generator line of the released views, which names
   ``make chan-views`` and ``make eq-views``.
-- The ECO's sign-off configurations are not part of this flow.
 - A new flop never goes behind a chain's last flop, so the link to each
   scan output stays as released. A new synchronizer's first stage stops the
   scan step, since it must stay directly ahead of its second stage.
