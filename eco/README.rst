@@ -21,6 +21,18 @@ sequence drops a channel that its RUN left with nothing to finish or that
 firmware aborted, and a START with an empty mask can no longer lose its
 interrupt (design review rows R22 and R23).
 
+``03-lock-bench.patch`` brings the top-level testbench to the lock measure
+(description "Anadyr-EQ testbench", section "Lock measure"). Every case's
+``expect_status.hex`` must have its fifth line, and ``LOCK_ERROR`` is
+compared with it bit for bit wherever ``REF_RESULT`` and ``REF_MATCH`` are,
+in ``exchange`` and in the two runs that an ABORT ends in a later pass too.
+``LOCK_ERROR`` must read 0xFFFF_FFFF after reset, after a core reset in the
+second pass of a run, in the first pass of a run after the run before
+stored its figures, and after an ABORT in that pass. ``CAPS[16]`` must read
+1, and the unused partition address of ``workload`` moves to 0x3B. These
+steps fail on the release 1.0 RTL, which reads 0 at 0x3A. The patch changes
+only ``tb/`` and rests on the patches before it.
+
 ``04-sequence-bench.patch`` brings the top-level testbench to the sequencer
 of release 1.1 (description "Anadyr-EQ testbench", section "Dropped
 channels"). The end of ``sequence`` runs a START with the full mask in which
