@@ -1,8 +1,8 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 4e8b692..b1f2bf6 100644
+index 8597ef6..3f9c86a 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -139,7 +139,9 @@ test                what it checks
+@@ -141,7 +141,9 @@ test                what it checks
                      pass of ``quarter`` on channel 3, whose ``STATUS`` and
                      reference registers must keep what its second pass left, and
                      ``IRQ_STATUS.DONE`` must stay clear. ``ENGINE_CMD`` and
@@ -13,7 +13,7 @@ index 4e8b692..b1f2bf6 100644
  ==================  ============================================================
  
  The tests ``stream``, ``core_reset`` and ``register_reset`` run the one-pass
-@@ -406,6 +408,73 @@ an ``ENGINE_CMD`` sets the sequence end        ``done_irq`` after the last
+@@ -536,6 +538,73 @@ an ``ENGINE_CMD`` sets the sequence end        ``done_irq`` after the last
                                                 ``ENGINE_CMD`` of ``sequence``
  =============================================  ==============================
  
@@ -87,7 +87,7 @@ index 4e8b692..b1f2bf6 100644
  Throughput
  ----------
  
-@@ -661,12 +730,13 @@ The following is not checked by this testbench:
+@@ -823,12 +892,13 @@ The following is not checked by this testbench:
    bins that the engine reached are not specified. An ABORT in the last
    cycles of a sequence, which may leave ``IRQ_STATUS.DONE`` clear with
    ``STATUS[15:8]`` equal to the mask, is not run.
@@ -108,10 +108,10 @@ index 4e8b692..b1f2bf6 100644
  Faults inserted by the sign-off command
  ---------------------------------------
 diff --git a/tb/anadyr_eq_tb.sv b/tb/anadyr_eq_tb.sv
-index 4048dd8..d0c1b00 100644
+index fe9836f..a5d96c4 100644
 --- a/tb/anadyr_eq_tb.sv
 +++ b/tb/anadyr_eq_tb.sv
-@@ -2032,6 +2032,162 @@ module anadyr_eq_tb;
+@@ -2107,6 +2107,162 @@ module anadyr_eq_tb;
      settle($sformatf("channel %0d commands while idle and armed", channel));
    endtask
  
@@ -274,7 +274,7 @@ index 4048dd8..d0c1b00 100644
    task automatic test_sequence();
      logic [31:0] value;
      logic [31:0] first_results [4];
-@@ -2253,6 +2409,8 @@ module anadyr_eq_tb;
+@@ -2328,6 +2484,8 @@ module anadyr_eq_tb;
      compare_history_words(4, 0, 1);
      expect_read(IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS after ENGINE_CMD and SNAP_ADDR");
      settle("ENGINE_CMD and SNAP_ADDR leave IRQ_STATUS.DONE clear");
