@@ -102,44 +102,44 @@ drop.
      - ``LOCK_ERROR`` reads 0 after reset, after a core reset in mid-pass, and at address 0x3A of a release 1.0 partition, and 0 is below any threshold, so firmware takes a run that stored nothing as locked.
      - high
      - Both fields read 0xFFFF after reset and from the start of each run, a value no pass can store (the largest is 8,192). ``CAPS[16]`` is 1 where the measure is present.
-     - testbench of the patched RTL: reset value and ``CAPS`` in ``workload``, 0xFFFF_FFFF from the start of a run and after an ABORT in its first pass, and after a core reset in mid-pass in ``core_reset``
+     - testbench of release 1.1: ``LOCK_ERROR`` 0xFFFF_FFFF after power-up and ``CAPS[16]`` in ``workload``, after ``rst_n`` in the second pass of channels 1 to 3 in ``core_reset``, and in ``stream`` in the first pass of every channel's second run and after a partition ABORT in the first pass of a run of channel 3
    * - R16
      - The rule does not say which run the figure belongs to: a run aborted in its first pass showed the previous run's figures.
      - medium
      - The figures are cleared to 0xFFFF at the start of every run, and the firmware rule reads them after the run's DONE.
-     - as R15; integration notes, firmware sequence
+     - as R15, where ``stream`` stores and compares the figures of the run before each of these reads. Integration notes, firmware sequence.
    * - R17
      - A sum over the whole pass stays below the threshold when the loop locks late in the pass or loses its lock for up to about 100 symbols, although half the snapshot's samples were taken unlocked.
      - medium
      - The figure is the largest sum over eight blocks of 64 symbols, so any unlocked stretch of 64 symbols or more reads as unlocked. A quarter-turn slip that the loop recovers within a few tens of symbols can still pass, which the specification states; with pilots it shows in ``REF_MATCH``.
-     - model study "lock" (late locks and unlocked runs against the threshold); model tests of the block sums; ``LOCK_ERROR`` compared bit for bit with the model in every case of the patched testbench. Slips recovered within 64 symbols stay open.
+     - model study "lock" (late locks and unlocked runs against the threshold); model tests of the block sums; ``LOCK_ERROR`` compared bit for bit with the model in every case of all five tests of the release 1.1 testbench, with figures above and below the threshold, and 0x2000_2000 after blank passes in ``workload``. No testbench case gains or loses its lock within a pass. Slips recovered within 64 symbols stay open.
    * - R18
      - The unlocked figure of 32 a lane holds for 64-QAM only; QPSK reads about 24, which narrows the margin, and one threshold is given for a figure that depends on the noise.
      - low
      - The specification gives the unlocked figure of each format, and the model study gives the margin of each format and the noise at which a locked run reaches the threshold.
-     - model study "lock" with each format and at lower SNR
+     - model study "lock" with each format and at lower SNR. No testbench run covers it.
    * - R19
      - The documents did not say how release 1.1 is built, and the testbench could not know whether 0x3A reads 0 or the measure.
      - high
      - The change is an ECO: release 1.0's RTL stays in ``rtl/``, the change is a patch in ``eco/`` that the build applies to a copy, the layouts are ECOs of the released ones with their own sign-off configurations, and ``CAPS[16]`` tells the releases apart. The 1.0 testbench expects 0 at 0x3A, the patched one the measure.
-     - both testbenches; the ECO's sign-off runs
+     - the release 1.0 testbench expects 0 at 0x3A. The release 1.1 testbench expects ``CAPS[16]`` = 1 on every channel and 0 at the unused address 0x3B in ``workload``, and fails on the release 1.0 RTL. The ECO's sign-off configuration runs it.
    * - R20
      - With the outputs exchanged, the interface did not say which output each field belongs to.
      - low
      - The fields belong to the outputs as stored, before the exchange, as ``S_0`` and ``S_1`` do, and the interface says so. The firmware rule needs both below the threshold, so the pairing does not change its decision.
-     - case ``exchange`` in the patched testbench, ``LOCK_ERROR`` compared bit for bit
+     - ``workload`` of the release 1.1 testbench, cases ``exchange`` and ``pilot_swap``, whose outputs are exchanged, ``LOCK_ERROR`` compared bit for bit
    * - R21
      - The moment of the store was not defined, so an ABORT near the pass end or two reads across it had no stated outcome.
      - low
      - The store is the cycle in which the pass's snapshot is written, the same cycle for ``STATUS``, ``REF_RESULT``, ``REF_MATCH`` and ``LOCK_ERROR``; ABORT in that cycle keeps the new values but leaves DONE clear. Reads across a pass end can mix passes, so firmware reads after DONE.
-     - testbench of the patched RTL: ABORT in the middle of a pilot pass keeps ``LOCK_ERROR`` with ``REF_RESULT`` and ``REF_MATCH``; the store cycle itself is not hit by a test
+     - release 1.1 testbench: a partition ABORT in the second pass of ``pilot_swap`` (``workload``) and a global ABORT in the third pass of ``quarter`` (``sequence``) keep ``LOCK_ERROR`` with ``REF_RESULT`` and ``REF_MATCH``. Not hit by a test: the store cycle itself, an ABORT in it, and reads of two registers across a pass end, so a store one cycle late that stores the same figures passes every test.
    * - R22
      - An idle channel in the START mask stops the sequence. Its RUN clears DONE and starts nothing, so its done level never rises, and the sequence waits with ``STATUS[17]`` set and no interrupt. After a completed sequence, a global ABORT, ARM of channels 0 to 6 only and START with mask 0xFF, ``STATUS`` stays 0x0002_7F7F. An ABORT written to a channel's own ``CONTROL`` during the sequence does the same: with mask 0x03 and channel 0 aborted, ``STATUS`` stays 0x0002_0202.
      - high
      - After the last RUN the sequencer reads each channel's partition ``STATUS`` and drops a channel that shows no run in progress, no RUN pending and DONE clear. A firmware ABORT to a channel whose RUN has been answered, seen by the core registers as the write leaves for the control bus, drops the channel too, unless the engine has begun to process it. The sequence then ends normally, and ``STATUS[15:8]`` shows only the processed channels. The reads follow all RUNs, so the RUN bounds of release 1.0 still hold. A read after each RUN was the other choice, and it would have delayed every later RUN. The patch, R23 included, cost 93 synthesized cells (0.5% of the top's 18,029) and 8 registers.
-     - testbench ``sequence``, to be extended: a completed sequence, a global ABORT, ARM and bursts on channels 0 to 6 and START with mask 0xFF must end with ``done_irq``, ``STATUS`` 0x0000_7F7F and channel 7 idle with DONE clear. START with mask 0x03 on armed channels 0 and 1, an ABORT to channel 0's ``CONTROL`` 400 ``clk`` cycles later and a burst on channel 1 must end with ``done_irq`` and ``STATUS`` 0x0000_0202. START with the full mask on idle channels must clear ``STATUS[17]`` by edge 274 and set ``IRQ_STATUS.DONE`` with ``STATUS[15:8]`` 0. With bursts on every channel, an ABORT and then ARM with RUN to channel 7 as the first accesses after START with the full mask must leave channel 7 processed. The release 1.0 RTL fails the first three steps, where its sequence stays busy.
+     - release 1.1 testbench, end of ``sequence`` (description "Anadyr-EQ testbench", section "Dropped channels"): one START with the full mask must drop idle channels 1, 2, 5 and 6, channel 3 idle after its aborted run and channel 4 aborted through its own ``CONTROL`` after its RUN, while channels 2 and 4 are then armed and run outside the sequence, must process channel 0 and channel 7, which is aborted and armed again with RUN as the first accesses after START, and must end with ``done_irq`` and ``STATUS`` 0x0000_8195. After a global ABORT, START with the full mask on idle channels must clear ``STATUS[17]`` by edge 274 and set ``IRQ_STATUS.DONE`` with ``STATUS[15:8]`` 0, at ``clk`` periods of 1.0 and 0.9 ns. The separate steps first planned here, with ``STATUS`` 0x0000_7F7F and with mask 0x03 and an ABORT 400 ``clk`` cycles after START, are not run as such. The testbench description gives the outcome on the release 1.0 RTL.
    * - R23
      - START with an empty mask after a sequence that ended normally holds the sequence end level low for only 2 ``clk`` cycles, and ``reg_clk`` can miss that, so ``IRQ_STATUS.DONE`` stays clear. The clocks are asynchronous, so the phase can drift into a miss at the nominal periods too. Of eight empty STARTs after a sequence of channel 0, the release RTL set DONE in none at ``clk`` periods of 0.8 and 0.9 ns, in none at 1.25 ns with one of the two ``reg_clk`` phases tried, and in one or two at 1.3 ns.
      - medium
      - Every START passes the guard time of 32 ``clk`` cycles, so the level stays low for at least 35 cycles, more than eight ``reg_clk`` periods at the specified clocks. No register is added. A toggle crossing was the other choice. It needs no pulse width, but it adds a register in each domain, and the core-domain one must keep its value through a core reset alone, as the acknowledge level does, or that reset makes a false edge.
-     - testbench ``sequence``, to be extended, and a second run of it at ``+period_ns=0.9``: after a sequence of channel 0 and a clear of ``IRQ_STATUS``, eight STARTs with an empty mask, each followed 20 ``reg_clk`` cycles later by a read of ``IRQ_STATUS`` that must show DONE and by its clear. The release 1.0 RTL fails the run at 0.9 ns.
+     - release 1.1 testbench, end of ``sequence``: after the sequence above, which ends normally, eight STARTs with an empty mask must each clear ``STATUS[17]`` in a read raised after edge 36 and set ``IRQ_STATUS.DONE``, which the test then clears. The test switches ``clk`` to 0.9 ns within the same run and repeats them. No separate run at ``+period_ns=0.9`` is among the sign-off runs, and ``sequence`` passed at 0.9 and 1.25 ns when run by hand. The testbench description gives the outcome on the release 1.0 RTL.
