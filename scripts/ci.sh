@@ -65,10 +65,12 @@ step top_synthesis make eq-synth
 step early_top signoff_step build/ci/early_top.txt signoff/anadyr_eq.toml \
     --early build/anadyr_eq/synth/anadyr_eq.v --out build/ci/early_top
 
-# Release 1.1: the patches applied to a copy and the patched model's tests.
-# The patched bench joins once its patch is in eco/.
+# Release 1.1: the patches applied to a copy, the patched model's tests and
+# the patched bench
 step eco_sources make eco-designs
 step eco_model_tests bash -c "cd build/eco/src && python3 -m pytest -q tests/model"
+step eco_bench signoff_step build/ci/eco_bench.txt signoff/anadyr_eq_eco.toml \
+    --only lock,design,bench --out build/ci/eco_bench
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
