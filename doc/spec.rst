@@ -472,7 +472,8 @@ loaded such a slip shows as ``S_p`` below ``U`` in ``REF_MATCH``.
 
 The measure adds no cycle to the error loop. The errors are taken from the
 decision stage's registers and summed in a register stage of their own
-beside the pilot counts.
+beside the pilot counts. It costs 716 synthesized cells (1.9% of the
+partition's 37,125) and 110 registers.
 
 Tap storage and schedule
 ------------------------
