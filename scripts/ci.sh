@@ -24,6 +24,37 @@ step() {
     fi
 }
 
+# Start a named step in the background; finish_steps collects it. The
+# bench builds compile one large C++ file on one core for up to ten
+# minutes, so they run beside the other steps.
+declare -A background
+background_step() {
+    local name=$1
+    shift
+    echo "ci: $name started in the background"
+    ( start=$SECONDS; "$@" > "build/ci/$name.log" 2>&1; echo "$? $((SECONDS - start))" > "build/ci/$name.status" ) &
+    background[$name]=$!
+}
+
+# Wait for every background step and count it as step does
+finish_steps() {
+    local name
+    for name in "${!background[@]}"; do
+        wait "${background[$name]}"
+        local status=1 seconds=?
+        [ -f "build/ci/$name.status" ] && read status seconds < "build/ci/$name.status"
+        if [ "$status" = 0 ]; then
+            passed=$((passed + 1))
+            echo "ci: $name passed in $seconds s"
+        else
+            failed=$((failed + 1))
+            failures+=("$name")
+            echo "ci: $name FAILED in $seconds s; last lines of build/ci/$name.log:"
+            tail -n 25 "build/ci/$name.log"
+        fi
+    done
+}
+
 # Check that a sign-off run ended with an accepted verdict
 signoff_step() {
     local log=$1
@@ -39,11 +70,18 @@ step cases_current python3 scripts/gen_cases.py --check
 step trig_rom_current python3 scripts/gen_trig_rom.py --check
 step bump_sources_current python3 scripts/bump_sources.py --check
 
+# Release 1.1: the patches applied to a copy, the patched model's tests and,
+# beside the next steps, the patched bench
+step eco_sources make eco-designs
+step eco_model_tests bash -c "cd build/eco/src && python3 -m pytest -q tests/model"
+background_step eco_bench signoff_step build/ci/eco_bench.txt signoff/anadyr_eq_eco.toml \
+    --only lock,design,bench --out build/ci/eco_bench
+
 # Sign-off function checks on the RTL and the bench
+background_step partition_coverage signoff_step build/ci/partition_coverage.txt signoff/anadyr_chan.toml \
+    --only design,coverage --out build/ci/partition_coverage
 step signoff_bench signoff_step build/ci/signoff_bench.txt signoff/anadyr_eq.toml \
     --only lock,design,bench,coverage,mutants --out build/ci/signoff_bench
-step partition_coverage signoff_step build/ci/partition_coverage.txt signoff/anadyr_chan.toml \
-    --only design,coverage --out build/ci/partition_coverage
 
 # Four-state reset check of both levels' RTL, and its test on damaged inputs
 step reset_unknowns make xreset
@@ -65,12 +103,7 @@ step top_synthesis make eq-synth
 step early_top signoff_step build/ci/early_top.txt signoff/anadyr_eq.toml \
     --early build/anadyr_eq/synth/anadyr_eq.v --out build/ci/early_top
 
-# Release 1.1: the patches applied to a copy, the patched model's tests and
-# the patched bench
-step eco_sources make eco-designs
-step eco_model_tests bash -c "cd build/eco/src && python3 -m pytest -q tests/model"
-step eco_bench signoff_step build/ci/eco_bench.txt signoff/anadyr_eq_eco.toml \
-    --only lock,design,bench --out build/ci/eco_bench
+finish_steps
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
