@@ -7,21 +7,28 @@ passed=0
 failed=0
 failures=()
 
+# Count a finished step: name, exit status, seconds
+count_step() {
+    local name=$1 status=$2 seconds=$3
+    if [ "$status" = 0 ]; then
+        passed=$((passed + 1))
+        echo "ci: $name passed in $seconds s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name FAILED in $seconds s; last lines of build/ci/$name.log:"
+        tail -n 25 "build/ci/$name.log"
+    fi
+}
+
 # Run one named step, keeping its log
 step() {
     local name=$1
     shift
     echo "ci: $name"
-    local start=$SECONDS
-    if "$@" > "build/ci/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "ci: $name passed in $((SECONDS - start)) s"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "ci: $name FAILED in $((SECONDS - start)) s; last lines of build/ci/$name.log:"
-        tail -n 25 "build/ci/$name.log"
-    fi
+    local start=$SECONDS status=0
+    "$@" > "build/ci/$name.log" 2>&1 || status=$?
+    count_step "$name" "$status" $((SECONDS - start))
 }
 
 # Start a named step in the background; finish_steps collects it. The
@@ -32,26 +39,20 @@ background_step() {
     local name=$1
     shift
     echo "ci: $name started in the background"
-    ( start=$SECONDS; "$@" > "build/ci/$name.log" 2>&1; echo "$? $((SECONDS - start))" > "build/ci/$name.status" ) &
+    rm -f "build/ci/$name.status"
+    ( start=$SECONDS; status=0; "$@" > "build/ci/$name.log" 2>&1 || status=$?
+      echo "$status $((SECONDS - start))" > "build/ci/$name.status" ) &
     background[$name]=$!
 }
 
-# Wait for every background step and count it as step does
+# Wait for every background step; one that left no status failed
 finish_steps() {
-    local name
+    local name status seconds
     for name in "${!background[@]}"; do
         wait "${background[$name]}"
-        local status=1 seconds=?
+        status=1 seconds=unknown
         [ -f "build/ci/$name.status" ] && read status seconds < "build/ci/$name.status"
-        if [ "$status" = 0 ]; then
-            passed=$((passed + 1))
-            echo "ci: $name passed in $seconds s"
-        else
-            failed=$((failed + 1))
-            failures+=("$name")
-            echo "ci: $name FAILED in $seconds s; last lines of build/ci/$name.log:"
-            tail -n 25 "build/ci/$name.log"
-        fi
+        count_step "$name" "$status" "$seconds"
     done
 }
 
