@@ -29,6 +29,12 @@ the build, or when a file differs from the one that the sign-off run read.
 the sign-off command's, for a folder before the sign-off runs; the manifest
 then says so.
 
+The same command also builds the folder of the revision's release 1.1 ECO,
+``build/handoff/rev_a_eco/`` (``rev_b_eco``), from the ECO layouts and
+views and the parasitics of the ECO's own whole sign-off runs, and checks
+it the same way (``make eco-handoff`` builds it alone). Its files and
+checks are those below, with the ECO's make targets named in the manifest.
+
 Checklist
 ---------
 

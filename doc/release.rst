@@ -1,5 +1,39 @@
-Anadyr-EQ release 1.0
-=====================
+Anadyr-EQ releases
+==================
+
+Release 1.1
+-----------
+
+Release 1.1 adds the carrier lock measure ``LOCK_ERROR`` to the partition
+(specification, section "Lock measure") and changes the top's channel
+sequencer (design review rows R22 and R23). It is an ECO on the released
+layouts of both revisions: the patches in ``eco/`` change a copy of the
+release 1.0 sources, and ``make eq-eco`` builds the changed logic into each
+revision's released final databases (the ECO flow description). The ports,
+outlines, pins, memories and the placement and clock tree of every
+unchanged cell stay as released.
+
+Release 1.1 is not released yet. Both levels of both revisions read
+``SIGNOFF PASS`` in whole runs of their own configurations with
+``--record`` (runs record "Release 1.1: sign-off of the ECO layouts"), and
+the project's own checks and hand-off pass on the same layouts. The runs
+with the release bars are still to do, on one commit for all four ECO
+levels, and so are new runs of the release 1.0 configurations, whose
+testbench has changed since release 1.0.
+
+.. include:: ../README.rst
+   :start-after: .. eco-targets-start
+   :end-before: .. eco-targets-end
+
+The pictures ``doc/images/anadyr_chan_eco_rev_a.png`` and
+``anadyr_chan_eco_rev_b.png`` show each revision's ECO partition with its
+added cells in green (``make eco-pictures``). Most of them lie in one
+cluster in the middle of the core. The pictures have no mark for the
+removed cells.
+
+Release 1.0
+-----------
+
 
 Release 1.0 is commit ``9e31f63`` of the repository. It holds
 two revisions of the block, each with its partition ``anadyr_chan`` and its
@@ -24,7 +58,7 @@ views check into one function (its test passes as before); none of them
 changes what the sign-off runs read.
 
 What is signed off
-------------------
+~~~~~~~~~~~~~~~~~~
 
 On commit ``9e31f63``, ``make signoff SIGNOFF_FLAGS=--release
 SIGNOFF_JOBS=14`` built both revisions (nothing was out of date) and ran the
@@ -60,14 +94,14 @@ revision A it holds the rows that the whole runs on commit ``33dd7b6`` wrote
 for layouts that the flow rebuilt here byte for byte (DEF and netlist).
 
 Targets
--------
+~~~~~~~
 
 .. include:: ../README.rst
    :start-after: .. targets-start
    :end-before: .. targets-end
 
 Own checks
-----------
+~~~~~~~~~~
 
 ``make final-checks`` ran the project's own checks on the final layouts of
 both revisions, with flat timing on the release runs' parasitics:
@@ -94,7 +128,7 @@ integration notes
 ============================  ==========================  ==========================
 
 Hand-off
---------
+~~~~~~~~
 
 ``make handoff REVISION=a`` and ``make handoff REVISION=b`` built the
 hand-off folders from the release runs' parasitics, and the views check
@@ -103,7 +137,7 @@ SPEF at each corner and the resolved constraints against the final DEF).
 The hand-off document lists the views and what to know about them.
 
 What stays open
----------------
+~~~~~~~~~~~~~~~
 
 The README's list of open items holds each with its reason. In short:
 receiver and transmitter skew separate in one run only inside the operating
