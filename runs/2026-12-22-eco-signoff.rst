@@ -103,8 +103,10 @@ nets rerouted              1,798       1,766       663         655
 The partition's clock slew at TT rose from 23 to 35 ps, at the new flops
 of the lock measure that the ECO hangs on released leaf buffers. It stays
 below the 60 ps limit. Power read about 1.5% below the released figure
-although cells were added. The cause was not analyzed. The workload window of the release 1.1
-testbench starts at 2,235.4 ns in place of 2,203.4 ns. The top's figure
+although cells were added. Whole runs of the release 1.0 partitions with
+``--record`` on commit ``f7d840d``, with the testbench as it now is, read
+29.82 and 29.87 mW (both ``SIGNOFF PASS``), so the drop comes from the
+testbench's changed workload, and the ECO adds about 0.17 mW a partition. The top's figure
 counts each partition with the power of its own ECO run. Revision B's top
 reads 1.91% of static drop on VSS against the 2% limit, 0.03% below the
 released figure, so its grid needed no change.
@@ -148,9 +150,11 @@ levels.
 Not run
 -------
 
-No ``signoff run --release`` ran on an ECO configuration, and the release
-1.0 configurations, whose testbench has gained the outcome tests since
-release 1.0, were not run again. Their recorded bench figures
-(``bench_cycles`` 258,435) no longer match the testbench (333,711 cycles in
-the runs above), so they need a run with ``--record`` before their release
-runs.
+No ``signoff run --release`` ran on an ECO configuration. The release 1.0
+configurations' testbench has gained the outcome tests since release 1.0,
+so their recorded bench figures no longer held (``bench_cycles`` 258,435
+against 333,279). The partitions of both revisions were run again whole
+with ``--record`` (``SIGNOFF PASS``, 68 and 69 minutes at ``-j 5`` side by
+side), which renewed their ``bench_cycles`` and ``power_mw`` rows. The
+release 1.0 tops were not run again and still need a run with
+``--record`` before their release runs.

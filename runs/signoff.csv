@@ -1,5 +1,5 @@
 name,figure,value
-anadyr_chan-rev_a,bench_cycles,258435
+anadyr_chan-rev_a,bench_cycles,333279
 anadyr_chan-rev_a,bench_cycles_per_symbol,46
 anadyr_chan-rev_a,bench_products_per_cycle,8
 anadyr_chan-rev_a,bench_workload_from_ns,2203.4
@@ -11,12 +11,12 @@ anadyr_chan-rev_a,excepted_endpoints,0
 anadyr_chan-rev_a,exceptions,2
 anadyr_chan-rev_a,hold_slack_ns,0.006068
 anadyr_chan-rev_a,period_ns,1
-anadyr_chan-rev_a,power_mw,30.4551
+anadyr_chan-rev_a,power_mw,29.8196
 anadyr_chan-rev_a,setup_slack_ns,0.036161
 anadyr_chan-rev_a,synth_cells,37125
 anadyr_chan-rev_a,timed_endpoints,33818
 anadyr_chan-rev_a,wire_length_um,247423
-anadyr_chan-rev_b,bench_cycles,258435
+anadyr_chan-rev_b,bench_cycles,333279
 anadyr_chan-rev_b,bench_cycles_per_symbol,46
 anadyr_chan-rev_b,bench_products_per_cycle,8
 anadyr_chan-rev_b,bench_workload_from_ns,2203.4
@@ -28,7 +28,7 @@ anadyr_chan-rev_b,excepted_endpoints,0
 anadyr_chan-rev_b,exceptions,2
 anadyr_chan-rev_b,hold_slack_ns,0.007908
 anadyr_chan-rev_b,period_ns,1
-anadyr_chan-rev_b,power_mw,30.5106
+anadyr_chan-rev_b,power_mw,29.87
 anadyr_chan-rev_b,setup_slack_ns,0.030964
 anadyr_chan-rev_b,synth_cells,37125
 anadyr_chan-rev_b,timed_endpoints,33818
