@@ -67,7 +67,7 @@ anadyr_chan_eco-rev_b,setup_slack_ns,0.030714
 anadyr_chan_eco-rev_b,synth_cells,37841
 anadyr_chan_eco-rev_b,timed_endpoints,34258
 anadyr_chan_eco-rev_b,wire_length_um,255317
-anadyr_eq-rev_a,bench_cycles,258435
+anadyr_eq-rev_a,bench_cycles,333279
 anadyr_eq-rev_a,bench_cycles_per_symbol,46
 anadyr_eq-rev_a,bench_products_per_cycle,8
 anadyr_eq-rev_a,bench_workload_from_ns,2203.4
@@ -81,13 +81,13 @@ anadyr_eq-rev_a,exceptions,8
 anadyr_eq-rev_a,hold_slack_ns,0.007616
 anadyr_eq-rev_a,max_delays_ns,1
 anadyr_eq-rev_a,period_ns,1
-anadyr_eq-rev_a,power_mw,248.399
+anadyr_eq-rev_a,power_mw,243.186
 anadyr_eq-rev_a,setup_slack_ns,0.135642
 anadyr_eq-rev_a,symbol_rate_msps,21.7391
 anadyr_eq-rev_a,synth_cells,18021
 anadyr_eq-rev_a,timed_endpoints,27960
 anadyr_eq-rev_a,wire_length_um,277835
-anadyr_eq-rev_b,bench_cycles,258435
+anadyr_eq-rev_b,bench_cycles,333279
 anadyr_eq-rev_b,bench_cycles_per_symbol,46
 anadyr_eq-rev_b,bench_products_per_cycle,8
 anadyr_eq-rev_b,bench_workload_from_ns,2203.4
@@ -101,7 +101,7 @@ anadyr_eq-rev_b,exceptions,8
 anadyr_eq-rev_b,hold_slack_ns,0.008831
 anadyr_eq-rev_b,max_delays_ns,1
 anadyr_eq-rev_b,period_ns,1
-anadyr_eq-rev_b,power_mw,248.824
+anadyr_eq-rev_b,power_mw,243.571
 anadyr_eq-rev_b,setup_slack_ns,0.077362
 anadyr_eq-rev_b,symbol_rate_msps,21.7391
 anadyr_eq-rev_b,synth_cells,18021
