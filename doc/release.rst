@@ -17,9 +17,26 @@ Release 1.1 is not released yet. Both levels of both revisions read
 ``SIGNOFF PASS`` in whole runs of their own configurations with
 ``--record`` (runs record "Release 1.1: sign-off of the ECO layouts"), and
 the project's own checks and hand-off pass on the same layouts. The runs
-with the release bars are still to do, on one commit for all four ECO
-levels, and so are new runs of the release 1.0 configurations, whose
-testbench has changed since release 1.0.
+with the release bars are under way on commit ``9af5b07``, one level at a
+time (runs record "Release 1.1: runs with the release bars"):
+
+===============  ========  ==========================================  ========
+level            revision  verdict with ``--release``                  time
+===============  ========  ==========================================  ========
+anadyr_chan_eco  B         ``SIGNOFF PASS``, 31 checks passed; lock    80 min
+                           and frozen included
+anadyr_eq_eco    B         ``SIGNOFF PASS``, 32 checks passed; lock,   71 min
+                           frozen and levels included
+anadyr_chan_eco  A         to run again: a first run passed 30 checks
+                           with no lock comparison
+anadyr_eq_eco    A         not run yet
+anadyr_chan      A, B      not run yet
+anadyr_eq        A, B      not run yet
+===============  ========  ==========================================  ========
+
+The release 1.0 configurations are run again because their testbench has
+gained the outcome tests since release 1.0; their records were renewed
+first by whole runs with ``--record`` (``SIGNOFF PASS`` at every level).
 
 .. include:: ../README.rst
    :start-after: .. eco-targets-start

@@ -156,5 +156,5 @@ so their recorded bench figures no longer held (``bench_cycles`` 258,435
 against 333,279). The partitions of both revisions were run again whole
 with ``--record`` (``SIGNOFF PASS``, 68 and 69 minutes at ``-j 5`` side by
 side), which renewed their ``bench_cycles`` and ``power_mw`` rows. The
-release 1.0 tops were not run again and still need a run with
-``--record`` before their release runs.
+release 1.0 tops were not run again here; their runs with ``--record``
+came later (runs record "Release 1.1: runs with the release bars").
