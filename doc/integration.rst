@@ -282,9 +282,8 @@ Known limits
   figures.
 - On release 1.0 the register port has no lock measure, and ``REF_MATCH``
   at its maximum does not prove that the carrier loop held its lock.
-- The reference result of history slots 2 and 3, a pilot spacing of 0, an
-  ABORT during a pilot pass and different results in two slots were not
-  reached by any test.
+- A pilot spacing of 0 and pilots in fill symbols were tested in one case
+  only, whose pilots all lie in the first 32 symbols of a pass.
 - Timing and power through the memories rest on a typical Liberty with a
   10% derate, and the memories are black boxes in DRC and LVS.
 - DRC ran on sampled windows; LVS traced metal without device extraction.

@@ -41,7 +41,9 @@ A beat moves in a cycle in which ``smpK_valid`` and ``smpK_ready`` are both
 high. Ready does not wait for valid. Ready is high only while channel K is
 armed and its capture buffer is not full, so a burst that arrives while the
 channel is idle, captured or running waits, with valid held, until the
-channel is armed again. The beat layout is given in the specification.
+channel is armed again. While the last beat is awaited, ready can fall for
+one cycle at a time. Valid may fall before its beat is taken. The beat
+layout is given in the specification.
 
 Register port
 ~~~~~~~~~~~~~
@@ -50,9 +52,13 @@ The port is a four-phase handshake on ``reg_clk``. You raise ``csr_req``
 with ``csr_we``, ``csr_addr`` and ``csr_wdata`` stable, and hold them until
 ``csr_ack`` rises. For a read, ``csr_rdata`` is valid while ``csr_ack`` is
 high. You then lower ``csr_req``, and ``csr_ack`` falls. A new request may be
-raised after ``csr_ack`` has fallen. An access to a core-domain register
-takes about 20 ``reg_clk`` cycles, and one that reaches a partition about
-20 more.
+raised after ``csr_ack`` has fallen. At the rated clocks, counting the
+``reg_clk`` edge that first samples ``csr_req`` high as edge 1, ``csr_ack``
+rises at edge 1 for ``ID``, ``IRQ_STATUS`` and ``IRQ_ENABLE``, by edge 5 for
+a core-domain register and by edge 9 for a partition register (edge 6 for
+channels 0 and 1, one edge later for every two channels beyond). While a
+sequence or a global ABORT uses the control bus, a partition access can
+wait for one access of the sequencer, which adds up to 5 edges.
 
 The done interrupt ``done_irq`` is high while ``IRQ_STATUS.DONE`` and
 ``IRQ_ENABLE.DONE`` are both set.
@@ -87,7 +93,10 @@ event                             outcome
                                   is armed
 ``reg_rst_n`` low, no access      ``csr_ack`` and ``done_irq`` are low,
                                   ``IRQ_STATUS`` and ``IRQ_ENABLE`` clear, no
-                                  request is accepted; the core keeps running
+                                  request is accepted; the core keeps running,
+                                  and a sequence that ends meanwhile sets no
+                                  ``IRQ_STATUS.DONE`` (``STATUS[17]`` shows
+                                  its end)
 ``reg_rst_n`` low during access   the core completes the access, and its result
                                   is discarded; a write has taken effect
 both resets low                   the crossing clears; nothing is pending
@@ -103,7 +112,8 @@ Register map
 ------------
 
 Addresses are word addresses on ``csr_addr``. An unused address reads 0 and
-ignores writes. Fields not listed read 0.
+ignores writes. A register of kind W reads 0. Fields not listed read 0 and
+ignore writes.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -114,7 +124,9 @@ address    name               kind  fields
 0x0000     ``ID``             R     0x414E_4551
 0x0001     ``CONTROL``        W     [0] START: run the channels of
                                     ``CHANNEL_MASK``; [1] ABORT: stop the
-                                    sequence and every channel; reads 0
+                                    sequence and every channel; START written
+                                    with ABORT is ignored, and the ABORT acts
+                                    alone
 0x0002     ``CHANNEL_MASK``   RW    [7:0] channels of the next START, reset 0
 0x0003     ``STATUS``         R     [7:0] channel done levels, [15:8] channels
                                     processed by the engine in this sequence,
@@ -122,32 +134,37 @@ address    name               kind  fields
 0x0004     ``IRQ_STATUS``     RW1C  [0] DONE, set when a sequence ends
 0x0005     ``IRQ_ENABLE``     RW    [0] DONE, reset 0
 0x0006     ``RESP_CHAN``      RW    [2:0] channel whose response the engine
-                                    stores, reset 0
+                                    stores, read when the engine starts a
+                                    channel; reset 0
 0x0007     ``ENGINE_CMD``     W     [0] GO, [3:1] channel, [5:4] history slot:
                                     process that snapshot now; ignored while the
-                                    engine or a sequence is busy
+                                    engine, a fetch (``SNAP_STATUS[0]``) or a
+                                    sequence is busy
 0x0008     ``SNAP_ADDR``      W     [2:0] channel, [8:3] history word: fetches
                                     the word into ``SNAP_DATA``; ignored while
-                                    the engine or a sequence is busy
+                                    the engine, a fetch (``SNAP_STATUS[0]``) or
+                                    a sequence is busy
 0x0009     ``SNAP_STATUS``    R     [0] fetch busy
 0x0030+w   ``SNAP_DATA``      R     bits ``[32w + 31 : 32w]`` of the fetched
-                                    word, w = 0 to 7
-0x0010+4c  ``SKEW_X``         R     channel c, [15:0] signed, 1/1024 symbol
-0x0011+4c  ``GAIN_X``         R     channel c, [15:0] signed, 2^-14
-0x0012+4c  ``SKEW_Y``         R     channel c
-0x0013+4c  ``GAIN_Y``         R     channel c
+                                    word, w = 0 to 7; reset 0
+0x0010+4c  ``SKEW_X``         R     channel c, [15:0] signed, 1/1024 symbol;
+                                    reset 0
+0x0011+4c  ``GAIN_X``         R     channel c, [15:0] signed, 2^-14; reset 0
+0x0012+4c  ``SKEW_Y``         R     channel c; reset 0
+0x0013+4c  ``GAIN_Y``         R     channel c; reset 0
 0x0040+m   ``RESP_X``         R     bin m (0 to 15), [15:0] real, [31:16]
-                                    imaginary, 2^-14
-0x0050+m   ``RESP_Y``         R     bin m
+                                    imaginary, 2^-14; reset 0
+0x0050+m   ``RESP_Y``         R     bin m; reset 0
 0x1000+    partition          RW    channel c at ``0x1000 + 0x100 c + a``:
 0x100c+a   register ``a``           partition register ``a`` (below)
 =========  =================  ====  =============================================
 
 ``ID``, ``IRQ_STATUS`` and ``IRQ_ENABLE`` are in the register domain and
-answer without crossing. The results of a channel are written together when
-the engine finishes it. A read at the same time returns the old or the new
-value of each register, so read ``STATUS`` first and read results only
-while the engine is not busy.
+answer without crossing. ``SKEW`` and ``GAIN`` of a channel are written
+together when the engine finishes it, and each bin of ``RESP_X`` and
+``RESP_Y`` as the engine reaches it. A read at the same time returns the old
+or the new value of each register, so read ``STATUS`` first and read results
+only while the engine is not busy.
 
 ``SNAP_ADDR`` lets you read any history word of an idle channel, for
 example to check a snapshot bit for bit. A fetch from a running channel
@@ -159,18 +176,24 @@ Partition registers
 =======  ===============  ====  ===============================================
 address  name             kind  fields
 =======  ===============  ====  ===============================================
-0x00     ``CONTROL``      W     [0] ARM, [1] RUN, [2] ABORT; reads 0
+0x00     ``CONTROL``      W     [0] ARM, [1] RUN, [2] ABORT
 0x01     ``STATUS``       R     [1:0] state (0 idle, 1 armed, 2 captured, 3
                                 running), [2] DONE, [3] RUN pending, [7:4]
-                                passes completed, [9:8] last slot written
+                                passes completed in the current or last run,
+                                0 from its start, [9:8] last slot written
 0x02     ``CONFIG``       RW    [1:0] FORMAT (0 QPSK, 1 16-QAM, 2 and 3
                                 64-QAM), [5:2] PASSES (0 counts as 1), [9:6]
                                 RX_PASSES, [13:10] KP, [17:14] KF; reset
                                 0x2_0812 (64-QAM, 4 passes, 0, KP 2, KF 8)
 0x03     ``STEP``         RW    [7:0] MU_STEP, [15:8] RX_STEP; reset 0x0020
 0x04     ``FREQ_INIT``    RW    [23:0] signed, reset 0
-0x05     ``PHASE``        R     [23:0] residual carrier phase ``phi``
-0x06     ``FREQ``         R     [23:0] carrier frequency
+0x05     ``PHASE``        R     [23:0] residual carrier phase ``phi``: reset
+                                0, 0 from the first symbol of a run, and the
+                                loop's last value after a run or an ABORT
+0x06     ``FREQ``         R     [23:0] carrier frequency: reset 0,
+                                ``FREQ_INIT`` from the first symbol of a run,
+                                and the loop's last value after a run or an
+                                ABORT
 0x07     ``CAPS``         R     [7:0] products a cycle, [15:8] cycles a
                                 symbol, [16] 1 where ``LOCK_ERROR`` is
                                 present (release 1.1)
@@ -249,12 +272,13 @@ ABORT    idle        idle         idle      idle
 =======  ==========  ===========  ========  ========
 
 ARM and RUN clear DONE wherever they are not ignored, and DONE is clear
-while the channel runs. A completed capture moves the channel to captured,
-or starts the run if RUN is pending. A run ends in the captured state with
-DONE set, and the burst stays in the buffer, so a later RUN replays it. A
-RUN that finds the channel idle starts nothing and is not remembered. ABORT
-keeps DONE, the pass count and the last slot, so a channel that had
-finished reads idle with DONE set.
+while the channel runs. ARM keeps RUN pending, so a channel armed again
+with RUN pending runs on its new burst. A completed capture moves the
+channel to captured, or starts the run if RUN is pending. A run ends in the
+captured state with DONE set, and the burst stays in the buffer, so a later
+RUN replays it. A RUN that finds the channel idle starts nothing and is not
+remembered. ABORT keeps DONE, the pass count and the last slot, so a channel
+that had finished reads idle with DONE set.
 
 Sequences
 ---------
@@ -302,8 +326,8 @@ bounds below.
 The check read drops a channel whose ``STATUS`` shows it neither running nor
 with RUN pending, and with DONE clear. Apart from a channel that was idle at
 its RUN, this happens only when you command the channel between its RUN and
-its check read, for example with an ARM alone, after which nothing would
-start its run.
+its check read, for example with an ARM alone to a channel whose run
+ended before its check read.
 
 Partition commands during a sequence
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -468,9 +492,20 @@ port               dir  width  edge    function
 Every data and control port is registered next to its pin, except
 ``scan_en``. A register request is answered by exactly one ``ctl_rvalid``
 pulse, a write too, three cycles after the request at the pins. Only one
-request is in flight at a time. A snapshot request is answered by four beats
-on consecutive cycles, beat 0 first, within eight cycles. While the channel
-runs, the history port belongs to the averaging, and the four beats are zero.
+request is in flight at a time. A write whose request is at the pins in
+cycle N acts on the channel as it stands in cycle N + 1, and a read returns
+the registers as they stand in cycle N + 2. A channel whose last beat is
+taken in cycle B stands captured, or running if RUN is pending, from cycle
+B + 3, and a run whose ``ctl_done`` rises in cycle D stands captured with
+DONE set from cycle D - 1. So an ARM at the pins up to cycle B + 1 arms the
+channel again with RUN pending kept, and one from cycle B + 2 finds it
+running and is ignored. A tap write is taken from cycle D - 2 on, and a
+``STATUS`` read shows the completed capture from cycle B + 1 and the run's
+end from cycle D - 3.
+
+A snapshot request is answered by four beats on consecutive cycles, beat 0
+first, within eight cycles. While the channel runs, the history port belongs
+to the averaging, and the four beats are zero.
 
 The partition's ``rst_n`` is synchronous. ``smp_ready`` is cleared by it
 directly, one cycle ahead of the partition's internal reset register, and

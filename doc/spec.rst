@@ -104,10 +104,15 @@ A run is started by firmware. Before it, each channel is configured and armed
 through the register port. An armed partition raises ``smp_ready`` and writes
 every accepted beat into the capture buffer until 256 beats are held. A run
 then replays the burst ``PASSES`` times. Each pass processes the 512 symbols
-in order. Each symbol takes a fixed slot of ``256 / PRODUCTS_PER_CYCLE + 14``
-cycles (46 at 8 products a cycle), and passes follow one another with no gap,
-so a run of ``P`` passes takes ``P * 512 * 46`` cycles plus a fixed start and
-end latency.
+in order. Each symbol takes a fixed slot of
+``S = 256 / PRODUCTS_PER_CYCLE + 14`` cycles (46 at 8 products a cycle, 78
+at 4), and passes follow one another with no gap, so a run of ``P`` passes
+takes ``P * 512 * S`` cycles plus a fixed start and end latency. With the
+RUN request at the partition pins in cycle ``R``, ``ctl_done`` is first high
+in cycle ``R + P * 512 * S + 65`` at 8 products a cycle and
+``R + P * 512 * S + 97`` at 4. When the run starts on a burst whose last
+beat is taken in cycle ``B`` with RUN pending, each latency is one cycle
+longer, 66 and 98 from ``B``.
 
 For each symbol ``n`` of a pass the partition performs, in order:
 
