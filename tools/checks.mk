@@ -12,6 +12,10 @@ FLAT_SCRIPT       = $(PROJECT_ROOT)/flow/common/flat_timing.tcl
 # Setup is checked at the slow corner, hold at the fast one
 FLAT_CHECKS = slow:setup fast:hold
 
+# Exit status of a session whose worst slack is negative. Input faults and
+# crashes end with other codes.
+FLAT_MISS_STATUS = 2
+
 # Take libraries and LEFs from the partition's flow settings, asking the
 # flow once per make call
 chan_flow_value = $(filter-out $(1):,$(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -52,7 +56,7 @@ FLAT_CLOCKS = $(if $(filter place,$(FLAT_STAGE)),ideal,propagated)
 
 # One session: $1 mode, $2 corner, $3 check, $4 report folder, $5 variables
 # that replace the inputs above
-flat_command = env FLAT_THREADS=$(FLAT_THREADS) PROJECT_ROOT=$(PROJECT_ROOT) \
+flat_command = env FLAT_THREADS=$(FLAT_THREADS) PROJECT_ROOT=$(PROJECT_ROOT) FLAT_MISS_STATUS=$(FLAT_MISS_STATUS) \
   FLAT_LEFS="$(FLAT_LEFS)" FLAT_LIBS="$(FLAT_$(2)_LIBS)" \
   FLAT_TOP=anadyr_eq FLAT_PARTITION=anadyr_chan FLAT_PARTITIONS="$(FLAT_PARTITIONS)" \
   FLAT_TOP_NETLIST=$(eq_FLAT_NETLIST) FLAT_PARTITION_NETLIST=$(chan_FLAT_NETLIST) \
@@ -90,7 +94,9 @@ flat-inputs: FORCE
 	  if [ ! -f $$file ]; then echo "flat timing: no $$file, so flat timing cannot run"; exit 1; fi; done
 endif
 
-# Sessions, one for each mode and corner
+# Sessions, one for each mode and corner. A session that ends on a miss
+# and has written its summary passes here, so that every mode and corner is
+# timed before flat-timing fails on the miss.
 FLAT_SUMMARIES =
 define flat_session
 FLAT_SUMMARIES += $(FLAT_DIR)/$(1)_$(2)_$(3).summary
@@ -98,13 +104,15 @@ $(FLAT_DIR)/$(1)_$(2)_$(3).summary: flat-inputs FORCE
 	@mkdir -p $(FLAT_DIR)
 	@echo "flat timing: $(1) mode, $(2) corner, $(3)"
 	@status=0; $$(call flat_command,$(1),$(2),$(3),$(FLAT_DIR)) > $(FLAT_DIR)/$(1)_$(2)_$(3).log 2>&1 || status=$$$$?; \
-	  $$(call flat_show,$(FLAT_DIR)/$(1)_$(2)_$(3).log); exit $$$$status
+	  $$(call flat_show,$(FLAT_DIR)/$(1)_$(2)_$(3).log); \
+	  if [ $$$$status -eq $(FLAT_MISS_STATUS) ] && grep -q 'MISS$$$$' $$@; then status=0; fi; exit $$$$status
 endef
 $(foreach mode,$(FLAT_MODES),$(foreach pair,$(FLAT_CHECKS),\
   $(eval $(call flat_session,$(mode),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair)))))))
 
-# A miss of setup or hold is a result: the target ends with 0 and its last
-# line counts the misses. A fault of the inputs ends it with an error.
+# Write the figures of every session, then fail on each miss of setup or
+# hold and on any summary without a verdict. A fault of the inputs has
+# already stopped the target.
 .PHONY: flat-inputs flat-timing test-flat-timing
 .NOTPARALLEL: flat-timing test-flat-timing
 flat-timing: $(FLAT_SUMMARIES)
@@ -114,11 +122,17 @@ flat-timing: $(FLAT_SUMMARIES)
 	@cat $(FLAT_DIR)/flat_timing.txt
 	@echo "flat timing: $$(grep -c 'PASS$$' $(FLAT_DIR)/flat_timing.txt) PASS, $$(grep -c 'MISS$$' $(FLAT_DIR)/flat_timing.txt) MISS" \
 	  | tee -a $(FLAT_DIR)/flat_timing.txt
+	@awk '/ PASS$$/ { judged++ } \
+	  / MISS$$/ { judged++; failed = 1; \
+	    printf "flat timing: FAIL, %s missed in mode %s at the %s corner, worst slack %s ps\n", $$3, $$1, $$2, $$6 } \
+	  END { if (judged != ARGC - 1) { printf "flat timing: FAIL, %d of %d summaries give a verdict\n", judged, ARGC - 1; failed = 1 } \
+	    exit failed }' $^
 
-# Test of the script: intact inputs must be timed, and each damaged copy
-# must stop the session with a fault that names the damage
+# Test of the script: intact inputs must be timed, each damaged copy must
+# stop the session with a fault that names the damage, and a clock cut
+# short must end it on a timing miss
 FLAT_TEST_DIR = $(FLAT_DIR)/test
-FLAT_CASES    = intact seven_copies short_partition_spef short_top_spef unlinked_partition no_clock
+FLAT_CASES    = intact seven_copies short_partition_spef short_top_spef unlinked_partition no_clock tight_clock
 
 $(FLAT_TEST_DIR)/intact.result: CASE_TITLE = intact inputs
 $(FLAT_TEST_DIR)/seven_copies.result: CASE_TITLE = partition parasitics read for seven of the eight copies
@@ -141,6 +155,15 @@ $(FLAT_TEST_DIR)/no_clock.result: CASE_DAMAGE = printf '' > $(FLAT_TEST_DIR)/no_
 $(FLAT_TEST_DIR)/no_clock.result: CASE_INPUTS = FLAT_SDC=$(FLAT_TEST_DIR)/no_clock/empty.sdc
 $(FLAT_TEST_DIR)/no_clock.result: CASE_FAULT = no setup slack can be read
 
+# Intact layouts timed against a core clock period of 800 ps must end on a
+# setup miss, with no fault of the inputs. The copied mode file is given the
+# folder of the constraints that it sources.
+$(FLAT_TEST_DIR)/tight_clock.result: CASE_TITLE = functional constraints with the core clock period cut to 800 ps
+$(FLAT_TEST_DIR)/tight_clock.result: CASE_DAMAGE = sed -e 's|^set constraints_dir .*|set constraints_dir $(PROJECT_ROOT)/constraints/anadyr_eq|' \
+  -e 's/^set core_period .*/set core_period 800/' $(PROJECT_ROOT)/constraints/anadyr_eq/func.sdc > $(FLAT_TEST_DIR)/tight_clock/func.sdc
+$(FLAT_TEST_DIR)/tight_clock.result: CASE_INPUTS = FLAT_SDC=$(FLAT_TEST_DIR)/tight_clock/func.sdc
+$(FLAT_TEST_DIR)/tight_clock.result: CASE_MISS = Flat timing MISS: setup in mode func at the slow corner
+
 # Leave out every second net of a SPEF, keeping its header and name map
 $(FLAT_TEST_DIR)/halve.awk: FORCE
 	@mkdir -p $(@D)
@@ -148,11 +171,16 @@ $(FLAT_TEST_DIR)/halve.awk: FORCE
 
 $(FLAT_TEST_DIR)/%.result: flat-inputs $(FLAT_TEST_DIR)/halve.awk FORCE
 	@rm -rf $(FLAT_TEST_DIR)/$* && mkdir -p $(FLAT_TEST_DIR)/$*
-	@echo "test-flat-timing: $(CASE_TITLE): expecting $(if $(CASE_FAULT),a fault about '$(CASE_FAULT)',figures)"
+	@echo "test-flat-timing: $(CASE_TITLE): expecting $(if $(CASE_MISS),a timing miss '$(CASE_MISS)',$(if $(CASE_FAULT),a fault about '$(CASE_FAULT)',figures))"
 	@$(or $(CASE_DAMAGE),true)
 	@status=0; $(call flat_command,func,slow,setup,$(FLAT_TEST_DIR)/$*,$(CASE_INPUTS)) \
 	  > $(FLAT_TEST_DIR)/$*/session.log 2>&1 || status=$$?; \
-	if [ -z "$(CASE_FAULT)" ]; then \
+	if [ -n "$(CASE_MISS)" ]; then \
+	  if [ $$status -eq $(FLAT_MISS_STATUS) ] && grep -qF "$(CASE_MISS)" $(FLAT_TEST_DIR)/$*/session.log \
+	    && ! grep -q '^Flat timing fault' $(FLAT_TEST_DIR)/$*/session.log && grep -q 'MISS$$' $(FLAT_TEST_DIR)/$*/*.summary; then \
+	    verdict="passed: failed on timing as expected: $$(grep -F "$(CASE_MISS)" $(FLAT_TEST_DIR)/$*/session.log | head -n 1)"; \
+	  else verdict="miss: exit $$status without the timing miss '$(CASE_MISS)': $$($(call flat_show,$(FLAT_TEST_DIR)/$*/session.log) | tail -n 3)"; fi; \
+	elif [ -z "$(CASE_FAULT)" ]; then \
 	  if [ $$status -eq 0 ]; then verdict="passed: $$(grep -h '' $(FLAT_TEST_DIR)/$*/*.summary)"; \
 	  else verdict="miss: exit $$status on intact inputs: $$($(call flat_show,$(FLAT_TEST_DIR)/$*/session.log) | tail -n 3)"; fi; \
 	elif [ $$status -ne 0 ] && grep -qF "$(CASE_FAULT)" $(FLAT_TEST_DIR)/$*/session.log; then \
