@@ -342,11 +342,20 @@ final-checks:
 
 # Every level of both revisions and of their ECOs built from the committed
 # files and signed off whole, partition before top, revision A first and each
-# revision's release 1.0 ahead of its ECO; each verdict is printed at the
-# end. SIGNOFF_FLAGS adds options such as --release or --record.
+# revision's release 1.0 ahead of its ECO. The own checks of a revision's
+# final and ECO layouts follow its sign-off runs, because flat timing reads
+# their parasitics. A failed run or check does not stop the others, and every
+# verdict and check result is printed at the end. SIGNOFF_FLAGS adds options
+# such as --release or --record.
 SIGNOFF_JOBS   ?= 12
 SIGNOFF_FLAGS  ?=
 SIGNOFF_LEVELS  = $(chan_NAME) $(eq_NAME) $(chan_NAME)_eco $(eq_NAME)_eco
+SIGNOFF_CHECKS  = final-checks eco-checks
+SIGNOFF_CHECKS_DIR = $(BUILD_DIR)/checks
+
+# Start the checks through CHECKS_MAKE, not $(MAKE), so that make -n prints
+# the loop below instead of running the sign-off command
+CHECKS_MAKE = $(MAKE) --no-print-directory
 
 .PHONY: signoff
 signoff:
@@ -355,15 +364,25 @@ signoff:
 	$(MAKE) --no-print-directory eco-designs
 	$(MAKE) --no-print-directory REVISION=a eco-frozen ECO_FROZEN_FLAGS=--check
 	$(MAKE) --no-print-directory REVISION=b eco-frozen ECO_FROZEN_FLAGS=--check
-	@status=0; verdicts=; \
-	for revision in a b; do for level in $(SIGNOFF_LEVELS); do \
-	  log=$(SIGNOFF_OUT)/$$level-rev_$$revision.log; mkdir -p $(SIGNOFF_OUT); \
-	  echo "signoff: $$level, revision $$revision (log $$log)"; \
-	  signoff run signoff/$$level.toml -D revision=rev_$$revision -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	    --out $(SIGNOFF_OUT)/$$level-rev_$$revision > $$log 2>&1 || status=1; \
-	  verdict=$$(grep -E '^SIGNOFF ' $$log | tail -n 1); \
-	  [ -n "$$verdict" ] || { verdict="no verdict"; status=1; }; \
-	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1;; esac; \
-	  verdicts="$$verdicts\n  $$level revision $$revision: $$verdict"; \
-	done; done; \
-	echo -e "signoff verdicts:$$verdicts"; exit $$status
+	@status=0; verdicts=; mkdir -p $(SIGNOFF_OUT) $(SIGNOFF_CHECKS_DIR); \
+	for revision in a b; do \
+	  for level in $(SIGNOFF_LEVELS); do \
+	    log=$(SIGNOFF_OUT)/$$level-rev_$$revision.log; \
+	    echo "signoff: $$level, revision $$revision (log $$log)"; \
+	    signoff run signoff/$$level.toml -D revision=rev_$$revision -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	      --out $(SIGNOFF_OUT)/$$level-rev_$$revision > $$log 2>&1 || status=1; \
+	    verdict=$$(grep -E '^SIGNOFF ' $$log | tail -n 1); \
+	    [ -n "$$verdict" ] || { verdict="no verdict"; status=1; }; \
+	    case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1;; esac; \
+	    verdicts="$$verdicts\n  $$level revision $$revision: $$verdict"; \
+	  done; \
+	  for checks in $(SIGNOFF_CHECKS); do \
+	    log=$(SIGNOFF_CHECKS_DIR)/$$checks-rev_$$revision.log; \
+	    echo "signoff: $$checks, revision $$revision (log $$log)"; \
+	    if $(CHECKS_MAKE) REVISION=$$revision $$checks > $$log 2>&1; then result=pass; else result=FAIL; status=1; fi; \
+	    lines=$$(awk -v head="$$checks, revision $$revision:" '$$0 == head { found = 1; next } found && /^  / { print "  " $$0 }' $$log); \
+	    [ -n "$$lines" ] || { result="FAIL, no check results in the log"; status=1; }; \
+	    verdicts="$$verdicts\n  $$checks revision $$revision: $$result$${lines:+\n$$lines}"; \
+	  done; \
+	done; \
+	echo -e "signoff verdicts and own checks:$$verdicts"; exit $$status

@@ -185,7 +185,8 @@ their pins), and ends with a line a check. Flat timing reads the final
 netlists and the per-corner parasitics of the ECO's whole sign-off runs in
 ``build/signoff/anadyr_chan_eco-rev_a`` and
 ``build/signoff/anadyr_eq_eco-rev_a``, and the flow's own parasitics only
-where those runs do not exist; its report names the inputs it timed. Their outputs go to
+where those runs do not exist; its report names the inputs it timed. A
+setup or hold miss fails flat timing, and with it ``make eco-checks``. Their outputs go to
 ``build/checks/eco/rev_a``. ``reports/eco_changes.rpt`` of each level counts
 the cells added, removed, resized and moved and the nets added, removed and
 rerouted against the released final DEF, fill and decap left out and

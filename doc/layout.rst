@@ -150,4 +150,10 @@ The floorplan check reads the final DEF with ``--stage final`` through
 ``make chan-check-final`` and ``make eq-check-final``. Flat timing takes the sign-off command's netlists and
 parasitics when a sign-off run has written them, and the flow's final
 netlists and SPEF otherwise. Setup is read at the slow corner and hold at
-the fast one, each with that corner's parasitics.
+the fast one, each with that corner's parasitics. A negative worst slack in
+any mode fails ``make flat-timing``, and so ``make final-checks``, once every
+mode and corner has been timed. The figures still list every session, and a
+FAIL line gives the mode, corner, check and worst slack of each miss. Besides
+the damaged inputs, ``make test-flat-timing`` times the intact layouts with
+the core clock period set to 800 ps, and that case passes only when the
+session ends on the setup miss with no fault in its inputs.

@@ -244,3 +244,10 @@ set stream [open $summary w]
 puts $stream $line
 close $stream
 puts "Flat timing: $line"
+
+# End a miss with its own status, which callers tell from a fault of the
+# inputs, so that the figures above stay and a miss can never pass
+if {$verdict eq "MISS"} {
+  puts [format "Flat timing MISS: %s in mode %s at the %s corner, worst slack %.1f ps" $check $mode $corner $worst]
+  exit $::env(FLAT_MISS_STATUS)
+}
