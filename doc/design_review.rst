@@ -11,7 +11,9 @@ from the requirements, the specification and the change alone before the
 patch was written. Its figures for unlocked runs came from ideal
 constellation points at a random carrier phase, not from the model. Rows
 R22 and R23 are faults of the release 1.0 sequencer that probe simulations
-of its RTL showed, fixed by the top-level patch of release 1.1. Where a
+of its RTL showed, fixed by the top-level patch of release 1.1. Rows R24 and
+R25 are faults of that sequencer and of the engine found at the top level's
+ports, fixed by a second top-level patch of release 1.1. Where a
 test named here does not pass yet, the README lists it as open.
 
 Budgets that the first review recomputed and found closed: the row width and
@@ -143,3 +145,13 @@ drop.
      - medium
      - Every START passes the guard time of 32 ``clk`` cycles, so the level stays low for at least 35 cycles, more than eight ``reg_clk`` periods at the specified clocks. No register is added. A toggle crossing was the other choice. It needs no pulse width, but it adds a register in each domain, and the core-domain one must keep its value through a core reset alone, as the acknowledge level does, or that reset makes a false edge.
      - release 1.1 testbench, end of ``sequence``: after the sequence above, which ends normally, eight STARTs with an empty mask must each clear ``STATUS[17]`` in a read raised after edge 36 and set ``IRQ_STATUS.DONE``, which the test then clears. The test switches ``clk`` to 0.9 ns within the same run and repeats them. No separate run at ``+period_ns=0.9`` is among the sign-off runs, and ``sequence`` passed at 0.9 and 1.25 ns when run by hand. The testbench description gives the outcome on the release 1.0 RTL.
+   * - R24
+     - A global ABORT in the last cycles of a channel's processing writes its ``SKEW`` and ``GAIN`` but leaves it out of ``STATUS[15:8]``. The engine wrote its results in its commit cycle whatever its abort did, its abort came one cycle after the sequencer saw the ABORT, and the sequencer tested the ABORT before the engine's done. With both clocks at 1.0 ns and channel 2 alone in the mask, an ABORT raised at edge 26,354 of the START left ``STATUS`` 0x0_0004 with channel 2's new results written. The window is about three ``clk`` cycles wide at every clock ratio. Release 1.0 has the same fault.
+     - high
+     - The engine writes no ``SKEW`` and ``GAIN`` in a cycle of its abort, and the sequencer sets a channel's bit from the engine's done, which follows the write by one cycle, in whatever state the ABORT has put the sequence. A bit is therefore set exactly when the results are written. The patch, R25 included, cost 72 synthesized cells (0.4% of the top's 18,122 in release 1.1) and one register.
+     - release 1.1 testbench, end of ``sequence`` (description "Anadyr-EQ testbench", section "Sequence results"), step 1: the ABORT swept in single ``clk`` cycles over the end of processing, with ``STATUS[15:8]`` and the four results compared at each step, and both outcomes seen. It fails on the RTL without the patch.
+   * - R25
+     - After a channel's check read the sequencer dropped it only on a firmware ABORT, and took its done level, once high, to stay high and its history to stay readable until the engine had read it. An ARM alone to a finished channel while the engine worked on another (channels 0 and 1, mask 0x03) left ``STATUS`` at 0x2_0101 with no interrupt. A RUN, or an ARM with RUN and a burst, while the engine processed the channel gave its snapshot port to the averaging, and the channel counted as processed with results computed from zeros (``SKEW`` and ``GAIN`` 0). Release 1.0 has the same fault, and never drops a channel.
+     - high
+     - The core registers show the sequencer every firmware command to a partition's ``CONTROL``. An ARM or RUN to a channel that the sequence still waits for after its check read makes the sequencer read that channel's ``STATUS`` again, after the command on the control bus, with the rule of the check read and the guard time after it. If the engine is processing the channel, the engine stops without writing its results, and processes it again if it is not dropped. ABORT keeps its rule of R22. Dropping the channel on any command was the other choice, but a channel that ignores an ARM or RUN while it runs would then be lost.
+     - release 1.1 testbench, end of ``sequence``, step 2: one START with the mask 0xCF in which channels 0, 1, 2, 3, 6 and 7 take a RUN, an ARM, a RUN, an ARM, an ARM with RUN and its burst, and a RUN after their check reads, at the moments the section gives. The sequence must end with ``done_irq`` and ``STATUS`` 0x0000_C5C5, channels 1 and 3 must keep their earlier results, and the others must hold what ``ENGINE_CMD`` computes from their last slot. It fails on the RTL without the patch for channels 0, 1, 6 and 7. Not run: a command that reaches a channel after the engine has written its results, and ARM with RUN to a waiting channel.

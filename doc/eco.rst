@@ -208,21 +208,25 @@ goal                partition            top                  source
 ==================  ===================  ===================  ================
 die area, A         <= 17,278 um2        <= 175,013 um2       released die
 die area, B         <= 16,334 um2        <= 166,493 um2       released die
-cells added         <= 900               <= 350               edit lists of
-                                                              744 and 282
+cells added         <= 900               <= 465               edit lists of
+                                                              744 and 372
                                                               cells, plus 20%
+                                                              and 25%
 ==================  ===================  ===================  ================
 
-The bound on the cells added was set from the edit lists of revision A
-before its first layout run, with 20% for the buffers and resized cells of
-placement and repair. The frozen table compares each ECO with the
+The bound on the cells added comes from each level's edit list of revision
+A, with 20% (partition) and 25% (top) for the buffers and resized cells of
+placement and repair. The partition's bound was set before its first layout
+run. The top's bound of 350 was set the same way from its first edit list
+of 282 cells, and raised to 465 when the second top-level patch
+(``eco/05-sequence-results.patch``) grew that list to 372 cells. The frozen table compares each ECO with the
 revision's released final DEF and keeps the pin order, the placement and
 the clock tree. Its except list (``signoff/*_eco.rev_a.frozen.toml``,
 written by ``make eco-frozen`` from the edit list and checked to be current
 by ``make signoff``) names the removed cells, the released and new names of
 renamed registers, the new flops and clock gates that join the clock tree,
 and the tree's new leaf buffers. The top's logic changes (design review
-rows R22 and R23), so the top freezes no logic. Every committed view in
+rows R22 to R25), so the top freezes no logic. Every committed view in
 ``views/rev_a_eco`` and ``views/rev_b_eco`` must equal the one that the
 layout gives (``[[rebuilt]]``).
 

@@ -341,6 +341,19 @@ idle, so its check read drops it, unless you arm it again (ARM, or ARM with
 RUN) before the RUN arrives. The RUN then finds it armed, and the sequence
 processes it after its run.
 
+An ARM or RUN (or both) that you write to a channel after its check read,
+while the sequence still waits for it, makes the sequencer read the
+channel's ``STATUS`` again. This read comes after your command on the
+control bus and follows the rule of the check read. A channel that was
+running ignores the command and keeps its run. One that had finished is
+dropped after an ARM alone, and is processed after its new run after a RUN
+or an ARM with RUN. If the engine is processing the channel when your
+command reaches the core, the engine stops without writing its ``SKEW`` and
+``GAIN`` and processes the channel again if it is not dropped. If the engine
+has already written them, the channel counts as processed with those
+results, and the command changes nothing in this sequence. Each such read
+adds one control-bus access and the guard time to the sequence.
+
 The ABORT and the RUN reach the channel in their order on the control bus.
 An access whose ``csr_req`` rises after the channel's RUN bound (below,
 with 20 cycles added for each access of yours in between) comes after the
@@ -348,8 +361,8 @@ RUN. At the nominal clock periods and with the full mask, an access to
 channel 7 raised as soon as ``csr_ack`` of the START has fallen comes before
 its RUN.
 
-Release 1.0 never drops a channel, so there an ABORT of a channel of the
-mask makes the sequence wait for it.
+Release 1.0 never drops a channel and reads no ``STATUS`` again (section
+"Known limits of release 1.0").
 
 Timing of the RUN commands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -418,8 +431,10 @@ item                    after a global ABORT
 ======================  =====================================================
 every channel           idle with RUN pending clear, DONE and pass count kept
 ``STATUS[7:0]``         unchanged by the ABORT
-``STATUS[15:8]``        unchanged until the next START, without the channel
-                        that the engine was processing
+``STATUS[15:8]``        unchanged until the next START, with the channel
+                        that the engine was processing only if its
+                        ``SKEW`` and ``GAIN`` were written before the
+                        engine stopped
 ``SKEW`` and ``GAIN``   as the engine last wrote them, so a channel whose
                         processing was stopped keeps its earlier values
 ``RESP_X``, ``RESP_Y``  if ``RESP_CHAN`` names the stopped channel, the bins
@@ -428,18 +443,23 @@ every channel           idle with RUN pending clear, DONE and pass count kept
 ``IRQ_STATUS.DONE``     neither set nor cleared
 ======================  =====================================================
 
-A sequence sets ``IRQ_STATUS.DONE`` only after it has processed or dropped
-every channel of its mask. Where no channel of the mask can have been
-dropped, ``STATUS[15:8]`` after the ABORT tells the outcome. If it differs
-from the mask, the sequence has not set DONE. If it equals the mask, every
-result was written, and DONE is set unless the ABORT met the last cycles of
-the sequence, which can leave it clear. A sequence that dropped a channel
-can end normally with ``STATUS[15:8]`` short of the mask.
+The engine writes a channel's ``SKEW`` and ``GAIN`` in one cycle and writes
+nothing in a cycle in which it is stopped, and the channel's bit of
+``STATUS[15:8]`` is set in the next cycle, whatever the ABORT does
+meanwhile. So once bit 17 reads 0 after the ABORT, a channel's bit of
+``STATUS[15:8]`` is set exactly when its ``SKEW`` and ``GAIN`` hold results
+of this sequence. A sequence sets ``IRQ_STATUS.DONE`` only after it has
+processed or dropped every channel of its mask. Where no channel of the mask
+can have been dropped, ``STATUS[15:8]`` after the ABORT tells the outcome.
+If it differs from the mask, the sequence has not set DONE. If it equals the
+mask, every result was written, and DONE is set unless the ABORT met the
+last cycles of the sequence, which can leave it clear. A sequence that
+dropped a channel can end normally with ``STATUS[15:8]`` short of the mask.
 
 Known limits of release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 fixes both limits below (design review, rows R22 and R23). They
+Release 1.1 fixes the limits below (design review, rows R22 to R25). They
 remain on a device that runs release 1.0, whose partitions read
 ``CAPS[16]`` as 0.
 
@@ -460,6 +480,20 @@ holds low for only 2 ``clk`` cycles, and ``reg_clk`` can miss that. Write
 ABORT before an empty START, or leave the mask nonempty. Release 1.1 holds
 the level low for at least 35 ``clk`` cycles after every START, more than
 eight ``reg_clk`` periods at the specified clocks.
+
+A global ABORT in the last three ``clk`` cycles or so of the engine's work
+on a channel can leave the channel's new ``SKEW`` and ``GAIN`` written while
+its bit of ``STATUS[15:8]`` stays 0, so firmware takes new results for old
+ones. Read ``SKEW`` and ``GAIN`` of an aborted sequence as unknown for the
+channel that the engine was processing.
+
+After its RUN, a channel of the mask is waited for until the engine has
+processed it, whatever you write to its ``CONTROL``. An ARM alone after its
+run has ended leaves nothing to finish, so the sequence waits as for an idle
+channel. A RUN, or an ARM with RUN and a burst, while the engine processes
+the channel starts a run that answers the engine's snapshot reads with
+zeros, and the channel then counts as processed with results computed from
+them. Leave the channels of the mask alone until ``STATUS[17]`` reads 0.
 
 Partition ports
 ---------------

@@ -44,6 +44,27 @@ RTL, whose sequence waits for the dropped channels and loses six of the
 eight interrupts at 0.9 ns. The patch changes only ``tb/`` and rests on the
 patches before it.
 
+``05-sequence-results.patch`` mends two faults of the top level's sequencer
+and transform engine (design review rows R24 and R25). The engine writes no
+``SKEW`` and ``GAIN`` in a cycle of its abort, and the sequencer counts a
+channel as processed from the engine's done alone, in whatever state a
+global ABORT has left it, so the processed channels and the written results
+always agree. An ARM or RUN that firmware writes to a channel after its
+check read, while the sequence still waits for it, makes the sequencer read
+that channel's ``STATUS`` again, and stops the engine if it is processing
+the channel. The core registers show the sequencer every firmware command
+to a partition's ``CONTROL``, not only an ABORT.
+
+``06-sequence-results-bench.patch`` tests the patch before it at the end of
+``sequence`` (description "Anadyr-EQ testbench", section "Sequence
+results"). A global ABORT is swept in single ``clk`` cycles over the end of
+a channel's processing, and ``STATUS[15:8]`` must agree with the written
+results at every step. One START then takes an ARM, a RUN or an ARM with RUN
+at six channels after their check reads, and must end with ``done_irq``,
+with the dropped channels' results kept and each processed channel's
+results equal to what ``ENGINE_CMD`` computes from its last slot. Both steps
+fail on the RTL of the first four patches. The patch changes only ``tb/``.
+
 Applying the patches
 --------------------
 

@@ -11,11 +11,11 @@ figure = "die_area_um2"
 max = 175013
 
 # cells that the ECO may add, stated from synthesis before the layout run:
-# its edit list of 282 cells (8 new flops) and 25% for the buffers and
+# its edit list of 372 cells (9 new flops) and 25% for the buffers and
 # resized cells that placement and repair add
 [[goal]]
 figure = "cells_added"
-max = 350
+max = 465
 
 # committed views: each equals the one that this layout gives
 [[rebuilt]]
