@@ -6,37 +6,39 @@ Release 1.1
 
 Release 1.1 adds the carrier lock measure ``LOCK_ERROR`` to the partition
 (specification, section "Lock measure") and changes the top's channel
-sequencer (design review rows R22 and R23). It is an ECO on the released
-layouts of both revisions: the patches in ``eco/`` change a copy of the
-release 1.0 sources, and ``make eq-eco`` builds the changed logic into each
-revision's released final databases (the ECO flow description). The ports,
-outlines, pins, memories and the placement and clock tree of every
-unchanged cell stay as released.
+sequencer and transform engine (design review rows R22 to R25). It is an
+ECO on the released layouts of both revisions: the patches in ``eco/``
+change a copy of the release 1.0 sources, and ``make eq-eco`` builds the
+changed logic into each revision's released final databases (the ECO flow
+description). The ports, outlines, pins, memories and the placement and
+clock tree of every unchanged cell stay as released.
 
-Release 1.1 is not released yet. Both levels of both revisions read
-``SIGNOFF PASS`` in whole runs of their own configurations with
-``--record`` (runs record "Release 1.1: sign-off of the ECO layouts"), and
-the project's own checks and hand-off pass on the same layouts. The runs
-with the release bars are under way on commit ``9af5b07``, one level at a
-time (runs record "Release 1.1: runs with the release bars"):
+Release 1.1 is not released yet. Its partition ECOs read ``SIGNOFF PASS``
+in whole runs of their own configurations with ``--record`` (runs record
+"Release 1.1: sign-off of the ECO layouts"). The second top-level patch
+(rows R24 and R25, commit ``8cf7e1c``) rebuilt the top's ECO of both
+revisions and extended the testbench, and the project's own ECO checks pass
+on the new layouts (runs record "Release 1.1: sequence results against a
+late ABORT and later commands"). Every level is to run again with the
+release bars on one commit:
 
-===============  ========  ==========================================  ========
-level            revision  verdict with ``--release``                  time
-===============  ========  ==========================================  ========
-anadyr_chan_eco  B         ``SIGNOFF PASS``, 31 checks passed; lock    80 min
-                           and frozen included
-anadyr_eq_eco    B         ``SIGNOFF PASS``, 32 checks passed; lock,   71 min
-                           frozen and levels included
-anadyr_chan_eco  A         to run again: a first run passed 30 checks
-                           with no lock comparison
-anadyr_eq_eco    A         not run yet
-anadyr_chan      A, B      not run yet
-anadyr_eq        A, B      not run yet
-===============  ========  ==========================================  ========
+===============  ========  ==========================================
+level            revision  verdict with ``--release``
+===============  ========  ==========================================
+anadyr_chan_eco  A, B      not run on the current patches
+anadyr_eq_eco    A, B      not run; revision A passed every check but
+                           power, ir, drc, lvs, levels and record in a
+                           partial run
+anadyr_chan      A, B      not run
+anadyr_eq        A, B      not run
+===============  ========  ==========================================
 
-The release 1.0 configurations are run again because their testbench has
-gained the outcome tests since release 1.0; their records were renewed
-first by whole runs with ``--record`` (``SIGNOFF PASS`` at every level).
+The runs with the release bars on commit ``9af5b07`` (runs record
+"Release 1.1: runs with the release bars") passed both ECO levels of
+revision B before the second top-level patch and no longer count. The
+release 1.0 configurations are run again because their testbench has gained
+the outcome tests since release 1.0; their records were renewed first by
+whole runs with ``--record`` (``SIGNOFF PASS`` at every level).
 
 .. include:: ../README.rst
    :start-after: .. eco-targets-start

@@ -183,3 +183,12 @@ minute 12 to minute 59 compiling, most of it in one source file on one
 core, and then 28 minutes simulating the bench on one core (first run of
 ``anadyr_chan_eco`` A). The remaining six runs, one at a time, should take
 about eight hours.
+
+Superseded
+----------
+
+Commit ``8cf7e1c`` added a second top-level patch and its tests (runs
+record "Release 1.1: sequence results against a late ABORT and later
+commands"). It changes the top's ECO layouts and the testbench that every
+ECO level runs, so the two release runs above no longer count, and all
+eight levels are to be run again on a commit that holds it.

@@ -43,3 +43,5 @@ date,run,level,revision,stage,outline_um,cells,cell_area_um2,utilization_pct,set
 2026-12-22,chan-eco-signoff-b,anadyr_chan,b,GDS,76.0 x 214.92,48391,6939.2,56.5,26.0,0.0,8.1,not kept,0,2026-12-22-eco-signoff.rst
 2026-12-22,eq-eco-signoff-a,anadyr_eq,a,GDS,686.0 x 255.12,27997,4147.0,,129.9,0.0,7.2,not kept,0,2026-12-22-eco-signoff.rst
 2026-12-22,eq-eco-signoff-b,anadyr_eq,b,GDS,686.0 x 242.70,29757,4298.5,,69.6,0.0,6.4,not kept,0,2026-12-22-eco-signoff.rst
+2026-12-23,eq-eco-results-a,anadyr_eq,a,GDS,686.0 x 255.12,28066,4153.4,,129.6,0.0,7.4,not kept,0,2026-12-23-sequence-results.rst
+2026-12-23,eq-eco-results-b,anadyr_eq,b,GDS,686.0 x 242.70,29827,4304.9,,69.2,0.0,6.1,not kept,0,2026-12-23-sequence-results.rst
