@@ -26,9 +26,10 @@ release bars on one commit:
 level            revision  verdict with ``--release``
 ===============  ========  ==========================================
 anadyr_chan_eco  A, B      not run on the current patches
-anadyr_eq_eco    A, B      not run; revision A passed every check but
-                           power, ir, drc, lvs, levels and record in a
-                           partial run
+anadyr_eq_eco    A, B      not run; in partial runs revision A passed
+                           every check but power, ir, drc, lvs, levels
+                           and record, and revision B its timing,
+                           frozen, equivalence and placement checks
 anadyr_chan      A, B      not run
 anadyr_eq        A, B      not run
 ===============  ========  ==========================================

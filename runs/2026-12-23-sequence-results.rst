@@ -129,6 +129,20 @@ It took 58 minutes, while other jobs shared the machine (hence the bench's
 against the goal of 465, 186 removed, 890 nets rerouted, bench cycles
 333,711 (the record holds 333,279).
 
+A second partial run, of ``anadyr_eq_eco`` revision B on commit
+``1c25293`` (documents and records only since ``8cf7e1c``), at ``-j 12``,
+took 14 minutes and ran the layout's timing, frozen, equivalence, placement,
+size, structure, rebuilt and goals checks. Fifteen passed: setup +76.3 ps
+at SS, hold +8.8 ps at FF, clock slew 24.6 ps, port skew 11.4 ps, 383 cells
+added, 186 removed, 835 nets rerouted. The goals check failed two of its
+five items because the bench was left out of the run, so the symbol rate
+and the error loop had no figure to judge:
+
+::
+
+    error symbol_rate_msps: this run measured no figure bench_cycles_per_symbol; ...
+    SIGNOFF FAIL anadyr_eq_eco-rev_b (not signed off): 15 passed; failed: goals; not run: design, bench, ...
+
 Not run
 -------
 
