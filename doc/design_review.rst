@@ -154,4 +154,4 @@ drop.
      - After a channel's check read the sequencer dropped it only on a firmware ABORT, and took its done level, once high, to stay high and its history to stay readable until the engine had read it. An ARM alone to a finished channel while the engine worked on another (channels 0 and 1, mask 0x03) left ``STATUS`` at 0x2_0101 with no interrupt. A RUN, or an ARM with RUN and a burst, while the engine processed the channel gave its snapshot port to the averaging, and the channel counted as processed with results computed from zeros (``SKEW`` and ``GAIN`` 0). Release 1.0 has the same fault, and never drops a channel.
      - high
      - The core registers show the sequencer every firmware command to a partition's ``CONTROL``. An ARM or RUN to a channel that the sequence still waits for after its check read makes the sequencer read that channel's ``STATUS`` again, after the command on the control bus, with the rule of the check read and the guard time after it. If the engine is processing the channel, the engine stops without writing its results, and processes it again if it is not dropped. ABORT keeps its rule of R22. Dropping the channel on any command was the other choice, but a channel that ignores an ARM or RUN while it runs would then be lost.
-     - release 1.1 testbench, end of ``sequence``, step 2: one START with the mask 0xCF in which channels 0, 1, 2, 3, 6 and 7 take a RUN, an ARM, a RUN, an ARM, an ARM with RUN and its burst, and a RUN after their check reads, at the moments the section gives. The sequence must end with ``done_irq`` and ``STATUS`` 0x0000_C5C5, channels 1 and 3 must keep their earlier results, and the others must hold what ``ENGINE_CMD`` computes from their last slot. It fails on the RTL without the patch for channels 0, 1, 6 and 7. Not run: a command that reaches a channel after the engine has written its results, and ARM with RUN to a waiting channel.
+     - release 1.1 testbench, end of ``sequence``, step 2: one START with the mask 0xCF in which channels 0, 1, 2, 3, 6 and 7 take a RUN, an ARM, a RUN, an ARM, an ARM with RUN and its burst, and a RUN after their check reads, at the moments the section gives. The sequence must end with ``done_irq`` and ``STATUS`` 0x0000_C5C5, channels 1 and 3 must keep their earlier results, and the others must hold what ``ENGINE_CMD`` computes from their last slot. It fails on the RTL without the patch for channels 0, 1, 6 and 7. Not in the testbench: a command that reaches a channel after the engine has written its results, and ARM with RUN to a waiting channel. Both were simulated once in a probe outside it, and followed the rules (runs record "Release 1.1: probe of commands after the engine's write and of ARM with RUN to a waiting channel").
