@@ -13,33 +13,30 @@ changed logic into each revision's released final databases (the ECO flow
 description). The ports, outlines, pins, memories and the placement and
 clock tree of every unchanged cell stay as released.
 
-Release 1.1 is not released yet. Its partition ECOs read ``SIGNOFF PASS``
-in whole runs of their own configurations with ``--record`` (runs record
-"Release 1.1: sign-off of the ECO layouts"). The second top-level patch
-(rows R24 and R25, commit ``8cf7e1c``) rebuilt the top's ECO of both
-revisions and extended the testbench, and the project's own ECO checks pass
-on the new layouts (runs record "Release 1.1: sequence results against a
-late ABORT and later commands"). Every level is to run again with the
-release bars on one commit:
+Release 1.1 is not released yet. The second top-level patch (rows R24 and
+R25, commit ``8cf7e1c``) rebuilt the top's ECO of both revisions and
+extended the testbench (runs record "Release 1.1: sequence results against
+a late ABORT and later commands"). These levels have run with the release
+bars on commit ``c65a9ce`` (runs record "Release 1.1: release runs of the
+ECO levels with the sequence-results patch"):
 
 ===============  ========  ==========================================
 level            revision  verdict with ``--release``
 ===============  ========  ==========================================
-anadyr_chan_eco  A, B      not run on the current patches
-anadyr_eq_eco    A, B      not run; in partial runs revision A passed
-                           every check but power, ir, drc, lvs, levels
-                           and record, and revision B its timing,
-                           frozen, equivalence and placement checks
-anadyr_chan      A, B      not run
-anadyr_eq        A, B      not run
+anadyr_chan_eco  A, B      ``SIGNOFF PASS``
+anadyr_eq_eco    A, B      ``SIGNOFF PASS``
+anadyr_chan      A, B      not run on this commit
+anadyr_eq        A, B      not run on this commit
 ===============  ========  ==========================================
 
-The runs with the release bars on commit ``9af5b07`` (runs record
-"Release 1.1: runs with the release bars") passed both ECO levels of
-revision B before the second top-level patch and no longer count. The
+After the ECO levels' runs, ``make eco-checks`` passed 9 of 9 checks on
+each revision with flat timing on the runs' parasitics, and ``make
+eco-handoff`` built both ECO hand-off folders, whose views check passed. The
 release 1.0 configurations are run again because their testbench has gained
-the outcome tests since release 1.0; their records were renewed first by
-whole runs with ``--record`` (``SIGNOFF PASS`` at every level).
+the outcome tests since release 1.0; their records were renewed by whole
+runs with ``--record`` (``SIGNOFF PASS`` at every level). The runs with the
+release bars on commit ``9af5b07`` (runs record "Release 1.1: runs with the
+release bars") came before the second top-level patch and no longer count.
 
 .. include:: ../README.rst
    :start-after: .. eco-targets-start
