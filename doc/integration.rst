@@ -95,19 +95,24 @@ drops add.
 Each rail carries the block's whole current. The sign-off power on the
 testbench's workload at the typical corner gives it, at 0.7 V:
 
-==========  ==============  ============  ====================  ====================
-revision    power           current a     average a VDD site    average a VSS site
-                            rail          (70 sites)            (52 sites)
-==========  ==============  ============  ====================  ====================
-A           248.4 mW        355 mA        5.1 mA                6.8 mA
-B           248.8 mW        355 mA        5.1 mA                6.8 mA
-==========  ==============  ============  ====================  ====================
+==================  ==============  ============  ====================  ====================
+layout              power           current a     average a VDD site    average a VSS site
+                                    rail          (70 sites)            (52 sites)
+==================  ==============  ============  ====================  ====================
+release 1.0, A      243.2 mW        347 mA        5.0 mA                6.7 mA
+release 1.0, B      243.6 mW        348 mA        5.0 mA                6.7 mA
+release 1.1 ECO, A  244.6 mW        349 mA        5.0 mA                6.7 mA
+release 1.1 ECO, B  245.0 mW        350 mA        5.0 mA                6.7 mA
+==================  ==============  ============  ====================  ====================
 
-Each partition draws 30.5 mW (44 mA) of it. The figures are averages over
-the workload, with the memories at the specification's assumed power; no
-peak or dynamic current was analyzed. The static drop at the top was 1.59%
-(VDD) and 1.90% (VSS) in revision A and 1.66% and 1.94% in revision B
-(release notes).
+The figures are those of the release runs on commit ``c65a9ce``, whose
+testbench is release 1.1's; release 1.0's own runs, on its shorter
+workload, read 248.4 and 248.8 mW. Each partition draws about 30 mW
+(43 mA) of it. The figures are averages over the workload, with the
+memories at the specification's assumed power; no peak or dynamic current
+was analyzed. The static drop at the top was 1.55% (VDD) and 1.86% (VSS)
+in revision A and 1.62% and 1.90% in revision B, and 1.56% and 1.87%, and 1.63%
+and 1.91%, in their ECOs (release notes).
 
 Clocks and resets
 -----------------

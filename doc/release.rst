@@ -13,30 +13,33 @@ changed logic into each revision's released final databases (the ECO flow
 description). The ports, outlines, pins, memories and the placement and
 clock tree of every unchanged cell stay as released.
 
-Release 1.1 is not released yet. The second top-level patch (rows R24 and
-R25, commit ``8cf7e1c``) rebuilt the top's ECO of both revisions and
+Release 1.1 is commit ``c65a9ce``. The second top-level patch (rows R24
+and R25, commit ``8cf7e1c``) rebuilt the top's ECO of both revisions and
 extended the testbench (runs record "Release 1.1: sequence results against
-a late ABORT and later commands"). These levels have run with the release
-bars on commit ``c65a9ce`` (runs record "Release 1.1: release runs of the
-ECO levels with the sequence-results patch"):
+a late ABORT and later commands"). On commit ``c65a9ce`` all eight levels
+ran with the release bars, one at a time at ``-j 14`` (runs records
+"Release 1.1: release runs of the ECO levels with the sequence-results
+patch" and "Release 1.1: release runs of the release 1.0 levels, own checks
+and hand-off"):
 
-===============  ========  ==========================================
-level            revision  verdict with ``--release``
-===============  ========  ==========================================
-anadyr_chan_eco  A, B      ``SIGNOFF PASS``
-anadyr_eq_eco    A, B      ``SIGNOFF PASS``
-anadyr_chan      A, B      not run on this commit
-anadyr_eq        A, B      not run on this commit
-===============  ========  ==========================================
+===============  ========  ==========================================  ============
+level            revision  verdict with ``--release``                  time
+===============  ========  ==========================================  ============
+anadyr_chan      A, B      ``SIGNOFF PASS``, 30 and 31 checks          109, 111 min
+anadyr_eq        A, B      ``SIGNOFF PASS``, 31 and 32 checks          63, 68 min
+anadyr_chan_eco  A, B      ``SIGNOFF PASS``, 31 checks                 112, 108 min
+anadyr_eq_eco    A, B      ``SIGNOFF PASS``, 32 checks                 68, 69 min
+===============  ========  ==========================================  ============
 
-After the ECO levels' runs, ``make eco-checks`` passed 9 of 9 checks on
-each revision with flat timing on the runs' parasitics, and ``make
-eco-handoff`` built both ECO hand-off folders, whose views check passed. The
-release 1.0 configurations are run again because their testbench has gained
-the outcome tests since release 1.0; their records were renewed by whole
-runs with ``--record`` (``SIGNOFF PASS`` at every level). The runs with the
-release bars on commit ``9af5b07`` (runs record "Release 1.1: runs with the
-release bars") came before the second top-level patch and no longer count.
+After each revision's runs, ``make final-checks`` and ``make eco-checks``
+passed every check with flat timing on the runs' parasitics, and ``make
+handoff`` built the hand-off folders of release 1.0's layouts and of the
+ECO, whose views check passed. The release 1.0 levels run again because
+their testbench has gained the outcome and sequence tests since release
+1.0. On the same layouts they read release 1.0's setup, hold, clock slew,
+skew and die area, and the power, drop, coverage and mutant figures of the
+new testbench (the README's first two tables, and the runs record). Later commits change only records, documents and the
+probe files in ``runs/probes``, which no build or check reads.
 
 .. include:: ../README.rst
    :start-after: .. eco-targets-start
@@ -112,6 +115,23 @@ for layouts that the flow rebuilt here byte for byte (DEF and netlist).
 
 Targets
 ~~~~~~~
+
+The tables below, from the README, give the release runs of these layouts
+on commit ``c65a9ce`` (release 1.1), whose testbench has grown since
+release 1.0. The release runs on ``9e31f63`` read the same figures except
+these, of the release 1.0 testbench's workload and mutants:
+
+=====================================  ==================  ==================
+figure, release runs on ``9e31f63``    revision A          revision B
+=====================================  ==================  ==================
+partition: power, workload at TT       30.46 mW            30.51 mW
+partition: coverage, lines, branches   99.85%, 99.72%      99.85%, 99.72%
+partition: mutants caught              26 of 30, 20 of 20  26 of 30, 20 of 20
+top: static drop at the bump sites     1.59% VDD,          1.66% VDD,
+                                       1.90% VSS           1.94% VSS
+top: power, partitions included        248.4 mW            248.8 mW
+top: coverage, lines, branches         99.59%, 99.55%      99.59%, 99.55%
+=====================================  ==================  ==================
 
 .. include:: ../README.rst
    :start-after: .. targets-start

@@ -185,10 +185,11 @@ A sampler of the machine's used memory every 10 s read at most 24.9 GB
 22.4, 16.8 and 19.8 GB in the others. The four runs took 5 h 58 min one
 after another.
 
-Not run
--------
+Not run here
+------------
 
 The four release 1.0 levels (``anadyr_chan`` and ``anadyr_eq`` of both
-revisions) have not run on this commit, nor have ``make final-checks`` and
-``make handoff`` of either revision, which read their runs. ``make
-signoff`` has not run as one command.
+revisions), ``make final-checks`` and ``make handoff`` ran afterwards on
+the same commit (runs record "Release 1.1: release runs of the release 1.0
+levels, own checks and hand-off"). ``make signoff`` has not run as one
+command.
