@@ -189,11 +189,14 @@ address  name             kind  fields
 0x04     ``FREQ_INIT``    RW    [23:0] signed, reset 0
 0x05     ``PHASE``        R     [23:0] residual carrier phase ``phi``: reset
                                 0, 0 from the first symbol of a run, and the
-                                loop's last value after a run or an ABORT
+                                loop's last value after a run; after an
+                                ABORT, that value or that value advanced
+                                once more by the step of the symbol before
 0x06     ``FREQ``         R     [23:0] carrier frequency: reset 0,
                                 ``FREQ_INIT`` from the first symbol of a run,
-                                and the loop's last value after a run or an
-                                ABORT
+                                and the loop's last value after a run; after
+                                an ABORT, that value or that value advanced
+                                once more by the step of the symbol before
 0x07     ``CAPS``         R     [7:0] products a cycle, [15:8] cycles a
                                 symbol, [16] 1 where ``LOCK_ERROR`` is
                                 present (release 1.1)

@@ -179,8 +179,8 @@ What stays open
 The README's list of open items holds each with its reason. In short:
 receiver and transmitter skew separate in one run only inside the operating
 range (design review R12, partly open); ``REF_MATCH`` does not prove the
-lock; the reference writes into history slots 2 and 3 and three pilot cases
-are untested; four surviving mutants at each level, each unobservable at
+lock; a pilot spacing of 0 and pilots in fill symbols are tested in one
+case only; four surviving mutants at each level, each unobservable at
 the ports; the partition is larger than planned; memories are estimated
 from a typical Liberty and are black boxes in DRC and LVS; DRC on sampled
 windows and LVS without device extraction; only static drop was analyzed,

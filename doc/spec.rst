@@ -572,10 +572,10 @@ done interrupt. From release 1.1 the sequencer reads each channel's status
 after the last RUN, and again after firmware arms or runs a channel that it
 still waits for, and drops a channel that cannot finish (left idle, or
 aborted by firmware), so the sequence still ends with the interrupt. The
-engine writes a channel's results in one cycle, and the channel counts as
-processed exactly when they are written, so no ABORT and no command can
-leave the processed channels and the results apart. The interface
-description gives the outcomes.
+engine writes a channel's ``SKEW`` and ``GAIN`` in one cycle, and the
+channel counts as processed exactly when they are written, so no ABORT and
+no command can leave the processed channels and their ``SKEW`` and
+``GAIN`` apart. The interface description gives the outcomes.
 
 Transform engine
 ~~~~~~~~~~~~~~~~
